@@ -1,0 +1,36 @@
+{
+  "top": "tqm_top",
+  "files": [
+    "rtl/tqm_pkg.sv",
+    "rtl/tqm_clock_gate.sv",
+    "rtl/tqm_sync.sv",
+    "rtl/tqm_reset_sync.sv",
+    "rtl/tqm_ref_sram.sv",
+    "rtl/tqm_sp_sram_512x32.sv",
+    "rtl/tqm_sp_sram_256x64.sv",
+    "rtl/tqm_lane.sv",
+    "rtl/tqm_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
+    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "tqm_tb",
+    "files": ["tb/tqm_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 30,
+    "plusargs": ["+test=workload", "+test=idle"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/lane.py",
+  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/tqm_top/config.mk", "sdc": ["constraints/tqm_top.func.sdc"]},
+  "goal": {"figure": "lane_msps_per_context", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,335 @@
+Lane datapath
+=============
+
+Each partition (``tqm_lane``) compares the observed samples of up to
+``CONTEXTS`` beams with the modulator's reference, tracks carrier frequency,
+phase and timing per beam, and accumulates error and reference energy over a
+window. This chapter defines every computation bit by bit. The reference
+model (``model/lane.py``) implements it, and the RTL must agree with it
+exactly, record for record.
+
+Notation
+--------
+
+All values are two's complement unless called unsigned. ``a >>> n`` is an
+arithmetic right shift, so it rounds toward minus infinity. ``sat_N(v)``
+clamps ``v`` to the range of an ``N``-bit signed number. ``wrap_N(v)`` keeps
+the low ``N`` bits and reads them as signed. ``sgn(v)`` is +1 for ``v >= 0``
+and -1 otherwise. Angles are in turns scaled by 2^32 unless stated.
+
+Pipeline and context state
+--------------------------
+
+An observed sample that the lane registers at its input in cycle ``a`` is in
+stage S\ *k* during cycle ``a + k``. A stage that writes a context field in
+cycle ``t`` makes the new value visible to reads from cycle ``t + 1`` on.
+There is no bypass. A read-modify-write at one stage is therefore exact for
+back-to-back samples of one beam, while a field that is written at a later
+stage than it is read lags by the samples still in flight. The reference
+model is cycle-timed to reproduce this.
+
+Every field has exactly one writer stage. While a context is disabled, all of
+its fields are held at their start values, shown in the last column.
+
+.. list-table:: Context fields
+   :header-rows: 1
+
+   * - field
+     - bits
+     - read at
+     - written at
+     - start value
+   * - ``obs_started``
+     - 1
+     - S1
+     - S1
+     - 0
+   * - ``ocnt`` (observed count)
+     - 17 unsigned
+     - S1
+     - S1
+     - 0
+   * - ``tdrift`` (timing drift)
+     - 40
+     - S1, S13
+     - S1
+     - 0
+   * - ``nco`` (NCO phase)
+     - 32
+     - S1
+     - S1
+     - 0
+   * - ``wcnt`` (window count)
+     - 21 unsigned
+     - S1
+     - S1
+     - 0
+   * - active settings (``k``, ``delay``, ``gain``, loop shifts, ``aid``)
+     - see below
+     - their use stage
+     - S1, at a window's first sample
+     - programmed values
+   * - ``ctop``, ``ccnt`` (tap cache control)
+     - 16, 3
+     - S1
+     - S1
+     - 0, 0
+   * - tap cache data (four taps)
+     - 4 x 32
+     - S4
+     - S4
+     - 0
+   * - ``prev_pred``
+     - 2 x 16
+     - S12
+     - S12
+     - 0
+   * - ``freq`` (frequency)
+     - 32
+     - S1, S13
+     - S13
+     - programmed ``FREQ0``
+   * - ``rate`` (timing rate)
+     - 24
+     - S1, S13
+     - S13
+     - programmed ``RATE0``
+   * - ``pofs`` (phase offset)
+     - 32
+     - S1, S13
+     - S13
+     - 0
+   * - ``tofs`` (timing offset)
+     - 32
+     - S1, S13
+     - S13
+     - 0
+   * - energies ``err_e``, ``ref_e``
+     - 56, 56 unsigned
+     - S13
+     - S13
+     - 0
+   * - ``werr`` (window errors)
+     - 21 unsigned
+     - S13
+     - S13
+     - 0
+   * - ``seq`` (window sequence)
+     - 16 unsigned
+     - S13
+     - S13
+     - 0
+   * - ``overrun``
+     - 1
+     - S13
+     - S13
+     - 0
+   * - record hold register and its ``pending`` bit
+     - 6 x 64, 1
+     - sender
+     - S13 (load), sender (clear)
+     - empty
+
+The reference side has its own one-stage pipeline. A reference sample that the
+lane registers in cycle ``b`` is written into its SRAM and into the fields
+below in cycle ``b + 1`` (stage R1).
+
+.. list-table:: Reference fields
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+     - start value
+   * - ``ref_started``
+     - 1
+     - the reference mark has been seen
+     - 0
+   * - ``wa``
+     - 8 unsigned
+     - next write address within the context's half SRAM
+     - 0
+   * - ``ridx``
+     - 16 unsigned
+     - index of the next reference sample, counted from the mark
+     - 0
+   * - ``rofs``
+     - 8 unsigned
+     - address of reference index 0, so index ``j`` lies at ``(rofs + j) mod 256``
+     - 0
+   * - ``fill``
+     - 9 unsigned
+     - samples written since the enable, saturating at 256
+     - 0
+
+The observed stages read ``ref_started``, ``ridx``, ``rofs`` and ``fill`` at
+S1.
+
+Starting a context and the marks
+--------------------------------
+
+A context is enabled and disabled by its ``CTRL`` register, which takes
+effect at once. From the enable on, every reference sample of the context is
+written into its window. The first reference sample with ``sof`` set after the
+enable starts the reference count: it gets index 0, ``ridx`` continues from 1,
+and ``rofs`` takes that sample's address. Later reference marks are ignored.
+
+Once ``ref_started`` is visible at S1, the first observed sample with ``sof``
+set starts the observed count: it gets ``ocnt`` = 0 and is processed. Observed
+samples of an enabled context before that are ignored, and no counter counts
+them. Later observed marks are ignored too. An observed mark that comes
+before the reference mark is not taken, so the two counts always start at
+marks of the same subframe, provided that the delay between the links is
+below one subframe.
+
+Window and settings
+-------------------
+
+A window is 2^k processed observed samples, counted from the first processed
+sample. ``wcnt`` counts them at S1. The first sample of each window (``wcnt``
+= 0) copies every programmed setting into the active set at S1. The delay is
+used at S1 by that same sample. The other active settings are read at the
+stage that uses them, so samples of the previous window that are still in
+flight read the new values.
+
+Tap position and the tap cache
+------------------------------
+
+At S1, for an observed sample of a started context, the reference position is
+the 40-bit number (16 integer and 24 fraction bits, modulo 2^40)::
+
+    p = (ocnt << 23) - (delay << 24) + tdrift + sext(tofs)
+
+and ``k = p[39:24]``, ``mu = p[23:12]`` (unsigned, 12 bits). The sample needs
+taps ``k-1``, ``k``, ``k+1`` and ``k+2``. S1 then updates::
+
+    ocnt   <- ocnt + 1
+    tdrift <- tdrift + 2^23 + sext(rate)
+    nco    <- nco + freq
+    wcnt   <- (wcnt == 2^k - 1) ? 0 : wcnt + 1
+
+The rotation angle of the sample is ``theta = nco + pofs``, with the ``nco``
+and ``pofs`` values read at S1 before the update.
+
+The cache holds the taps ``ctop - ccnt + 1`` to ``ctop``. With ``need = k + 2``
+and ``d = wrap_16(need - ctop)``, S1 chooses at most one SRAM read:
+
+* ``ccnt > 0`` and ``d = 0``: no read.
+* ``ccnt > 0`` and ``1 <= d <= 4``: read tap ``ctop + 1``; ``ctop`` grows by
+  one and ``ccnt`` by one, up to 4.
+* otherwise (``ccnt = 0``, ``d < 0`` or ``d > 4``): restart. Read tap
+  ``k - 1``; ``ctop = k - 1``, ``ccnt = 1``.
+
+A tap ``j`` may be read only if it lies in the written window as seen at S1::
+
+    0 <= wrap_16(ridx - 1 - j) < min(fill, 252)
+
+The four-sample guard keeps port B away from the address that port A writes
+while the read is in flight. If the chosen tap is outside the window, nothing
+is read and ``ccnt`` becomes 0. The sample is *valid* if, after the update,
+``ccnt = 4`` and ``ctop = need``. A sample that is not valid is a window
+error: it counts in ``werr`` and changes neither the energies nor the loops.
+
+Context ``c`` uses SRAM ``c mod 3``, address ``{c div 3, (rofs + j) mod 256}``.
+The read data reach the cache at S4, which shifts the new tap in (or starts
+afresh on a restart) and hands the four taps to the resampler.
+
+Farrow resampler
+----------------
+
+Piecewise-parabolic, with alpha = 3/8, on each of I and Q separately. The taps
+are ``xm = x[k-1]``, ``x0``, ``x1``, ``x2`` (16 bits each)::
+
+    s  = x2 - x1 - x0 + xm                  (18 bits)
+    c2 = (3 * s) >>> 3
+    c1 = (x1 - x0) - c2
+    t  = ((c2 * mu) >>> 12) + c1
+    y  = sat_18(((t * mu) >>> 12) + x0)
+
+Rotator
+-------
+
+The quadrant is ``q = ((theta + 2^29) >> 30) mod 4`` and the residual angle is
+``z = wrap_32(theta - q * 2^30) >>> 14`` (18 bits, a full turn is 2^18). The
+pre-rotation sign-extends ``y`` to 20 bits and maps ``(x, y)`` to ``(x, y)``,
+``(-y, x)``, ``(-x, -y)`` or ``(y, -x)`` for ``q`` = 0 to 3. Then twelve
+iterations, ``i`` = 0 to 11, on 20-bit ``x`` and ``y``::
+
+    if z >= 0:  x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+    else:       x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+
+with ``A[i] = round(atan(2^-i) * 2^18 / (2 pi))``:
+32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20.
+The rotation grows the magnitude by 1.6468, which the two guard bits hold.
+
+Gain, error and energies
+------------------------
+
+``gain`` is unsigned Q0.16 and includes the rotation's compensation of
+0.6073::
+
+    pred = sat_16((r * gain) >>> 16)        per component
+    e    = obs - pred                       (17 bits)
+    err  = eI^2 + eQ^2
+    ref  = predI^2 + predQ^2
+
+Tracking loops
+--------------
+
+For a valid sample, at S12 with ``prev_pred`` read and then replaced by
+``pred``::
+
+    pd = eQ * sgn(predI) - eI * sgn(predQ)
+    dI = predI - prev_predI,  dQ = predQ - prev_predQ
+    td = eI * sgn(dI) + eQ * sgn(dQ)
+    pinc = (sext32(pd) << 12) >>> kpp
+    finc = (sext32(pd) << 12) >>> kip
+    oinc = (sext32(td) << 12) >>> kpt
+    rinc = ((sext32(td) << 12) >>> kit) + ((finc * aid) >>> 16)
+
+and at S13 (all 32-bit arithmetic wraps; ``rate`` keeps 24 bits)::
+
+    pofs <- pofs + pinc
+    freq <- freq + finc
+    tofs <- tofs + oinc
+    rate <- wrap_24(rate + rinc)
+
+A window error leaves ``prev_pred`` and the loop fields unchanged.
+
+Accumulation and records
+------------------------
+
+At S13 a window's first sample starts the accumulators afresh, and every
+sample adds its contribution (valid: ``err`` and ``ref``; window error: one
+to ``werr``). The window's last sample then forms the record from the
+accumulators including itself and from the loop fields after its update, and
+increments ``seq``. If the hold register is still pending, the record is lost
+and ``overrun`` is set; the next record that is kept carries the flag, which
+then clears.
+
+.. list-table:: Record words (64 bits, sent low half first)
+   :header-rows: 1
+
+   * - word
+     - bits 63..32
+     - bits 31..0
+   * - 0
+     - ``seq`` (63..48), ``k`` (44..40), ``overrun`` (32)
+     - ``werr``
+   * - 1
+     - error energy, 56 bits
+     -
+   * - 2
+     - reference energy, 56 bits
+     -
+   * - 3
+     - ``freq``
+     - ``rate``, sign-extended
+   * - 4
+     - tracked delay (bits 39..0), 16.24 reference samples:
+       ``(delay << 24) - tdrift - sext(tofs)`` with ``tdrift`` and ``delay``
+       read at S13
+     -
+   * - 5
+     - ``seq`` (63..48)
+     - ``pofs``

@@ -1,0 +1,7 @@
+// Tiber-TQM sizing
+package tqm_pkg;
+
+  // beam contexts per lane, chosen at the first synthesis
+  localparam int CONTEXTS = 6;
+
+endpackage
