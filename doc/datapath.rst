@@ -204,9 +204,13 @@ and ``k = p[39:24]``, ``mu = p[23:12]`` (unsigned, 12 bits). The sample needs
 taps ``k-1``, ``k``, ``k+1`` and ``k+2``. S1 then updates::
 
     ocnt   <- ocnt + 1
-    tdrift <- tdrift + 2^23 + sext(rate)
+    tdrift <- tdrift + sext(rate)
     nco    <- nco + freq
     wcnt   <- (wcnt == 2^k - 1) ? 0 : wcnt + 1
+
+The nominal half reference sample per observed sample comes from ``ocnt``
+alone, so ``tdrift`` holds only the accumulated rate and the tracked delay of
+the record stays near the true delay.
 
 The rotation angle of the sample is ``theta = nco + pofs``, with the ``nco``
 and ``pofs`` values read at S1 before the update.
@@ -272,6 +276,9 @@ Gain, error and energies
     e    = obs - pred                       (17 bits)
     err  = eI^2 + eQ^2
     ref  = predI^2 + predQ^2
+
+The 12-bit observed sample enters this step as ``obs = obs_in << 4``, so
+both signals share the 16-bit scale and a ``GAIN`` of 0.6073 is unity.
 
 Tracking loops
 --------------
