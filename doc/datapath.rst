@@ -29,7 +29,11 @@ stage than it is read lags by the samples still in flight. The reference
 model is cycle-timed to reproduce this.
 
 Every field has exactly one writer stage. While a context is disabled, all of
-its fields are held at their start values, shown in the last column.
+its fields are held at their start values, shown in the last column. A stage
+writes a field only while the context is enabled in that cycle, so samples
+still in flight after a disable change nothing. They do write again if the
+context is enabled before they leave the pipeline, so keep a context disabled
+for at least 16 cycles before you enable it again.
 
 .. list-table:: Context fields
    :header-rows: 1
@@ -182,6 +186,13 @@ before the reference mark is not taken, so the two counts always start at
 marks of the same subframe, provided that the delay between the links is
 below one subframe.
 
+The beam number and the enable are checked at S1 for an observed sample and
+at R1 for a reference sample, and a dropped sample counts in ``DROPS`` in
+that cycle. Two drops in one cycle add two, and a ``DROPS`` write in the same
+cycle wins over the count. Writing ``CTRL`` with the enable set to an enabled
+context changes nothing. A ``FREQ0`` or ``RATE0`` write to a disabled context
+becomes the start value of ``freq`` or ``rate`` at once.
+
 Window and settings
 -------------------
 
@@ -190,7 +201,8 @@ sample. ``wcnt`` counts them at S1. The first sample of each window (``wcnt``
 = 0) copies every programmed setting into the active set at S1. The delay is
 used at S1 by that same sample. The other active settings are read at the
 stage that uses them, so samples of the previous window that are still in
-flight read the new values.
+flight read the new values. ``gain`` is read at S11, the loop shifts and
+``aid`` at S12, and ``k`` and ``delay`` for the record at S13.
 
 Tap position and the tap cache
 ------------------------------
@@ -230,13 +242,15 @@ A tap ``j`` may be read only if it lies in the written window as seen at S1::
 
 The four-sample guard keeps port B away from the address that port A writes
 while the read is in flight. If the chosen tap is outside the window, nothing
-is read and ``ccnt`` becomes 0. The sample is *valid* if, after the update,
+is read and ``ccnt`` becomes 0, while ``ctop`` still takes its new value. The sample is *valid* if, after the update,
 ``ccnt = 4`` and ``ctop = need``. A sample that is not valid is a window
 error: it counts in ``werr`` and changes neither the energies nor the loops.
 
 Context ``c`` uses SRAM ``c mod 3``, address ``{c div 3, (rofs + j) mod 256}``.
-The read data reach the cache at S4, which shifts the new tap in (or starts
-afresh on a restart) and hands the four taps to the resampler.
+The read data reach the cache at S4, which shifts the new tap in and hands
+the four taps to the resampler. A restart shifts its tap in the same way, and
+the older taps stay in the cache until they are shifted out, although
+``ccnt`` no longer counts them.
 
 Farrow resampler
 ----------------
@@ -310,9 +324,12 @@ At S13 a window's first sample starts the accumulators afresh, and every
 sample adds its contribution (valid: ``err`` and ``ref``; window error: one
 to ``werr``). The window's last sample then forms the record from the
 accumulators including itself and from the loop fields after its update, and
-increments ``seq``. If the hold register is still pending, the record is lost
+increments ``seq``, so the first record of a context carries ``seq`` = 0.
+If the hold register is still pending, the record is lost
 and ``overrun`` is set; the next record that is kept carries the flag, which
 then clears.
+
+Bits that the table below does not name are zero.
 
 .. list-table:: Record words (64 bits, sent low half first)
    :header-rows: 1
