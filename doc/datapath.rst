@@ -264,6 +264,45 @@ are ``xm = x[k-1]``, ``x0``, ``x1``, ``x2`` (16 bits each)::
     t  = ((c2 * mu) >>> 12) + c1
     y  = sat_18(((t * mu) >>> 12) + x0)
 
+Interpolation floor
+~~~~~~~~~~~~~~~~~~~
+
+The 4.5 MHz carrier fills 59 % of the reference Nyquist band, so the
+parabolic resampler sets the error floor of the lane. The table gives the
+interpolation error of a QPSK test carrier at 12 dB back-off
+against a windowed-sinc reference, in band (within 2.25 MHz) and in total,
+and the EVM that a perfect transmitter reads through the whole fixed-point
+datapath at ``k`` = 12 with the loop settings below and a 20 ppm drift that
+sweeps ``mu``.
+
+.. list-table:: Interpolation error and EVM floor
+   :header-rows: 1
+
+   * - alpha
+     - in-band error
+     - total error
+     - EVM floor
+   * - 3/8
+     - 2.20 %
+     - 2.60 %
+     - 2.95 %
+   * - 7/16
+     - 2.36 %
+     - 3.01 %
+     - 3.33 %
+   * - 1/2
+     - 3.56 %
+     - 4.46 %
+     - 4.84 %
+   * - 0.398 (best on a 1/256 grid)
+     - 2.09 %
+     - 2.57 %
+     -
+
+The best value is within 0.1 point of 3/8, so alpha stays 3/8. Note that the
+floor of about 3 % lies close to the 3.5 % EVM limit of 256QAM. You can repeat
+the study with ``python3 model/analysis.py farrow``.
+
 Rotator
 -------
 
@@ -316,6 +355,60 @@ and at S13 (all 32-bit arithmetic wraps; ``rate`` keeps 24 bits)::
     rate <- wrap_24(rate + rinc)
 
 A window error leaves ``prev_pred`` and the loop fields unchanged.
+
+The detectors use the sign of the prediction, so the loop gains scale with the
+signal level. For a 2 GHz carrier, ``LOOP`` = 0x11080800 (``kpp`` = 0,
+``kip`` = 8, ``kpt`` = 8, ``kit`` = 17) and ``AID`` = 1 lock a beam within
+2,000 observed samples. In a sweep of 72 cases (start phase 0, 1.5 and 3 rad,
+fractional delay 0.2, 0.5 and 0.8, residual frequency 0, 30 kHz and ±60 kHz
+with the matching drift, 10 dB and 18 dB back-off), every window after the
+first 1,792 samples reads below 4 %. ``AID`` = 1 is the nearest step to the
+exact coupling of 0.98 at 2 GHz, and the timing loop tracks 30 ppm without it
+as well. Because every shift rounds toward minus infinity, the integral
+paths carry a bias of about half an LSB per sample, which leaves the ``rate``
+field about 60 ppm below the true drift at these settings. The tracked delay
+of the record is not affected. You can repeat the study with
+``python3 model/analysis.py loops`` and the sweep with
+``python3 model/analysis.py sweep``.
+
+.. list-table:: Loop study, windows of 256 samples
+   :header-rows: 1
+
+   * - case
+     - lock after (samples)
+     - EVM
+     - frequency read
+     - tracked delay at the end
+   * - ``FREQ0`` = 60 kHz, ``RATE0`` = 30 ppm preset, delay 5.62
+     - 1,280
+     - 2.60 %
+     - 59,999 Hz
+     - 5.254 (true 5.255)
+   * - pull-in from 0 to 1 kHz, 0.5 ppm, delay 3.3
+     - 1,024
+     - 2.94 %
+     - 1,001 Hz
+     - 3.291 (true 3.294)
+   * - pull-in to 20 kHz, 10 ppm, delay 3.5
+     - 1,280
+     - 2.47 %
+     - 20,005 Hz
+     - 3.378 (true 3.378)
+   * - pull-in to 60 kHz, 30 ppm, delay 7.81
+     - 1,536
+     - 2.65 %
+     - 60,003 Hz
+     - 7.447 (true 7.445)
+   * - pull-in to -60 kHz, -30 ppm, delay 7.19
+     - 1,024
+     - 2.66 %
+     - -59,996 Hz
+     - 7.552 (true 7.555)
+   * - pull-in to 40 kHz, 20 ppm, 6 dB lower level
+     - 1,536
+     - 2.85 %
+     - 40,002 Hz
+     - 4.157 (true 4.157)
 
 Accumulation and records
 ------------------------

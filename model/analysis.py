@@ -2,6 +2,7 @@
 
 import argparse
 import sys
+from multiprocessing import Pool
 from pathlib import Path
 
 import numpy as np
@@ -136,7 +137,7 @@ def loop_study(args):
     ]
     kpp, kip, kpt, kit = LOOP
     print(f"LOOP = 0x{kit << 24 | kpt << 16 | kip << 8 | kpp:08X}, AID = {AID}, windows of 256")
-    print(f"{'case':<28} {'lock':>6} {'EVM %':>6} {'freq Hz':>9} {'rate ppm':>9} {'delay':>8}")
+    print(f"{'case':<28} {'lock':>6} {'EVM %':>6} {'freq Hz':>9} {'rate ppm':>9} {'delay':>8} {'true':>8}")
     for name, observed, settings in cases:
         settings = dict(settings, k=8)
         records = run_beam(observed, settings, args.windows * 16, seed=args.seed)
@@ -146,19 +147,42 @@ def loop_study(args):
         lock = next((index for index in range(len(records))
                      if all(r["evm"] < 1.5 * tail for r in records[index:])), len(records))
         settled = records[lock + 2:] or records[-1:]
+        true = observed["delay"] + observed["drift_ppm"] * 1e-6 * 128 * len(records)
         print(f"{name:<28} {256 * (lock + 1):6d} {np.mean([r['evm'] for r in settled]):6.2f} "
               f"{np.mean([r['freq_hz'] for r in settled]):9.1f} "
-              f"{np.mean([r['rate_ppm'] for r in settled]):9.2f} {settled[-1]['delay']:8.4f}")
+              f"{np.mean([r['rate_ppm'] for r in settled]):9.2f} {settled[-1]['delay']:8.4f} {true:8.4f}")
+
+
+def sweep_case(case):
+    phase, fraction, freq_hz, backoff_db = case
+    records = run_beam({"delay": 6 + fraction, "drift_ppm": -freq_hz / CARRIER * 1e6,
+                        "freq_hz": freq_hz, "phase": phase, "backoff_db": backoff_db},
+                       {"delay": 6, "k": 8}, 14)
+    return case, max(r["evm"] for r in records[7:])
+
+
+def loop_sweep(args):
+    # every window after 1,792 samples must read below 4 %
+    cases = [(phase, fraction, freq_hz, backoff_db)
+             for phase in (0.0, 1.5, 3.0) for fraction in (0.2, 0.5, 0.8)
+             for freq_hz in (0.0, 30e3, 60e3, -60e3) for backoff_db in (10.0, 18.0)]
+    failed = 0
+    with Pool(4) as pool:
+        for case, worst in pool.imap(sweep_case, cases):
+            failed += worst >= 4.0
+            print(f"phase {case[0]:3.1f} rad, delay +{case[1]:.1f}, {case[2] / 1e3:5.0f} kHz, "
+                  f"{case[3]:4.1f} dB back-off: worst EVM {worst:6.2f} %", flush=True)
+    print(f"sweep: {len(cases) - failed} of {len(cases)} cases locked")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("study", choices=["farrow", "loops"])
+    parser.add_argument("study", choices=["farrow", "loops", "sweep"])
     parser.add_argument("--samples", type=int, default=1 << 16)
     parser.add_argument("--windows", type=int, default=6)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
-    farrow_study(args) if args.study == "farrow" else loop_study(args)
+    {"farrow": farrow_study, "loops": loop_study, "sweep": loop_sweep}[args.study](args)
 
 
 if __name__ == "__main__":
