@@ -307,7 +307,6 @@ class LaneModel:
             ctop = (k - 1) & M16
             ccnt = 1
             tap = ctop
-        restart = ccnt == 1 and tap is not None
         if tap is not None:
             if wrap(st.ridx - 1 - tap, 16) < 0 or \
                     wrap(st.ridx - 1 - tap, 16) >= min(st.fill, 252):
@@ -323,7 +322,7 @@ class LaneModel:
         if tap is not None:
             sample["data"] = self.sram[c][(st.rofs + tap) & 255]
         sample.update(p=p, k=k, mu=mu, theta=theta, first=first, last=last,
-                      restart=restart, valid=(ccnt == 4 and ctop == need))
+                      valid=(ccnt == 4 and ctop == need))
         return 0
 
     def _stage4(self, sample, writes):

@@ -11,8 +11,8 @@ SUBCARRIERS = 300
 SUBFRAME = 7680
 
 
+# 16-bit reference at 7.68 Msps, OFDM with 300 subcarriers of 15 kHz
 def reference(count, seed=0, backoff_db=12.0, modulation="qpsk", first=0):
-    """16-bit reference samples for indices first .. first + count - 1."""
     rng = np.random.default_rng(seed)
     symbols = (count + FFT + CP - 1) // (FFT + CP) + 2
 
@@ -40,8 +40,8 @@ def reference(count, seed=0, backoff_db=12.0, modulation="qpsk", first=0):
     return i, q
 
 
+# windowed-sinc value at fractional array positions, about -59 dB error at half a sample
 def interpolate(ref_i, ref_q, positions, half_length=32):
-    """Windowed-sinc values of the reference at fractional indices into the arrays."""
     base = np.floor(positions).astype(np.int64)
     frac = positions - base
     offsets = np.arange(-half_length + 1, half_length + 1)
@@ -55,14 +55,11 @@ def interpolate(ref_i, ref_q, positions, half_length=32):
     return np.sum(np.where(inside, signal * weight, 0), axis=1)
 
 
+# Observed sample n (counted from the observed mark) is the reference at index
+# n / 2 - delay(n), with the delay growing by drift_ppm of the elapsed time,
+# rotated by freq_hz and phase, and scaled by gain from 16 to 12 bits.
 def observed(ref_i, ref_q, count, ref_first=0, first=0, delay=0.0, drift_ppm=0.0,
-             freq_hz=0.0, phase=0.0, gain=1.0, noise_db=None, seed=0, exact=False):
-    """12-bit observed samples for indices first .. first + count - 1.
-
-    Observed sample n is the reference at index n / 2 - delay(n), where the
-    delay grows by drift_ppm of the elapsed time, rotated by freq_hz and phase
-    and scaled by gain from the 16-bit to the 12-bit scale.
-    """
+             freq_hz=0.0, phase=0.0, gain=1.0, noise_db=None, seed=0):
     n = np.arange(first, first + count, dtype=np.float64)
     elapsed = n / 2
     position = elapsed - delay - drift_ppm * 1e-6 * elapsed
@@ -72,20 +69,17 @@ def observed(ref_i, ref_q, count, ref_first=0, first=0, delay=0.0, drift_ppm=0.0
         rng = np.random.default_rng(seed + 7919)
         rms = np.sqrt(np.mean(np.abs(signal) ** 2)) * 10 ** (noise_db / 20)
         signal += rms / np.sqrt(2) * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
-    if exact:
-        return signal
     i = np.clip(np.round(signal.real), -2048, 2047).astype(np.int64)
     q = np.clip(np.round(signal.imag), -2048, 2047).astype(np.int64)
     return i, q
 
 
+# Per-cycle (obs, ref) link words for beams that share one lane. Each beam is
+# a dict with beam, ref_i, ref_q, ref_first, obs_i, obs_q and obs_first. The
+# observed mark follows the reference mark by lead reference samples, which
+# keeps the taps inside the window for lead + delay up to about 240. A busy
+# link delays a sample to the next free cycle.
 def interleave(beams, cycles, lead=8):
-    """Per-cycle (obs, ref) link inputs for beams sharing one lane.
-
-    Each beam is a dict with beam, ref_i, ref_q, ref_first, obs_i, obs_q and
-    obs_first. The reference runs lead reference samples ahead of the observed
-    link; a link that is busy delays the sample to the next free cycle.
-    """
     ref_period = CLOCK / REF_RATE
     obs_period = CLOCK / OBS_RATE
     due = {"ref": [], "obs": []}
