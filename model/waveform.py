@@ -77,7 +77,8 @@ def observed(ref_i, ref_q, count, ref_first=0, first=0, delay=0.0, drift_ppm=0.0
 # Per-cycle (obs, ref) link words for beams that share one lane. Each beam is
 # a dict with beam, ref_i, ref_q, ref_first, obs_i, obs_q and obs_first. The
 # observed mark follows the reference mark by lead reference samples, which
-# keeps the taps inside the window for lead + delay up to about 240. A busy
+# keeps the taps inside the window for lead + delay up to about 240, given
+# reference samples from index -(delay + 4) on. A busy
 # link delays a sample to the next free cycle.
 def interleave(beams, cycles, lead=8):
     ref_period = CLOCK / REF_RATE
