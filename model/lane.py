@@ -348,7 +348,7 @@ class LaneModel:
         pi = sat((ri * gain) >> 16, 16)
         pq = sat((rq * gain) >> 16, 16)
         sample["pred"] = (pi, pq)
-        sample["e"] = ((sample["i"] << 4) - pi, (sample["q"] << 4) - pq)
+        sample["e"] = ((wrap(sample["i"], 12) << 4) - pi, (wrap(sample["q"], 12) << 4) - pq)
 
     def _stage12(self, sample, writes):
         if not sample["valid"]:
@@ -432,7 +432,8 @@ class LaneModel:
         if c >= self.contexts or not self.enable[c]:
             return 1
         st = self.ctx[c]
-        writes.append((c, self.sram[c], None, (st.wa, (ref["i"], ref["q"]))))
+        word = (wrap(ref["i"], 16), wrap(ref["q"], 16))
+        writes.append((c, self.sram[c], None, (st.wa, word)))
         writes.append((c, st, "wa", (st.wa + 1) & 255))
         writes.append((c, st, "fill", min(st.fill + 1, 256)))
         if st.ref_started:
