@@ -242,7 +242,8 @@ A tap ``j`` may be read only if it lies in the written window as seen at S1::
 
 The four-sample guard keeps port B away from the address that port A writes
 while the read is in flight. If the chosen tap is outside the window, nothing
-is read and ``ccnt`` becomes 0, while ``ctop`` still takes its new value. The sample is *valid* if, after the update,
+is read and ``ccnt`` becomes 0, while ``ctop`` still takes its new value.
+The sample is *valid* if, after the update,
 ``ccnt = 4`` and ``ctop = need``. A sample that is not valid is a window
 error: it counts in ``werr`` and changes neither the energies nor the loops.
 
@@ -364,7 +365,8 @@ fractional delay 0.2, 0.5 and 0.8, residual frequency 0, 30 kHz and ±60 kHz
 with the matching drift, 10 dB and 18 dB back-off), every window after the
 first 1,792 samples reads below 4 %. ``AID`` = 1 is the nearest step to the
 exact coupling of 0.98 at 2 GHz, and the timing loop tracks 30 ppm without it
-as well. Because every shift rounds toward minus infinity, the integral
+as well. A drift is given here as the timing rate, positive when the delay
+shrinks. Because every shift rounds toward minus infinity, the integral
 paths carry a bias of about half an LSB per sample, which leaves the ``rate``
 field about 60 ppm below the true drift at these settings. The tracked delay
 of the record is not affected. You can repeat the study with
