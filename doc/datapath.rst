@@ -343,10 +343,15 @@ For a valid sample, at S12 with ``prev_pred`` read and then replaced by
     pd = eQ * sgn(predI) - eI * sgn(predQ)
     dI = predI - prev_predI,  dQ = predQ - prev_predQ
     td = eI * sgn(dI) + eQ * sgn(dQ)
-    pinc = (sext32(pd) << 12) >>> kpp
-    finc = (sext32(pd) << 12) >>> kip
-    oinc = (sext32(td) << 12) >>> kpt
-    rinc = ((sext32(td) << 12) >>> kit) + ((finc * aid) >>> 16)
+    pinc = rnd(sext32(pd) << 12, kpp)
+    finc = rnd(sext32(pd) << 12, kip)
+    oinc = rnd(sext32(td) << 12, kpt)
+    rinc = rnd(sext32(td) << 12, kit) + ((finc * aid) >>> 16)
+
+where ``rnd(v, n)`` is ``(v + 2^(n-1)) >>> n`` for ``n > 0`` and ``v`` for
+``n = 0``. The increments are rounded, not truncated, because a truncated
+increment biases each integrator by half an LSB a sample, and the timing loop
+would then hold the drift in ``tofs`` and report a ``rate`` tens of ppm off.
 
 and at S13 (all 32-bit arithmetic wraps; ``rate`` keeps 24 bits)::
 

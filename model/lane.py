@@ -29,6 +29,13 @@ def sat(value, bits):
     return top if value > top else (-top - 1 if value < -top - 1 else value)
 
 
+def round_shift(value, shift):
+    # round half up, so the loop integrators carry no bias
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
 def sgn(value):
     return 1 if value >= 0 else -1
 
@@ -362,12 +369,12 @@ class LaneModel:
         writes.append((c, st, "prev_pred", (pi, pq)))
         pd = eq * sgn(pi) - ei * sgn(pq)
         td = ei * sgn(pi - prev_i) + eq * sgn(pq - prev_q)
-        finc = wrap((pd << 12) >> act.kip, 32)
+        finc = wrap(round_shift(pd << 12, act.kip), 32)
         sample["pd"], sample["td"] = pd, td
-        sample["pinc"] = wrap((pd << 12) >> act.kpp, 32)
+        sample["pinc"] = wrap(round_shift(pd << 12, act.kpp), 32)
         sample["finc"] = finc
-        sample["oinc"] = wrap((td << 12) >> act.kpt, 32)
-        sample["rinc"] = wrap(((td << 12) >> act.kit) + ((finc * act.aid) >> 16), 32)
+        sample["oinc"] = wrap(round_shift(td << 12, act.kpt), 32)
+        sample["rinc"] = wrap(round_shift(td << 12, act.kit) + ((finc * act.aid) >> 16), 32)
 
     def _stage13(self, sample, writes):
         c = sample["context"]
