@@ -1,0 +1,13 @@
+Tiber-TQM
+=========
+
+.. toctree::
+
+   plan
+   interface
+   datapath
+   top
+   constraints
+   floorplan
+   verification
+   design_review
