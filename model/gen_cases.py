@@ -12,8 +12,8 @@ import numpy as np
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model import waveform
-from model.analysis import AID, LOOP
+from model import aclr, waveform
+from model.analysis import AID, LOOP, decode
 from model.lane import (AID as AID_REG, CTRL, DELAY, DROPS, FREQ0, GAIN, INFO, LOOP as LOOP_REG,
                         RATE0, WINDOW, LaneModel)
 
@@ -25,6 +25,7 @@ CASES = ROOT / "tests" / "cases"
 OP_END, OP_HEAD, OP_WRITE, OP_READ, OP_READ2, OP_RESET = 0x00, 0x01, 0x02, 0x03, 0x04, 0x05
 OP_RDREC, OP_WAITREC, OP_IRQ, OP_NREC, OP_FIGURE, OP_INFO = 0x06, 0x07, 0x08, 0x09, 0x0A, 0x0B
 OP_SEQCHK, OP_SWEEP, OP_STEP, OP_POLL, OP_FILL, OP_CUT = 0x0C, 0x0D, 0x0E, 0x0F, 0x10, 0x11
+OP_PENDING = 0x12
 MAGIC = 0x7A4D
 
 # APB map
@@ -40,6 +41,7 @@ RESET_VALUES = {CTRL: 0, WINDOW: 8, GAIN: 0x9B78, DELAY: 0, LOOP_REG: 0x1818100C
 # timing of the testbench against the design, in clk cycles
 PERIOD_NS = 8.695
 APB_COST = 30          # a generous estimate of one APB access
+LAND_EARLIEST = 0      # first cycle after a timed access starts at which a lane may see it
 APB_SLACK = 40         # added to the estimate to form the deadline of an access
 RECORD_LATENCY = 200   # from a window's last sample to the record's last word on res_*
 RELEASE_QUIET = (8, 32)
@@ -114,6 +116,20 @@ class Case:
                 raise CaseError(f"{self.name}: lane {lane} {side} link used twice in cycle {cycle}")
             link[cycle] = (beam, n in marks, base + n)
 
+    def truncate(self, lane, last):
+        """Drop a lane's samples after cycle last."""
+        for link in (self.obs[lane], self.ref[lane]):
+            for cycle in [cycle for cycle in link if cycle > last]:
+                del link[cycle]
+        self.records = None
+
+    def truncate_between(self, first, last):
+        """Drop every sample from cycle first to cycle last."""
+        for link in self.obs + self.ref:
+            for cycle in [cycle for cycle in link if first <= cycle <= last]:
+                del link[cycle]
+        self.records = None
+
     def busy_between(self, lanes, first, last):
         return [(lane, cycle) for lane in lanes for cycle in range(first, last + 1)
                 if cycle in self.obs[lane] or cycle in self.ref[lane]]
@@ -125,12 +141,14 @@ class Case:
     # program
 
     def add(self, op, cost=0):
+        if op.write:
+            self.records = None
         if op.at:
             if op.at < self.floor:
                 raise CaseError(f"{self.name}: operation at cycle {op.at} after one at {self.floor}")
             self.floor = op.at
             self.cursor = max(self.cursor, op.at)
-        op.early = self.floor
+        op.early = self.floor + (LAND_EARLIEST if op.at else 0)
         self.cursor += cost
         if cost:
             op.deadline = self.cursor + APB_SLACK
@@ -144,14 +162,14 @@ class Case:
         return self.add(Op(OP_READ, at, arg=err | (2 if anyerr else 0), addr=addr, data=data, aux=mask), APB_COST)
 
     def lane_write(self, lane, reg, data, at=0):
-        op = self.write(lane_addr(lane, reg), data, at)
+        op = Op(OP_WRITE, at, addr=lane_addr(lane, reg), data=data)
         op.write = (lane, reg, data & 0xFFFFFFFF)
-        return op
+        return self.add(op, APB_COST)
 
     def lane_read(self, lane, reg, mask=0xFFFFFFFF, at=0):
-        op = self.read(lane_addr(lane, reg), 0, mask, at)
+        op = Op(OP_READ, at, addr=lane_addr(lane, reg), aux=mask)
         op.probe = (lane, reg)
-        return op
+        return self.add(op, APB_COST)
 
     def configure(self, lane, context, settings, enable=True, at=0):
         for reg in (WINDOW, GAIN, DELAY, LOOP_REG, AID_REG, FREQ0, RATE0):
@@ -487,7 +505,583 @@ def idle(contexts):
     return case
 
 
-RUNS = {"workload": workload, "idle": idle}
+def record_summary(case, slots):
+    """Lines that decode the records of some slots, for the generator's printout."""
+    records = case.lane_records()
+    for slot in slots:
+        lane, ctx = divmod(slot, 8)
+        found = [decode(words) for _, c, words in records[lane] if c == ctx]
+        case.summary.append(f"slot {slot}: " + ", ".join(
+            f"werr {r['werr']} evm {r['evm']:.1f}% delay {r['delay']:.3f}" for r in found))
+
+
+def align(contexts, seed):
+    """One beam on eight contexts, each enabled at another point of its burst pattern."""
+    case = Case(f"align_{seed}", contexts)
+    rng = np.random.default_rng(20 + seed)
+    instances = [(lane, (lane + 3 * half) % contexts) for lane in range(4) for half in range(2)]
+    observed, settings = beam_settings(rng)
+    observed["noise_db"] = -45.0
+    settings.pop(FREQ0, None)
+    settings.pop(RATE0, None)
+    for lane, ctx in instances:
+        case.configure(lane, ctx, settings, enable=False)
+    start = case.cursor + 64
+
+    # bursts of four observed samples in sixteen cycles, the second instance half a period later
+    period, burst = 16, 4
+    windows = 3
+    pre = 120
+    obs_count = 256 * windows + 24
+    reference = Reference(case, obs_count // 2 + 2 * pre + 120, seed=30 + seed)
+    tables = beam_waveform(case, reference, 0, obs_count, ref_pre=pre, seed=40 + seed, **observed)
+    obs_total, ref_total = tables[1], tables[4]
+    for number, (lane, ctx) in enumerate(instances):
+        shift = (period // 2) * (number % 2)
+        obs_cycles = [start + shift + period * m + j for m in range(obs_total // burst + 1) for j in range(burst)]
+        ref_cycles = [start + shift + period * m + j for m in range(ref_total // 2 + 1) for j in (burst, burst + 2)]
+        place_beam(case, lane, ctx, obs_cycles, ref_cycles, tables)
+
+    # enables spread over the pattern, all well before the reference mark
+    mark = start + period * pre // 2
+    at = start + int(rng.integers(0, period))
+    for number, (lane, ctx) in enumerate(instances):
+        case.lane_write(lane, ctx_reg(ctx, CTRL), 1, at=at)
+        at += APB_COST + APB_SLACK + 3 + 2 * number
+    if at + 16 * period > mark:
+        raise CaseError(f"{case.name}: enables run into the marks")
+
+    records = case.lane_records()
+    first = [words for lane, ctx in instances[:1] for _, c, words in records[lane] if c == ctx]
+    for lane, ctx in instances:
+        mine = [words for _, c, words in records[lane] if c == ctx]
+        if mine != first or len(mine) < windows:
+            raise CaseError(f"{case.name}: lane {lane} context {ctx} differs in the model")
+    done = max(cycle for lane in records for cycle, _, _ in lane)
+    case.floor = done + 20
+    case.cursor = max(case.cursor, done + RECORD_LATENCY)
+    for lane, ctx in instances:
+        case.lane_read(lane, ctx_reg(ctx, CTRL))
+    record_summary(case, [8 * lane + ctx for lane, ctx in instances[:1]])
+    case.end()
+    return case
+
+
+def gating(contexts):
+    """Settings written while every lane is idle, the last context disabled with its record pending,
+    and drops counted with every context off."""
+    case = Case("gating", contexts)
+    rng = np.random.default_rng(13)
+
+    # lane 0: one beam set up from idle, with k = 9, its own gain and delay
+    observed, settings = beam_settings(rng)
+    settings[WINDOW] = 9
+    case.configure(0, 2, settings)
+
+    # lanes 1 to 3 end their windows together; lane 1 carries only its last context
+    plans = []
+    for lane in (1, 2, 3):
+        beams = [contexts - 1] if lane == 1 else list(range(contexts))
+        for beam in beams:
+            beam_observed, beam_set = beam_settings(rng)
+            case.configure(lane, beam, beam_set)
+            plans.append((lane, beam, beam_observed))
+    start = case.cursor + 64
+
+    total = 256 + 24 + 2 * (48 + 8)
+    obs = round_robin(list(range(contexts)), start, total, 6, range(5))
+    ref = round_robin(list(range(contexts)), start, total // 2 + 16, 12, (0, 2, 5, 7, 9))
+    reference = Reference(case, total // 2 + 60 + 37 * 4 * contexts, seed=14)
+    for number, (lane, beam, beam_observed) in enumerate(plans):
+        tables = beam_waveform(case, reference, 37 * number, 256 + 24, seed=60 + number, **beam_observed)
+        place_beam(case, lane, beam, obs[beam], ref[beam], tables)
+        if lane == 1:
+            # nothing after the window's last sample, so the disable may land at any time
+            case.truncate(1, obs[beam][tables[2] + 255])
+
+    # lane 0's beam at one sample in three cycles, with out-of-range and disabled tags between
+    count = 512 * 2 + 24
+    tables = beam_waveform(case, Reference(case, count // 2 + 140, seed=15), 0, count, seed=16, **observed)
+    place_beam(case, 0, 2, list(range(start, start + 3 * tables[1], 3)),
+               list(range(start + 1, start + 6 * tables[4], 6)), tables)
+    junk = rng.integers(-2048, 2048, (2, 4000))
+    base = case.table("obs", junk[0], junk[1])
+    free = [cycle for cycle in range(start, start + 3 * tables[1]) if (cycle - start) % 3 == 2][:3000]
+    tags = [6, 7, 4] if contexts == 6 else [contexts, 7, contexts - 1]
+    for tag in tags:
+        mine = free[tags.index(tag)::3]
+        case.stream(0, "obs", tag, mine, base + 1000 * tags.index(tag))
+
+    # disable lane 1's last context as soon as its window has ended
+    records = case.lane_records()
+    slot = 8 + contexts - 1
+    formed = [cycle for cycle, ctx, _ in records[1] if ctx == contexts - 1][0]
+    case.lane_write(1, ctx_reg(contexts - 1, CTRL), 0, at=formed + 1 - LAND_EARLIEST)
+    case.add(Op(OP_PENDING, arg=slot, data=1))
+    case.wait_record(slot, 1, formed)
+
+    # lane 1 idle: every sample is a drop
+    quiet = max([case.cursor + 40] + [cycle + 40 for link in (case.obs[1], case.ref[1]) for cycle in link])
+    junk = rng.integers(-2048, 2048, (2, 600))
+    base = case.table("obs", junk[0], junk[1])
+    rbase = case.table("ref", junk[0] * 16, junk[1] * 16)
+    for beam in range(8):
+        case.stream(1, "obs", beam, list(range(quiet + beam, quiet + 600, 8)), base + 75 * beam)
+        case.stream(1, "ref", beam, list(range(quiet + 2 * beam, quiet + 600, 16)), rbase + 75 * beam)
+    case.invalidate()
+
+    records = case.lane_records()
+    done = max(cycle for lane in records for cycle, _, _ in lane)
+    case.floor = max(done, quiet + 600) + 20
+    case.cursor = max(case.cursor, done + RECORD_LATENCY, quiet + 700)
+    for lane in range(4):
+        case.lane_read(lane, lane_reg(DROPS))
+    case.lane_read(0, ctx_reg(2, WINDOW))
+    case.lane_read(1, ctx_reg(contexts - 1, CTRL))
+    record_summary(case, [2, slot])
+    case.end()
+    return case
+
+
+def refill(contexts):
+    """Records after an enable, after a coarse delay change and after the position leaves the
+    window and comes back."""
+    case = Case("refill", contexts)
+    rng = np.random.default_rng(17)
+    windows = 7
+    count = 256 * windows + 24
+    period = 2
+    plans = []
+    for lane in range(4):
+        observed, settings = beam_settings(rng)
+        observed["noise_db"] = -40.0
+        ctx = (1 + 2 * lane) % contexts
+        case.configure(lane, ctx, settings, enable=lane != 3)
+        plans.append((lane, ctx, observed, settings))
+    start = case.cursor + 64
+
+    reference = Reference(case, count // 2 + 400 + 4 * 200, seed=18)
+    streams = {}
+    for lane, ctx, observed, settings in plans:
+        tables = beam_waveform(case, reference, 200 * lane, count, seed=70 + lane, **observed)
+        obs_cycles = list(range(start + lane, start + lane + period * tables[1], period))
+        ref_cycles = list(range(start + lane + 1, start + lane + 1 + 2 * period * tables[4], 2 * period))
+        if lane == 2:
+            # the reference link stops for 320 cycles, then catches up at one sample a cycle
+            gap = ref_cycles[len(ref_cycles) // 3]
+            fast = 0
+            while fast < sum(1 for c in ref_cycles if gap <= c < gap + 320 + fast):
+                fast += 1
+            ref_cycles = ([c for c in ref_cycles if c < gap] + list(range(gap + 320, gap + 320 + fast))
+                          + [c for c in ref_cycles if c >= gap + 320 + fast])
+        place_beam(case, lane, ctx, obs_cycles, ref_cycles, tables)
+        streams[lane] = obs_cycles
+
+    # window ends do not move with the delay, so take them all from the first model run
+    records = case.lane_records()
+    ends = {lane: [cycle for cycle, c, _ in records[lane] if c == ctx] for lane, ctx, _, _ in plans}
+    changes = []
+
+    # lane 0: coarse delay steps in the middle of windows 2 and 4
+    lane, ctx, _, settings = plans[0]
+    changes.append((ends[lane][1] + 250, lane, ctx_reg(ctx, DELAY), settings[DELAY] + 3))
+    changes.append((ends[lane][3] + 250, lane, ctx_reg(ctx, DELAY), max(settings[DELAY] - 2, 0)))
+
+    # lane 1: the position leaves the window backwards for one window, then returns
+    lane, ctx, _, settings = plans[1]
+    changes.append((ends[lane][1] + 200, lane, ctx_reg(ctx, DELAY), 250))
+    changes.append((ends[lane][2] + 200, lane, ctx_reg(ctx, DELAY), settings[DELAY]))
+
+    # lane 3: enabled in mid-traffic, before its marks
+    lane, ctx, _, settings = plans[3]
+    changes.append((start + 20, lane, ctx_reg(ctx, CTRL), 1))
+
+    for at, lane, reg, value in sorted(changes):
+        case.lane_write(lane, reg, value, at=at)
+
+    records = case.lane_records()
+    done = max(cycle for lane in records for cycle, _, _ in lane)
+    case.floor = done + 20
+    case.cursor = max(case.cursor, done + RECORD_LATENCY)
+    record_summary(case, [8 * lane + ctx for lane, ctx, _, _ in plans])
+    case.end()
+    return case
+
+
+def apb(contexts):
+    """Register map, interrupts, and records read across their rewrite."""
+    case = Case("apb", contexts)
+    rng = np.random.default_rng(19)
+
+    # map and lane window
+    case.read(ID, ID_VALUE)
+    for addr in (0x0018, 0x001C, 0x0038, 0x0FFC, 0x1800, 0x2000, 0x3FFC):
+        case.read(addr, 0, err=1)
+    case.write(0x0018, 0x5A5A5A5A, err=1)
+    case.write(ID, 0, anyerr=True)
+    case.read(ID, ID_VALUE)
+    case.write(IRQ_ENABLE, 0)
+    case.read(IRQ_ENABLE, 0)
+    case.lane_write(2, 6 << 4 | GAIN, 0x1234)
+    case.lane_read(2, 6 << 4 | GAIN)
+    case.lane_write(2, ctx_reg(1, 9), 0x1234)
+    case.lane_read(2, ctx_reg(1, 9))
+    case.lane_read(3, lane_reg(INFO))
+    for lane in range(4):
+        for reg, value in RESET_VALUES.items():
+            if lane == 0 or reg in (GAIN, LOOP_REG):
+                case.lane_read(lane, ctx_reg(contexts - 1 - lane % 2, reg))
+
+    # two beams whose records come at different times
+    plans = [(0, 0, 4), (1, 3, 3)]
+    beams = []
+    for lane, ctx, period in plans:
+        observed, settings = beam_settings(rng)
+        settings[WINDOW] = 8
+        case.configure(lane, ctx, settings)
+        case.lane_read(lane, ctx_reg(ctx, WINDOW))
+        beams.append(observed)
+    start = case.cursor + 64
+    reference = Reference(case, 2000, seed=21)
+    for (lane, ctx, period), observed in zip(plans, beams):
+        count = 256 * (8 if period == 4 else 9) + 24
+        tables = beam_waveform(case, reference, 300 * lane, count, seed=80 + lane, **observed)
+        place_beam(case, lane, ctx, list(range(start + lane, start + lane + period * tables[1], period)),
+                   list(range(start + lane + 1, start + lane + 1 + 2 * period * tables[4], 2 * period)), tables)
+    records = case.lane_records()
+    slots = {0: [c for c, _, _ in records[0]], 11: [c for c, _, _ in records[1]]}
+
+    def quiet(cycle, span):
+        return all(not (cycle - 40 <= c <= cycle + span) for times in slots.values() for c in times)
+
+    # every half of the first record, after the record of slot 0
+    case.wait_record(0, 1, slots[0][0])
+    for word in range(6):
+        case.add(Op(OP_RDREC, arg=0, addr=word), APB_COST)
+        case.add(Op(OP_RDREC, arg=0, addr=8 | word), APB_COST)
+
+    # interrupt status, enable and clear, in a quiet stretch after a record of slot 0
+    n = next(n for n in range(1, len(slots[0])) if quiet(slots[0][n] + 60, 450))
+    case.wait_record(0, n + 1, slots[0][n])
+    seen = {slot for slot, times in slots.items() if any(t < slots[0][n] for t in times)}
+    case.add(Op(OP_IRQ, arg=0))
+    case.read(IRQ_STATUS, 1)
+    case.read(RES_NEW, sum(1 << slot for slot in seen))
+    case.write(IRQ_ENABLE, 1)
+    case.add(Op(OP_IRQ, arg=1))
+    case.write(IRQ_ENABLE, 2)
+    case.add(Op(OP_IRQ, arg=0))
+    case.write(IRQ_ENABLE, 1)
+    case.write(IRQ_STATUS, 1)
+    case.add(Op(OP_IRQ, arg=0))
+    case.read(IRQ_STATUS, 0)
+    case.write(RES_NEW, 1)
+    case.read(RES_NEW, sum(1 << slot for slot in seen - {0}))
+    case.write(RES_NEW, 0xFFFFFFFF)
+    case.read(RES_NEW, 0)
+
+    # read word 0 of a record, let the record be rewritten, then read its high half and word 5
+    n = next(n for n in range(n + 1, len(slots[0]) - 1)
+             if quiet(slots[0][n] + 60, 200) and quiet(slots[0][n + 1] + 60, 300))
+    case.wait_record(0, n + 1, slots[0][n])
+    case.add(Op(OP_RDREC, arg=0, addr=0), APB_COST)
+    case.wait_record(0, n + 2, slots[0][n + 1])
+    case.add(Op(OP_IRQ, arg=1))
+    case.add(Op(OP_RDREC, arg=0, addr=8), APB_COST)
+    case.add(Op(OP_RDREC, arg=0, addr=5), APB_COST)
+    case.add(Op(OP_RDREC, arg=0, addr=8 | 5), APB_COST)
+    case.add(Op(OP_SEQCHK, data=1))
+    case.read(RES_NEW, 1, mask=1)
+
+    # slot 11 through the window too
+    n = next(n for n in range(len(slots[11])) if quiet(slots[11][n] + 60, 400))
+    case.wait_record(11, n + 1, slots[11][n])
+    for word in range(6):
+        case.add(Op(OP_RDREC, arg=11, addr=word), APB_COST)
+        case.add(Op(OP_RDREC, arg=11, addr=8 | word), APB_COST)
+
+    done = max(cycle for lane in records for cycle, _, _ in lane)
+    case.floor = max(case.floor, done + 20)
+    case.cursor = max(case.cursor, done + RECORD_LATENCY)
+    case.end()
+    return case
+
+
+def fullscale(contexts):
+    """Reference at full scale on the diagonals, rotated through every angle."""
+    case = Case("fullscale", contexts)
+    rng = np.random.default_rng(22)
+    windows = 4
+    count = 256 * windows + 24
+    plans = []
+    for lane in range(4):
+        ctx = (contexts - 1 - lane) % contexts
+        gain = [0.7, 0.9, 0.6, 0.7][lane]
+        observed = {"delay": 2.6 + lane, "drift_ppm": 5.0, "freq_hz": [55e3, -48e3, 31e3, -60e3][lane],
+                    "phase": 0.7 * lane, "gain": gain, "noise_db": -50.0}
+        # the last lane's gain saturates the prediction
+        settings = {GAIN: 0xFFFF if lane == 3 else round(gain * 0x9B78), DELAY: 2 + lane, LOOP_REG: LOOP_VALUE,
+                    AID_REG: AID & 0xFFFF, FREQ0: round(observed["freq_hz"] / waveform.OBS_RATE * 2 ** 32) & 0xFFFFFFFF}
+        case.configure(lane, ctx, settings)
+        plans.append((lane, ctx, observed))
+    start = case.cursor + 64
+    reference = Reference(case, count // 2 + 400 + 4 * 100, seed=23, full_scale=True)
+    for lane, ctx, observed in plans:
+        tables = beam_waveform(case, reference, 100 * lane, count, seed=90 + lane, **observed)
+        place_beam(case, lane, ctx, list(range(start + lane, start + lane + 2 * tables[1], 2)),
+                   list(range(start + lane + 1, start + lane + 1 + 4 * tables[4], 4)), tables)
+    records = case.lane_records()
+    done = max(cycle for lane in records for cycle, _, _ in lane)
+    case.floor = done + 20
+    case.cursor = max(case.cursor, done + RECORD_LATENCY)
+    record_summary(case, [8 * lane + ctx for lane, ctx, _ in plans])
+    case.end()
+    return case
+
+
+def capture(contexts):
+    """A capture of one beam, its ACLR energies, and capture reads while ACLR runs."""
+    case = Case("capture", contexts)
+    rng = np.random.default_rng(24)
+    lane, ctx = 2, 1 % contexts
+    slot = 8 * lane + ctx
+    observed, settings = beam_settings(rng)
+    case.configure(lane, ctx, settings)
+    other_observed, other_settings = beam_settings(rng)
+    case.configure(0, 0, other_settings)
+    case.write(IRQ_ENABLE, 2)
+    start = case.cursor + 64
+
+    # the captured beam at one sample in two cycles, another beam on lane 0
+    count = 2600
+    reference = Reference(case, count // 2 + 600, seed=25)
+    tables = beam_waveform(case, reference, 0, count, seed=26, **observed)
+    obs_cycles = list(range(start, start + 2 * tables[1], 2))
+    ref_cycles = list(range(start + 1, start + 1 + 4 * tables[4], 4))
+    other = beam_waveform(case, reference, 300, 1024 + 24, seed=27, **other_observed)
+    place_beam(case, 0, 0, list(range(start, start + 3 * other[1], 3)),
+               list(range(start + 1, start + 1 + 6 * other[4], 6)), other)
+
+    # arm in a pause of the captured beam, so the first captured sample is known
+    pause = obs_cycles[600]
+    arm = case.write(CAP_CTRL, 1 << 8 | slot, at=pause)
+    length = arm.deadline + 8 - pause
+    obs_cycles = obs_cycles[:600] + [c + length for c in obs_cycles[600:]]
+    ref_cycles = [c if c < pause else c + length for c in ref_cycles]
+    place_beam(case, lane, ctx, obs_cycles, ref_cycles, tables)
+    index = tables[0] + 600
+    samples = [tuple(v) for v in case.tables["obs"][index:index + aclr.SAMPLES]]
+    energies = aclr.energies(samples)
+    case.summary.append(f"captured from cycle {obs_cycles[600]}, energies {energies}")
+
+    # running, a second arm ignored, then ACLR with capture reads refused
+    case.read(CAP_STATUS, 1, mask=0x7)
+    case.read(CAP_CTRL, 1 << 8 | slot, mask=0x100)
+    case.write(CAP_CTRL, 1 << 8 | 0)
+    case.add(Op(OP_POLL, addr=CAP_STATUS, data=2, aux=0x7))
+    case.read(CAPTURE, 0, err=1)
+    case.read(CAPTURE + 4 * 1023, 0, err=1)
+    case.read(CAP_STATUS, 2, mask=0x7)
+    case.add(Op(OP_POLL, addr=CAP_STATUS, data=4, aux=0x7))
+    case.add(Op(OP_IRQ, arg=1))
+    case.read(IRQ_STATUS, 2, mask=2)
+    for band, energy in enumerate(energies):
+        case.read(ACLR + 8 * band, energy & 0xFFFFFFFF)
+        case.read(ACLR + 8 * band + 4, energy >> 32)
+
+    # the captured samples, {q, i} sign-extended
+    chosen = sorted(set(list(range(8)) + list(range(504, 520)) + list(range(1016, 1024))
+                        + [int(n) for n in rng.choice(1024, 40, replace=False)]))
+    for n in chosen:
+        i, q = samples[n]
+        case.read(CAPTURE + 4 * n, (q & 0xFFFF) << 16 | (i & 0xFFFF))
+    case.write(IRQ_STATUS, 2)
+    case.add(Op(OP_IRQ, arg=0))
+
+    records = case.lane_records()
+    done = max(cycle for found in records for cycle, _, _ in found)
+    case.floor = max(case.floor, done + 20)
+    case.cursor = max(case.cursor, done + RECORD_LATENCY)
+    case.end()
+    return case
+
+
+def random_state(case, rng, lanes_busy, start, length):
+    """Random settings and enables, beams with records, and stray samples on every lane."""
+    written = {}
+    for lane in range(4):
+        for ctx in rng.choice(case.contexts, 2, replace=False):
+            ctx = int(ctx)
+            for reg in rng.choice([WINDOW, GAIN, DELAY, LOOP_REG, AID_REG, FREQ0, RATE0], 3, replace=False):
+                reg = int(reg)
+                value = {WINDOW: int(rng.integers(8, 12)), GAIN: int(rng.integers(0x4000, 0xFFFF)),
+                         DELAY: int(rng.integers(0, 12)), LOOP_REG: LOOP_VALUE, AID_REG: int(rng.integers(0, 4)),
+                         FREQ0: int(rng.integers(0, 2 ** 32)), RATE0: int(rng.integers(0, 2 ** 24))}[reg]
+                case.lane_write(lane, ctx_reg(ctx, reg), value)
+                written[(lane, ctx_reg(ctx, reg))] = value
+    beams = []
+    for lane in lanes_busy:
+        ctx = int(rng.integers(case.contexts))
+        observed, settings = beam_settings(rng)
+        settings[WINDOW] = 8
+        case.configure(lane, ctx, settings)
+        written.update({(lane, ctx_reg(ctx, reg)): value for reg, value in settings.items()})
+        beams.append((lane, ctx, observed))
+
+    reference = Reference(case, length // 4 + 400 + 150 * len(beams), seed=int(rng.integers(1000)))
+    for number, (lane, ctx, observed) in enumerate(beams):
+        tables = beam_waveform(case, reference, 150 * number, length // 3 - 200, seed=int(rng.integers(1000)),
+                               **observed)
+        place_beam(case, lane, ctx, list(range(start + lane, start + lane + 3 * tables[1], 3)),
+                   list(range(start + lane + 1, start + lane + 1 + 6 * tables[4], 6)), tables)
+    for lane in range(4):
+        free = [c for c in range(start, start + length) if c not in case.obs[lane]]
+        used = [c for c in free if rng.random() < 0.3]
+        values = rng.integers(-2048, 2048, (2, len(used)))
+        base = case.table("obs", values[0], values[1])
+        tags = rng.integers(0, 8, len(used))
+        for tag in range(8):
+            cycles = [c for c, t in zip(used, tags) if t == tag and not any(
+                b[0] == lane and b[1] == tag for b in beams)]
+            case.stream(lane, "obs", tag, cycles, base + len(used) * 0 + sum(1 for t in tags if t < tag))
+    return written, beams
+
+
+def resets(contexts, seed):
+    """Each reset alone and both together in mid-traffic from a random state, accesses right after
+    each release, and one reset swept over every pclk cycle of a write."""
+    case = Case(f"resets_{seed}", contexts)
+    rng = np.random.default_rng(50 + seed)
+    minimum = 200.0
+
+    # random start state with traffic
+    written, beams = random_state(case, rng, [0, 1, 2, 3], case.cursor + 1500, 2400)
+    written[("irq", IRQ_ENABLE)] = 1
+    case.write(IRQ_ENABLE, 1)
+    case.step(1)
+    start = min(min(link) for link in case.obs if link)
+    records = case.lane_records()
+    times = sorted(cycle for found in records for cycle, _, _ in found)
+
+    def clear_of_records(cycle, before=RESET_QUIET, after=40):
+        return all(not (cycle - before <= t <= cycle + after) for t in times)
+
+    # APB reset alone in mid-traffic, cutting a write that changes nothing
+    at = next(c for c in range(start + 900, start + 2000, 7) if clear_of_records(c, 60, 60))
+    lane, ctx, _ = beams[0]
+    key = (lane, ctx_reg(ctx, GAIN))
+    edge = int(rng.integers(0, 6))
+    cut = Op(OP_CUT, at, arg=2 | edge << 4, addr=lane_addr(*key), data=written[key], aux=int(minimum * 1000))
+    case.add(cut)
+    case.floor = case.cursor = at + int((minimum + 40 * edge + 60) / PERIOD_NS)
+    case.read(lane_addr(*key), written[key])
+    for (lane, reg), value in list(written.items())[:6]:
+        if lane != "irq":
+            case.read(lane_addr(lane, reg), value, mask=(1 << 5) - 1 if reg & 15 == WINDOW else 0xFFFFFFFF)
+    for lane, ctx, _ in beams:
+        case.lane_read(lane, ctx_reg(ctx, CTRL))
+    case.read(IRQ_ENABLE, 1)
+    case.step(2)
+
+    # core reset alone in mid-traffic, cutting a write
+    at = next(c for c in range(case.cursor + 100, start + 2400, 7) if clear_of_records(c))
+    edge = int(rng.integers(0, 6))
+    lane, ctx, _ = beams[1]
+    cut = Op(OP_CUT, at, arg=1 | edge << 4, addr=lane_addr(lane, ctx_reg(ctx, DELAY)), data=77,
+             aux=int(minimum * 1000))
+    case.add(cut)
+    assert_late = at + int((20 * (edge + 2) + 5) / PERIOD_NS) + 1
+    release = assert_late + int(minimum / PERIOD_NS) + 2
+    case.resets.append((1, at, release))
+    case.floor = case.cursor = release
+    case.add(Op(OP_READ2, arg=2, addr=lane_addr(lane, ctx_reg(ctx, DELAY)), data=0, aux=0), APB_COST)
+    case.floor = release + 8
+    for lane in range(4):
+        case.lane_read(lane, lane_reg(DROPS))
+    for (lane, reg), value in list(written.items())[:10]:
+        if lane == "irq":
+            case.read(IRQ_ENABLE, 0)
+        else:
+            case.lane_read(lane, reg)
+    for lane, ctx, _ in beams:
+        case.lane_read(lane, ctx_reg(ctx, CTRL))
+    case.read(IRQ_STATUS, 0)
+    case.read(RES_NEW, 0)
+    core_reset = at
+    case.step(3)
+
+    # an access while the core reset is held completes with an error and no effect
+    at = case.cursor + 20
+    case.add(Op(OP_RESET, at, arg=1 | 4))
+    case.write(lane_addr(3, ctx_reg(0, GAIN)), 0x1357, err=1)
+    case.read(lane_addr(3, ctx_reg(0, GAIN)), 0, err=1)
+    case.write(IRQ_ENABLE, 3, err=1)
+    release = case.cursor + 40
+    case.add(Op(OP_RESET, release, arg=1 | 8))
+    case.resets.append((1, at, release))
+    case.floor = case.cursor = release + 100
+    case.lane_read(3, ctx_reg(0, GAIN))
+    case.read(IRQ_ENABLE, 0)
+    case.step(4)
+
+    # a second random state, then both resets together at their minimum length
+    second = case.cursor + 200
+    case.truncate_between(core_reset + 1, second + 599)
+    written, beams = random_state(case, rng, [int(rng.integers(4))], second + 600, 1500)
+    records = case.lane_records()
+    times = sorted(cycle for found in records for cycle, _, _ in found)
+    at = next(c for c in range(second + 1200, second + 2100, 7) if clear_of_records(c))
+    release = case.reset(3, at, minimum)
+    case.truncate_between(at + 1, 1 << 30)
+    case.floor = case.cursor = release
+    case.read(ID, ID_VALUE)
+    case.floor = release + 8
+    for lane in range(4):
+        case.lane_read(lane, lane_reg(DROPS))
+    for (lane, reg), value in list(written.items())[:8]:
+        if lane != "irq":
+            case.lane_read(lane, reg)
+    case.read(IRQ_ENABLE, 0)
+    case.step(5)
+
+    # the core reset alone at its minimum length, with nothing in flight
+    at = case.cursor + 40
+    release = case.reset(1, at, minimum)
+    case.add(Op(OP_READ2, arg=2, addr=ID, data=ID_VALUE, aux=ID_VALUE), APB_COST)
+    case.read(ID, ID_VALUE)
+    case.step(6)
+
+    # one reset swept over every pclk cycle of a write
+    mode = {1: 1, 2: 2, 3: 3}[seed]
+    sweep = case.add(Op(OP_SWEEP, arg=mode, addr=lane_addr(0, ctx_reg(0, GAIN)), data=RESET_VALUES[GAIN],
+                        aux=int(minimum * 1000)))
+    if mode & 1:
+        # every iteration resets the core; the model sees the first
+        case.resets.append((1, case.cursor, case.cursor + 1))
+    if seed == 2:
+        case.add(Op(OP_FILL, arg=0, data=1))
+        case.add(Op(OP_SWEEP, arg=0x12, addr=lane_addr(0, lane_reg(DROPS)), data=0, aux=1000 * 1000))
+        case.add(Op(OP_FILL, arg=0, data=0))
+    case.cursor += 20000
+    case.end(drain=100)
+    return case
+
+
+RUNS = {
+    "workload": workload,
+    "idle": idle,
+    "align_1": lambda contexts: align(contexts, 1),
+    "align_2": lambda contexts: align(contexts, 2),
+    "gating": gating,
+    "refill": refill,
+    "apb": apb,
+    "fullscale": fullscale,
+    "capture": capture,
+    "resets_1": lambda contexts: resets(contexts, 1),
+    "resets_2": lambda contexts: resets(contexts, 2),
+    "resets_3": lambda contexts: resets(contexts, 3),
+}
+
 
 
 def main():

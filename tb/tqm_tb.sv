@@ -33,6 +33,7 @@ module tqm_tb;
   localparam logic [7:0] OP_POLL    = 8'h0F;
   localparam logic [7:0] OP_FILL    = 8'h10;
   localparam logic [7:0] OP_CUT     = 8'h11;
+  localparam logic [7:0] OP_PENDING = 8'h12;
 
   localparam int APB_TIMEOUT = 400;
   localparam int MAX_FAILS   = 20;
@@ -354,7 +355,8 @@ module tqm_tb;
       if (apb_pready !== 1'b0) fail("apb_pready is unknown");
       waited++;
       if (waited > APB_TIMEOUT) begin
-        fail($sformatf("APB %s of %04h never completed", write ? "write" : "read", addr));
+        if (write) fail($sformatf("APB write of %04h never completed", addr));
+        else fail($sformatf("APB read of %04h never completed", addr));
         break;
       end
       @(posedge pclk);
@@ -661,6 +663,9 @@ module tqm_tb;
     core_reset_pin = 1'b0;
     rst_release_cycle = cycle;
 
+    // the resets runs cover an access right after the release; the others start later
+    #(200.0);
+
     for (pc = 1; pc < PROG_MAX; pc++) begin
       line = prog[pc];
       deadline = line[159:128];
@@ -800,6 +805,13 @@ module tqm_tb;
         end
 
         OP_FILL: fill_on[arg[1:0]] = data[0];
+
+        // the previous access must have ended before this record's last word
+        OP_PENDING: begin
+          if (slot_next[arg[4:0]] >= int'(data))
+            fail($sformatf("slot %0d record %0d was complete before the access ended", arg[4:0], data));
+          else $display("slot %0d record %0d still pending after the access", arg[4:0], data);
+        end
 
         OP_CUT: begin
           cut_write(arg & 8'h03, addr, data, int'(arg[7:4]), real'(aux) / 1000.0, cut_cycle);
