@@ -1,0 +1,53 @@
+# Lane partition, scan capture
+
+# clock
+set period 40.0
+create_clock -name clk -period $period [get_ports clk]
+
+# test controls
+# Hold test_mode high and scan_en low: the raw reset reaches the flops and every flop captures.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] grade.tcl]
+
+# drivers and loads
+# Leave the clock port undriven while block views are written, because
+# write_timing_model would fold its driver into every arc of the view.
+if {[info exists ::writing_views] && $::writing_views} {
+  set driven [all_inputs -no_clocks]
+} else {
+  set driven [all_inputs]
+}
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X $driven
+set_load 0.025 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# observed and reference links
+set links [get_ports {obs_valid obs_sof obs_beam* obs_i* obs_q* ref_valid ref_sof ref_beam* ref_i* ref_q*}]
+set_input_delay {*}$core -max [expr {0.5 * $period}] $links
+set_input_delay {*}$core -min 0.0 $links
+
+# configuration and response links
+set requests [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata* rsp_credit}]
+set_input_delay {*}$core -max [expr {0.5 * $period}] $requests
+set_input_delay {*}$core -min 0.0 $requests
+set responses [get_ports {rsp_valid rsp_kind rsp_tag* rsp_data* busy}]
+set_output_delay {*}$core -max [expr {0.5 * $period}] $responses
+set_output_delay {*}$core -min 0.0 $responses
+
+# scan
+set scan_inputs [get_ports scan_in*]
+set_input_delay {*}$core -max [expr {0.5 * $period}] $scan_inputs
+set_input_delay {*}$core -min 0.0 $scan_inputs
+set_output_delay {*}$core -max [expr {0.5 * $period}] [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+
+# reset
+set_input_delay {*}$core 0.0 [get_ports rst_n]
+# rst_n is asserted at any time and released through a synchronizer, so it
+# gets a bound of one functional core cycle instead of a budget, and no hold check.
+set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

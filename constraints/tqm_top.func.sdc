@@ -1,0 +1,65 @@
+# Monitor top, function mode
+
+# clocks
+create_clock -name clk -period 8.695 [get_ports clk]
+create_clock -name pclk -period 20.0 [get_ports pclk]
+
+# test controls
+# Hold test_mode low: it selects the synchronized resets and keeps scan out of the functional paths.
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] grade.tcl]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.025 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# observed lanes, west
+set_input_delay {*}$core -max 3.75 [get_ports obs*]
+set_input_delay {*}$core -min 0.0 [get_ports obs*]
+
+# reference lanes, east
+set_input_delay {*}$core -max 3.3 [get_ports ref*]
+set_input_delay {*}$core -min 0.0 [get_ports ref*]
+
+# results and interrupt, south
+set results [get_ports {res_* irq}]
+set_output_delay {*}$core -max 4.2 $results
+set_output_delay {*}$core -min 0.0 $results
+
+# APB slave, south
+set requests [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay {*}$apb -max 8.0 $requests
+set_input_delay {*}$apb -min 0.0 $requests
+set responses [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$apb -max 8.0 $responses
+set_output_delay {*}$apb -min 0.0 $responses
+
+# scan, south
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -max 3.478 $scan_inputs
+set_input_delay {*}$core -min 0.0 $scan_inputs
+set_output_delay {*}$core -max 3.478 [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+
+# resets
+set_input_delay {*}$core 0.0 [get_ports rst_n]
+set_input_delay {*}$apb 0.0 [get_ports presetn]
+# rst_n and presetn are asserted at any time and released through their own
+# synchronizers, so each gets a bound of one core cycle instead of a budget.
+set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Leave out hold on the reset pins for the same reason: their edges have no clock.
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# crossings between the APB slave and the core
+# pclk and clk come from unrelated sources and meet only through synchronizers,
+# so each direction is bounded by one core cycle instead of being timed.
+set_max_delay 8.695 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# Leave out hold between the unrelated clocks, where it has no meaning.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,0 +1,48 @@
+include = "signoff/tqm_lane.limits.toml"
+design = "designs/tqm_lane.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tqm_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tqm_lane.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/tqm_lane.capture.sdc"]
+
+# Partition ports share the core cycle with the top's wires: half inside, half outside.
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "sg13g2_buf_2"
+load_ff = 25
+
+[files]
+synth = "build/pnr/tqm_lane/synth.v"
+odb = "build/pnr/tqm_lane/8_placed.odb"
+gds = "build/pnr/tqm_lane/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop becomes its scan twin in layout, and the chains are stitched there"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the raw rst_n bypasses the synchronizer, so that scan shift never resets a chain"
