@@ -33,6 +33,7 @@ module tqm_top_cross (
 
   logic [2:0] state;
   logic [1:0] check_count;
+  logic [1:0] prime;
   logic       req_sync;
 
   tqm_sync u_req_sync (
@@ -41,6 +42,16 @@ module tqm_top_cross (
     .d     (req_async),
     .q     (req_sync)
   );
+
+  // Wait two edges after reset before trusting the synchronizer, which
+  // still shows its reset value until then.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prime <= 2'b00;
+    end else begin
+      prime <= {prime[0], 1'b1};
+    end
+  end
 
   // request sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -61,7 +72,7 @@ module tqm_top_cross (
         // A request still high after a core reset was raised before it, so
         // it is never performed.
         WAIT_LOW: begin
-          if (!req_sync) begin
+          if (prime[1] && !req_sync) begin
             state <= IDLE;
           end
         end
