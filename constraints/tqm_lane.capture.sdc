@@ -45,9 +45,6 @@ set_input_delay {*}$core -min 0.0 $scan_inputs
 set_output_delay {*}$core -max [expr {0.5 * $period}] [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
-# reset
-set_input_delay {*}$core 0.0 [get_ports rst_n]
-# rst_n is asserted at any time and released through a synchronizer, so it
-# gets a bound of one functional core cycle instead of a budget, and no hold check.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# reset, released by the top's synchronizer in function mode and by the tester in scan modes
+set_input_delay {*}$core -max [expr {0.5 * $period}] [get_ports rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports rst_n]

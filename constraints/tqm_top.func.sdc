@@ -40,10 +40,12 @@ set_output_delay {*}$apb -max 8.0 $responses
 set_output_delay {*}$apb -min 0.0 $responses
 
 # scan, south
+# The scan pins are static in function mode and keep 20% of the cycle outside,
+# which leaves the rest to the trees that spread them over the partitions.
 set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -max 3.478 $scan_inputs
+set_input_delay {*}$core -max 1.739 $scan_inputs
 set_input_delay {*}$core -min 0.0 $scan_inputs
-set_output_delay {*}$core -max 3.478 [get_ports scan_out*]
+set_output_delay {*}$core -max 1.739 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
 # resets

@@ -34,15 +34,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "every flop becomes its scan twin in layout, and the chains are stitched there"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "in test mode the raw rst_n bypasses the synchronizer, so that scan shift never resets a chain"

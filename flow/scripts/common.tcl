@@ -85,10 +85,28 @@ proc save_stage {database} {
   puts "saved $database"
 }
 
-# Stop the stage when a timing endpoint or input has no constraint.
+# Stop the stage when a timing endpoint or input has no constraint. Scan
+# outputs that no chain drives yet are the only exception.
 proc require_constrained {} {
-  if {![check_setup -verbose]} {
-    error "check_setup: the constraints leave paths untimed"
+  global unstitched
+  set untimed 0
+  foreach found [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+    puts [lindex $found 0]
+    foreach object [lrange $found 1 end] {
+      set skip 0
+      foreach pattern $unstitched {
+        if {[string match $pattern $object]} { set skip 1 }
+      }
+      if {$skip} {
+        puts "  $object (no chain yet)"
+      } else {
+        puts "  $object"
+        incr untimed
+      }
+    }
+  }
+  if {$untimed} {
+    error "check_setup: the constraints leave $untimed objects untimed"
   }
 }
 

@@ -29,6 +29,9 @@ set pin_edges {
 }
 set pin_layers {Metal3 Metal2}
 
+# Until the chains are stitched, no flop drives the scan outputs.
+set unstitched {scan_out*}
+
 # routing
 set routing_layers {Metal1 TopMetal1}
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

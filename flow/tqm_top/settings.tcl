@@ -1,0 +1,49 @@
+# Monitor top, physical settings
+
+# macros
+set macro_views(kit) {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set macro_views(own) {tqm_lane build/pnr/tqm_lane/views}
+set macro_pattern *
+set partition_master tqm_lane
+set memory_pattern RM_IHPSG13_1P_*
+
+# floorplan
+set partition_channel 40.32
+set partition_gap 40.0
+set strip_utilization 0.53
+set growth 0.175
+set die_margin {10.08 11.34}
+
+# macro placement
+# Memories stand on the south edge as MX, so that their pins face the logic above them.
+set macro_halo 10.0
+set macro_rules {
+  tqm_lane any R0 any
+  RM_IHPSG13_1P_* south MX north
+}
+
+# pins
+set pin_edges {
+  west {obs*}
+  east {ref*}
+  south {*}
+}
+set pin_layers {Metal3 Metal2}
+
+# Until the chains are stitched, no flop drives the scan outputs.
+set unstitched {scan_out*}
+
+# routing
+set routing_layers {Metal1 TopMetal1}
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set memory_strap_width 2.2
+set memory_strap_pitch 15.0
+set power_only_layer TopMetal2
+
+# placement
+set place_density 0.55
