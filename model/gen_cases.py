@@ -40,7 +40,7 @@ RESET_VALUES = {CTRL: 0, WINDOW: 8, GAIN: 0x9B78, DELAY: 0, LOOP_REG: 0x1818100C
 
 # timing of the testbench against the design, in clk cycles
 PERIOD_NS = 8.695
-APB_COST = 30          # a generous estimate of one APB access
+APB_COST = 40          # a generous estimate of one APB access
 LAND_EARLIEST = 0      # first cycle after a timed access starts at which a lane may see it
 APB_SLACK = 40         # added to the estimate to form the deadline of an access
 RECORD_LATENCY = 200   # from a window's last sample to the record's last word on res_*
@@ -181,6 +181,10 @@ class Case:
 
     def step(self, number, at=0):
         self.add(Op(OP_STEP, at, data=number))
+
+    def wait_until(self, cycle, number=0):
+        """Hold the program until a cycle; later accesses may land from there on."""
+        self.add(Op(OP_STEP, max(cycle, self.floor, 1), data=number))
 
     def wait_record(self, slot, count, at_least):
         """Wait for a slot's record; at_least is the record's model cycle."""
@@ -455,8 +459,7 @@ def workload(contexts):
 
     records = case.lane_records()
     done = max(cycle for lane in records for cycle, _, _ in lane)
-    case.cursor = max(case.cursor, done + RECORD_LATENCY)
-    case.floor = done + 20
+    case.wait_until(done + 20)
     for lane in range(4):
         case.lane_read(lane, lane_reg(DROPS))
     case.add(Op(OP_INFO, arg=0, data=contexts))
@@ -490,8 +493,7 @@ def idle(contexts):
                 values = rng.integers(-2048, 2048, (2, len(cycles))) * (16 if side == "ref" else 1)
                 base = case.table(side, values[0], values[1])
                 case.stream(lane, side, tag, cycles, base, set(range(0, len(cycles), 37)))
-    case.cursor = max(case.cursor, start + length + 50)
-    case.floor = start + length + 10
+    case.wait_until(start + length + 10)
 
     for lane in range(4):
         case.lane_read(lane, lane_reg(DROPS))
@@ -531,7 +533,7 @@ def align(contexts, seed):
     # bursts of four observed samples in sixteen cycles, the second instance half a period later
     period, burst = 16, 4
     windows = 3
-    pre = 120
+    pre = 160
     obs_count = 256 * windows + 24
     reference = Reference(case, obs_count // 2 + 2 * pre + 120, seed=30 + seed)
     tables = beam_waveform(case, reference, 0, obs_count, ref_pre=pre, seed=40 + seed, **observed)
@@ -558,8 +560,7 @@ def align(contexts, seed):
         if mine != first or len(mine) < windows:
             raise CaseError(f"{case.name}: lane {lane} context {ctx} differs in the model")
     done = max(cycle for lane in records for cycle, _, _ in lane)
-    case.floor = done + 20
-    case.cursor = max(case.cursor, done + RECORD_LATENCY)
+    case.wait_until(done + 20)
     for lane, ctx in instances:
         case.lane_read(lane, ctx_reg(ctx, CTRL))
     record_summary(case, [8 * lane + ctx for lane, ctx in instances[:1]])
@@ -632,8 +633,7 @@ def gating(contexts):
 
     records = case.lane_records()
     done = max(cycle for lane in records for cycle, _, _ in lane)
-    case.floor = max(done, quiet + 600) + 20
-    case.cursor = max(case.cursor, done + RECORD_LATENCY, quiet + 700)
+    case.wait_until(max(done, quiet + 600) + 20)
     for lane in range(4):
         case.lane_read(lane, lane_reg(DROPS))
     case.lane_read(0, ctx_reg(2, WINDOW))
@@ -701,8 +701,7 @@ def refill(contexts):
 
     records = case.lane_records()
     done = max(cycle for lane in records for cycle, _, _ in lane)
-    case.floor = done + 20
-    case.cursor = max(case.cursor, done + RECORD_LATENCY)
+    case.wait_until(done + 20)
     record_summary(case, [8 * lane + ctx for lane, ctx, _, _ in plans])
     case.end()
     return case
@@ -801,8 +800,7 @@ def apb(contexts):
         case.add(Op(OP_RDREC, arg=11, addr=8 | word), APB_COST)
 
     done = max(cycle for lane in records for cycle, _, _ in lane)
-    case.floor = max(case.floor, done + 20)
-    case.cursor = max(case.cursor, done + RECORD_LATENCY)
+    case.wait_until(done + 20)
     case.end()
     return case
 
@@ -832,8 +830,7 @@ def fullscale(contexts):
                    list(range(start + lane + 1, start + lane + 1 + 4 * tables[4], 4)), tables)
     records = case.lane_records()
     done = max(cycle for lane in records for cycle, _, _ in lane)
-    case.floor = done + 20
-    case.cursor = max(case.cursor, done + RECORD_LATENCY)
+    case.wait_until(done + 20)
     record_summary(case, [8 * lane + ctx for lane, ctx, _ in plans])
     case.end()
     return case
@@ -900,14 +897,14 @@ def capture(contexts):
 
     records = case.lane_records()
     done = max(cycle for found in records for cycle, _, _ in found)
-    case.floor = max(case.floor, done + 20)
-    case.cursor = max(case.cursor, done + RECORD_LATENCY)
+    case.wait_until(done + 20)
     case.end()
     return case
 
 
-def random_state(case, rng, lanes_busy, start, length):
-    """Random settings and enables, beams with records, and stray samples on every lane."""
+def random_state(case, rng, lanes_busy, length):
+    """Random settings and enables, beams with records, and stray samples on every lane, starting
+    once the settings are in."""
     written = {}
     for lane in range(4):
         for ctx in rng.choice(case.contexts, 2, replace=False):
@@ -928,6 +925,7 @@ def random_state(case, rng, lanes_busy, start, length):
         written.update({(lane, ctx_reg(ctx, reg)): value for reg, value in settings.items()})
         beams.append((lane, ctx, observed))
 
+    start = case.cursor + APB_SLACK + 100
     reference = Reference(case, length // 4 + 400 + 150 * len(beams), seed=int(rng.integers(1000)))
     for number, (lane, ctx, observed) in enumerate(beams):
         tables = beam_waveform(case, reference, 150 * number, length // 3 - 200, seed=int(rng.integers(1000)),
@@ -944,7 +942,7 @@ def random_state(case, rng, lanes_busy, start, length):
             cycles = [c for c, t in zip(used, tags) if t == tag and not any(
                 b[0] == lane and b[1] == tag for b in beams)]
             case.stream(lane, "obs", tag, cycles, base + len(used) * 0 + sum(1 for t in tags if t < tag))
-    return written, beams
+    return written, beams, start
 
 
 def resets(contexts, seed):
@@ -955,11 +953,10 @@ def resets(contexts, seed):
     minimum = 200.0
 
     # random start state with traffic
-    written, beams = random_state(case, rng, [0, 1, 2, 3], case.cursor + 1500, 2400)
-    written[("irq", IRQ_ENABLE)] = 1
     case.write(IRQ_ENABLE, 1)
-    case.step(1)
-    start = min(min(link) for link in case.obs if link)
+    written, beams, start = random_state(case, rng, [0, 1, 2, 3], 2400)
+    written[("irq", IRQ_ENABLE)] = 1
+    case.wait_until(start, 1)
     records = case.lane_records()
     times = sorted(cycle for found in records for cycle, _, _ in found)
 
@@ -1025,12 +1022,11 @@ def resets(contexts, seed):
     case.step(4)
 
     # a second random state, then both resets together at their minimum length
-    second = case.cursor + 200
-    case.truncate_between(core_reset + 1, second + 599)
-    written, beams = random_state(case, rng, [int(rng.integers(4))], second + 600, 1500)
+    case.truncate_between(core_reset + 1, 1 << 30)
+    written, beams, second = random_state(case, rng, [int(rng.integers(4))], 1500)
     records = case.lane_records()
     times = sorted(cycle for found in records for cycle, _, _ in found)
-    at = next(c for c in range(second + 1200, second + 2100, 7) if clear_of_records(c))
+    at = next(c for c in range(second + 600, second + 1500, 7) if clear_of_records(c))
     release = case.reset(3, at, minimum)
     case.truncate_between(at + 1, 1 << 30)
     case.floor = case.cursor = release

@@ -36,7 +36,8 @@ module tqm_tb;
   localparam logic [7:0] OP_PENDING = 8'h12;
 
   localparam int APB_TIMEOUT = 400;
-  localparam int MAX_FAILS   = 20;
+  localparam int MAX_FAILS   = 40;
+  localparam int MAX_WORDS   = 12;
 
   // design under test
   logic        clk;
@@ -127,8 +128,8 @@ module tqm_tb;
   bit          finished = 1'b0;
 
   // run state
-  int unsigned cycle;
-  int          fails;
+  int unsigned cycle = 0;
+  int          fails = 0;
   bit          judging;
   bit          irq_low_required;
   int unsigned rst_assert_cycle;
@@ -142,6 +143,7 @@ module tqm_tb;
   int          slot_word     [SLOTS];
   int          slot_last     [SLOTS];
   int          words_checked;
+  int          word_fails = 0;
 
   // stream pointers, one per lane and beam tag
   int          obs_ptr [SLOTS];
@@ -151,9 +153,11 @@ module tqm_tb;
   // filler samples for drop counting
   bit          fill_on   [4];
   int unsigned fill_count [4];
+  int unsigned fill_at_reset [4];
 
   // APB master state
   bit          apb_abort;
+  bit          apb_hung;
   int          apb_last_edges;
   bit          apb_last_write_err;
   logic [31:0] apb_latch;
@@ -290,7 +294,9 @@ module tqm_tb;
     end
     expected = rec_table[record * 7 + 1 + word];
     words_checked++;
-    if (data !== expected)
+    if (data !== expected) word_fails++;
+    if (data !== expected && word_fails > MAX_WORDS) fails++;
+    else if (data !== expected)
       fail($sformatf("slot %0d seq %0d word %0d: expected %016h got %016h", slot,
                      rec_table[record * 7 + 1][63:48], word, expected, data));
     if (word == 5) begin
@@ -355,6 +361,8 @@ module tqm_tb;
       if (apb_pready !== 1'b0) fail("apb_pready is unknown");
       waited++;
       if (waited > APB_TIMEOUT) begin
+        // later deadlines follow from this failure, so they are not reported
+        apb_hung = 1'b1;
         if (write) fail($sformatf("APB write of %04h never completed", addr));
         else fail($sformatf("APB read of %04h never completed", addr));
         break;
@@ -388,6 +396,7 @@ module tqm_tb;
 
   // reset pins
   task automatic reset_assert(input logic [7:0] which);
+    for (int lane = 0; lane < 4; lane++) fill_at_reset[lane] = fill_count[lane];
     if (which[0]) begin
       rst_n = 1'b0;
       core_reset_pin = 1'b1;
@@ -490,10 +499,11 @@ module tqm_tb;
         missing++;
       end
     end
-    $display("records: %0d expected, %0d words compared, %0d slots incomplete", rec_count, words_checked, missing);
+    $display("records: %0d expected, %0d words compared, %0d words wrong, %0d slots incomplete",
+             rec_count, words_checked, word_fails, missing);
   endtask
 
-  // sweep helpers
+  // a write with a reset asserted at one of its pclk edges
   task automatic cut_write(input logic [7:0] which, input logic [15:0] addr, input logic [31:0] data,
                            input int edge_index, input realtime length_ns, output int unsigned assert_cycle);
     logic [31:0] unused;
@@ -507,10 +517,10 @@ module tqm_tb;
         #3.0;
         reset_assert(which);
         assert_cycle = cycle;
+        #(length_ns);
+        reset_release(which);
       end
     join
-    #(length_ns);
-    reset_release(which);
   endtask
 
   // loop a reset over every pclk cycle of one write
@@ -532,9 +542,11 @@ module tqm_tb;
 
     which = mode & 8'h03;
 
-    // measure one transfer
+    // measure one write
     apb_read(addr, previous, err);
     if (err) fail($sformatf("sweep: read of %04h failed", addr));
+    apb_write(addr, mode[4] ? 32'h0 : previous, err);
+    if (err) fail($sformatf("sweep: write of %04h failed", addr));
     transfer_edges = apb_last_edges;
     $display("sweep mode %0h on %04h: a transfer takes %0d pclk edges", mode, addr, transfer_edges);
 
@@ -550,7 +562,7 @@ module tqm_tb;
       end
 
       cut_write(which, addr, cut_value, e, length_ns, assert_cycle);
-      fill_at_assert = fill_count[addr[10:9]];
+      fill_at_assert = fill_at_reset[addr[10:9]];
 
       // first access right after the release
       read_start = cycle;
@@ -628,6 +640,7 @@ module tqm_tb;
     apb_pwdata = '0;
     apb_idle();
     apb_abort = 1'b0;
+    apb_hung = 1'b0;
     apb_last_edges = 0;
     apb_last_write_err = 1'b0;
     apb_latch = '0;
@@ -643,6 +656,7 @@ module tqm_tb;
     for (int lane = 0; lane < 4; lane++) begin
       fill_on[lane] = 1'b0;
       fill_count[lane] = 0;
+      fill_at_reset[lane] = 0;
     end
     loaded = 1'b0;
     finished = 1'b0;
@@ -792,7 +806,7 @@ module tqm_tb;
 
         OP_SWEEP: sweep(arg, addr, data, real'(aux) / 1000.0);
 
-        OP_STEP: $display("step %0d at cycle %0d", data, cycle);
+        OP_STEP: if (data != 0) $display("step %0d at cycle %0d", data, cycle);
 
         OP_POLL: begin
           waited = 0;
@@ -825,7 +839,7 @@ module tqm_tb;
       endcase
 
       // the reference model assumed that the access was over by this cycle
-      if (deadline != 0 && cycle > deadline)
+      if (deadline != 0 && cycle > deadline && !apb_hung)
         fail($sformatf("operation %0d (%02h at %04h) ended at cycle %0d, after its deadline %0d", pc, op, addr, cycle, deadline));
     end
     fail("program has no end");
