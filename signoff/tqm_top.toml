@@ -9,3 +9,81 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "tqm_lane"
+lef = "build/pnr/tqm_lane/views/tqm_lane.lef"
+gds = "build/pnr/tqm_lane/final.gds"
+lib = { slow = "build/pnr/tqm_lane/views/tqm_lane_slow_1p08V_125C.lib", typical = "build/pnr/tqm_lane/views/tqm_lane_typ_1p20V_25C.lib", fast = "build/pnr/tqm_lane/views/tqm_lane_fast_1p32V_m40C.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tqm_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tqm_top.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/tqm_top.capture.sdc"]
+
+# Scan pins are static in function mode, and every port has 40% of the period in scan modes.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[files]
+synth = "build/pnr/tqm_top/synth.v"
+odb = "build/pnr/tqm_top/8_placed.odb"
+gds = "build/pnr/tqm_top/final.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop becomes its scan twin in layout, and the chains are stitched there"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift", "capture"]
+reason = "in test mode each raw reset pin bypasses its synchronizer, so that scan shift never resets a chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb/req"]
+modes = ["func"]
+reason = "the APB request level enters the core domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cross/ack", "u_cross/core_up"]
+modes = ["func"]
+reason = "the acknowledge and core-up levels return to the APB domain through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb/req_write", "u_apb/req_addr", "u_apb/req_wdata"]
+modes = ["func"]
+reason = "held while the request is high, and taken by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cross/rsp_rdata", "u_cross/rsp_err"]
+modes = ["func"]
+reason = "held while the acknowledge is high, and taken by the APB side only after the synchronized acknowledge"
