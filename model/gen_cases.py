@@ -1016,7 +1016,7 @@ def resets(contexts, seed):
     release = case.cursor + 40
     case.add(Op(OP_RESET, release, arg=1 | 8))
     case.resets.append((1, at, release))
-    case.floor = case.cursor = release + 100
+    case.wait_until(release + 20)
     case.lane_read(3, ctx_reg(0, GAIN))
     case.read(IRQ_ENABLE, 0)
     case.step(4)

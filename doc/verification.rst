@@ -1,0 +1,175 @@
+Verification
+============
+
+Testbench
+---------
+
+``tqm_tb`` (``tb/tqm_tb.sv``) is the self-checking testbench of ``tqm_top``.
+It instantiates the design once as ``dut``, drives and observes its ports
+only, and compares every record word on ``res_*`` bit-exactly with the lane
+reference model. Each run reads one case from ``tests/cases/`` with
+``$readmemh``, drives the lane links cycle by cycle from the case's schedule,
+plays the case's program of APB accesses, resets and checks, and ends with
+``BENCH PASS`` or ``BENCH FAIL`` on its last line.
+
+``clk`` runs at the period given by ``+period_ns`` and ``pclk`` at 20 ns with
+a phase of 7.071 ns, so the crossings see every alignment of the two clocks.
+Inputs change 1 ns after the clock edge, and ``res_*`` and ``irq`` are
+sampled at the falling edge of ``clk``. A watchdog ends a run 60,000 cycles
+after the last scheduled event.
+
+Running it
+~~~~~~~~~~
+
+The sign-off tool builds the testbench with Verilator and runs it from the
+repository root once for each entry of ``bench.plusargs`` in
+``design.json``:
+
+.. code-block:: sh
+
+   signoff run signoff/tqm_top.toml --only bench
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - plusargs
+     - stimulus
+     - checked
+   * - ``+test=workload``
+     - all 24 beams at five samples in six cycles per lane, in bursts of one
+       a cycle, k = 8, all lanes ending windows together
+     - every record word, ``DROPS`` = 0, ``RES_NEW``, ``IRQ_STATUS``, both
+       figures
+   * - ``+test=idle``
+     - every context disabled, settings written, random tags on every lane
+       for 3,000 cycles
+     - ``DROPS`` exact, no record, ``irq`` low throughout
+   * - ``+test=align +seed=1``, ``+seed=2``
+     - one beam on eight contexts of four lanes, in bursts of four samples in
+       sixteen cycles, each enabled at another point of the pattern before
+       the marks
+     - identical records (lock, EVM and tracked delay) on all eight, ``CTRL``
+       state
+   * - ``+test=gating``
+     - a beam set up with k = 9 while every lane is idle, then enabled;
+       lane 1's only context disabled right after its window ends while the
+       other lanes' 12 records fill the results path; then idle samples on
+       lane 1; out-of-range tags on lane 0
+     - the records reflect the settings, the pending record arrives,
+       ``DROPS`` exact on every lane
+   * - ``+test=refill``
+     - an enable in mid-traffic, coarse delay steps of +3 and -2 in mid
+       window, a delay of 250 for one window, and a reference outage of 320
+       cycles with catch-up
+     - every record, including the window errors
+   * - ``+test=apb``
+     - two beams, records read through the results window
+     - register map and errors, lane window, reset values, interrupts,
+       ``RES_NEW``, both halves of every word, the high-half latch across a
+       rewrite and the sequence count in words 0 and 5
+   * - ``+test=fullscale``
+     - a reference on the diagonals at full scale (magnitude 46,341) on four
+       lanes with frequency offsets of up to 60 kHz, one lane's gain at
+       0xFFFF
+     - every record word
+   * - ``+test=capture``
+     - a capture of slot 17 armed in a pause of that beam, a second arm
+       while it runs
+     - ``CAP_STATUS`` sequence, ``apb_pslverr`` on capture reads while ACLR
+       runs, the three energies against the ACLR model, samples from both
+       capture SRAMs, ``IRQ_STATUS`` bit 1
+   * - ``+test=resets +seed=1``, ``+seed=2``, ``+seed=3``
+     - random settings and traffic, then each reset alone in mid-traffic
+       cutting a write, the core reset held during accesses, both resets
+       together at 200 ns from a second random state, and one reset swept
+       over every ``pclk`` edge of a write (seed 1 ``rst_n``, seed 2
+       ``presetn`` and a ``DROPS`` clear, seed 3 both)
+     - the rules of Interface, section Clocks and resets, listed below
+
+After a reset the resets runs check that:
+
+* the access that starts at the first ``pclk`` edge after the release
+  completes, with ``apb_pslverr`` = 1 and no effect allowed only after
+  ``rst_n``;
+* an access while ``rst_n`` is low completes with ``apb_pslverr`` = 1 and no
+  effect;
+* after ``rst_n`` every context is disabled, ``DROPS`` is 0 and every
+  register written before reads its reset value, ``IRQ_ENABLE`` included;
+* after ``presetn`` alone every setting written before reads back unchanged,
+  and the records go on as if nothing happened;
+* a write cut by a reset is never performed after the release. After
+  ``rst_n`` the register reads its reset value, after ``presetn`` it reads
+  the old or the new value, and a later write to it is never overwritten.
+  In the ``DROPS`` sweep one sample is dropped every cycle and the reset is
+  held for 1 us, so the count read after the release shows when the cut
+  clear took place.
+
+The figures go into the run's output as ``FIGURE lane_msps`` (the lowest
+lane's offered rate over a whole number of six-cycle patterns, in Msps at the
+run's clock) and ``FIGURE contexts`` (from lane 0's ``INFO`` register). The
+workload's records and ``DROPS`` = 0 show that every offered sample was
+processed.
+
+Cases
+~~~~~
+
+``model/gen_cases.py`` writes every case from the lane model
+(``model/lane.py``), the test waveforms (``model/waveform.py``) and the ACLR
+model (``model/aclr.py``). Run it after any change of these:
+
+.. code-block:: sh
+
+   python3 model/gen_cases.py            # all runs
+   python3 model/gen_cases.py apb        # one run
+
+It reads ``CONTEXTS`` from ``rtl/tqm_pkg.sv`` and the loop settings from the
+model's loop study. Each case is a folder of text files, each starting with
+a line that names the command.
+
+.. list-table:: Case files
+   :header-rows: 1
+
+   * - file
+     - line
+     - contents
+   * - ``prog.hex``
+     - 160 bits
+     - deadline, start cycle, operation, argument, address, data, mask; line 0
+       holds the schedule's first cycle and length and the record count
+   * - ``sched.hex``
+     - 48 bits
+     - one line per cycle, 12 bits per lane: observed valid and tag (3..0),
+       reference valid and tag (7..4), observed mark (8), reference mark (9)
+   * - ``events.hex``
+     - 64 bits
+     - cycle, link and slot, table index: where a stream continues in its
+       table
+   * - ``obs.hex``, ``ref.hex``
+     - 24, 32 bits
+     - sample tables, ``{q, i}``
+   * - ``records.hex``
+     - 64 bits
+     - per record a header (slot, model cycle) and its six words
+
+The model is stepped once per schedule cycle. Both links pass one edge
+register in the top, so their relative timing at the lane is that of the
+schedule. An APB access reaches a lane after a crossing of uncertain length.
+Every access that matters to the model therefore has a window, from its
+start cycle to a deadline by which the testbench must have seen it complete.
+The generator runs the model twice, with every write landing at the start of
+its window and at its deadline, and refuses a case whose records or read
+values differ between the two. Mid-run changes are placed far from window
+starts, and the traffic stops around each release of ``rst_n``. Records are
+compared by slot and sequence, never by arrival cycle.
+
+Not checked
+~~~~~~~~~~~
+
+* Scan and test mode: ``test_mode`` and ``scan_en`` stay low.
+* ``overrun`` set: the model never loses a record, and no run fills the
+  results path long enough to lose one.
+* Record words of a slot that has no record yet, and words 6 and 7, which
+  read undefined data.
+* The exact cycle of a lane register write, beyond its window.
+* Windows longer than k = 11, and the ``sof`` of a later subframe.
+* Clock gating as power: the runs check only that gated units still work.
