@@ -130,6 +130,7 @@ module tqm_tb;
   // run state
   int unsigned cycle = 0;
   int          fails = 0;
+  int          printed = 0;
   bit          judging;
   bit          irq_low_required;
   int unsigned rst_assert_cycle;
@@ -167,7 +168,8 @@ module tqm_tb;
   task automatic fail(input string message);
     if (finished) return;
     fails++;
-    if (fails <= MAX_FAILS) $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    printed++;
+    if (printed <= MAX_FAILS) $display("BENCH FAIL cycle %0d: %s", cycle, message);
   endtask
 
   function automatic logic [15:0] lane_addr(input int lane, input int reg_addr);
