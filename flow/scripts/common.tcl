@@ -7,6 +7,10 @@ set build $::env(BUILD)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 source flow/$level/settings.tcl
+if {[info exists ::env(FLOW_OVERRIDES)]} {
+  puts "settings overridden by $::env(FLOW_OVERRIDES)"
+  source $::env(FLOW_OVERRIDES)
+}
 
 # Time every stage at the slow corner in function mode, as sign-off names them.
 foreach {name value} {SIGNOFF_MODE func SIGNOFF_CORNER slow_1p08V_125C SIGNOFF_ROLE slow} {
@@ -62,13 +66,15 @@ proc read_constraints {{mode ""}} {
       return $found
     }]
   }
-  set failed [catch {read_sdc constraints/$level.$mode.sdc} message]
+  set sdc constraints/$level.$mode.sdc
+  if {[info exists ::env(FLOW_SDC)]} { set sdc $::env(FLOW_SDC) }
+  set failed [catch {read_sdc $sdc} message]
   foreach query $queries {
     rename ::$query {}
     rename ::lenient_$query ::$query
   }
   if {$failed} {
-    error "constraints/$level.$mode.sdc: $message"
+    error "$sdc: $message"
   }
 }
 

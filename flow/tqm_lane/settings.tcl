@@ -37,6 +37,10 @@ set routing_layers {Metal1 TopMetal1}
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
 # power grid
+set supply_pins {
+  VDD power {^VDD$ ^VDD!$ ^VDDARRAY!$}
+  VSS ground {^VSS$ ^VSS!$}
+}
 set rail_width 0.44
 set strap_width 2.2
 set strap_pitch 75.6

@@ -4,11 +4,11 @@ source flow/scripts/common.tcl
 load_stage $::env(INPUT)
 
 # supply nets
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
+foreach {net kind patterns} $supply_pins {
+  foreach pattern $patterns {
+    add_global_connection -net $net -pin_pattern $pattern -$kind
+  }
+}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 

@@ -1,0 +1,64 @@
+#!/bin/bash
+# Planted faults that the partition flow and its floorplan check must stop on
+#
+# Runs after 'make lane-place'. Each fault must fail its stage with the expected
+# message; a fault that passes, or fails for another reason, counts as failed.
+set -u
+
+lane=build/pnr/tqm_lane
+out=build/pnr/faults
+mkdir -p "$out"
+cases=tests/cases/flow
+openroad="openroad -exit -no_init -threads 4"
+export LEVEL=tqm_lane BUILD=$lane SIGNOFF_MODE=func SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow
+
+passed=0
+failed=0
+
+# expect NAME MESSAGE COMMAND...: the command must fail and print MESSAGE
+expect() {
+  local name=$1 message=$2
+  shift 2
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "FAIL  $name: the stage passed"
+    failed=$((failed + 1))
+  elif grep -q -- "$message" "$out/$name.log"; then
+    echo "PASS  $name: stopped with '$message'"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name: stopped without '$message', see $out/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+for database in 3_pins 4_scan 5_grid 8_placed; do
+  if [ ! -e "$lane/$database.odb" ]; then
+    echo "missing $lane/$database.odb: run 'make lane-place' first"
+    exit 1
+  fi
+done
+
+echo "planted faults in the lane flow"
+expect unmatched_name "matches nothing" \
+  env FLOW_SDC=$cases/unmatched_name.sdc INPUT=$lane/5_grid.odb OUTPUT=$out/unmatched.odb \
+  $openroad flow/scripts/global_place.tcl
+expect unconstrained "leave .* objects untimed" \
+  env FLOW_SDC=$cases/clock_only.sdc INPUT=$lane/5_grid.odb OUTPUT=$out/unconstrained.odb \
+  $openroad flow/scripts/global_place.tcl
+env FLOW_OVERRIDES=$cases/narrow_core.tcl OUTPUT=$out/narrow.odb \
+  $openroad flow/tqm_lane/floorplan.tcl > "$out/narrow_floorplan.log" 2>&1
+expect illegal_macros "illegal macro placement" \
+  env FLOW_OVERRIDES=$cases/narrow_core.tcl INPUT=$out/narrow.odb OUTPUT=$out/narrow_macros.odb \
+  $openroad flow/tqm_lane/macros.tcl
+expect unconnected_supply "supply pins are unconnected" \
+  env FLOW_OVERRIDES=$cases/no_array_supply.tcl INPUT=$lane/4_scan.odb OUTPUT=$out/no_supply.odb \
+  $openroad flow/tqm_lane/grid.tcl
+expect check_bad_setting "FAIL  settings" \
+  env FLOW_OVERRIDES=$cases/wrong_layers.tcl INPUT=$lane/8_placed.odb OUTPUT=$out/wrong_layers.rpt \
+  $openroad scripts/check_floorplan.tcl
+env INPUT=$lane/8_placed.odb OUTPUT=$out/flipped.odb $openroad $cases/flip_memory.tcl > "$out/flip.log" 2>&1
+expect check_bad_database "FAIL  macros" \
+  env INPUT=$out/flipped.odb OUTPUT=$out/flipped.rpt $openroad scripts/check_floorplan.tcl
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
