@@ -1,0 +1,234 @@
+// Lane accumulators and record hold, stages S13 and S14
+module tqm_lane_accum
+  import tqm_pkg::*;
+(
+  input  logic                           gclk,
+  input  logic [CONTEXTS-1:0]            cclk,
+  input  logic                           rst_n,
+
+  input  logic [CONTEXTS-1:0]            enable,
+  input  logic [CONTEXTS-1:0]            enable_next,
+
+  // window exponent and delay as they will read in S13
+  input  logic [2:0]                     s12_context,
+  input  logic [CONTEXTS-1:0][4:0]       act_next_k,
+  input  logic [CONTEXTS-1:0][7:0]       act_next_delay,
+
+  input  logic                           s13_valid,
+  input  logic [2:0]                     s13_context,
+  input  logic                           s13_good,
+  input  logic                           s13_first,
+  input  logic                           s13_last,
+  input  logic [33:0]                    s13_err,
+  input  logic [31:0]                    s13_ref,
+  input  logic [31:0]                    s13_freq,
+  input  logic [23:0]                    s13_rate,
+  input  logic [31:0]                    s13_pofs,
+  input  logic [31:0]                    s13_tofs,
+  input  logic [CONTEXTS-1:0][39:0]      tdrift,
+
+  // sender has taken the last word of a record
+  input  logic [CONTEXTS-1:0]            release_hold,
+
+  // context fields
+  output logic [CONTEXTS-1:0]            pending,
+  output logic [CONTEXTS-1:0][5:0][63:0] hold,
+
+  output logic                           s14_busy
+);
+
+  logic [CONTEXTS-1:0][55:0] err_e;
+  logic [CONTEXTS-1:0][55:0] ref_e;
+  logic [CONTEXTS-1:0][20:0] werr;
+  logic [CONTEXTS-1:0][15:0] seq;
+  logic [CONTEXTS-1:0] overrun;
+
+  logic [4:0]  k_12;
+  logic [7:0]  delay_12;
+  logic [4:0]  k_13;
+  logic [7:0]  delay_13;
+
+  logic [55:0] old_err;
+  logic [55:0] old_ref;
+  logic [20:0] old_werr;
+  logic [15:0] old_seq;
+  logic        old_overrun;
+  logic        old_pending;
+  logic [39:0] old_tdrift;
+  logic [55:0] new_err;
+  logic [55:0] new_ref;
+  logic [20:0] new_werr;
+  logic        live;
+  logic        keep_record;
+
+  logic        s14_valid;
+  logic [2:0]  s14_context;
+  logic [7:0]  s14_delay;
+  logic [39:0] s14_tdrift;
+  logic [31:0] s14_tofs;
+  logic [39:0] tracked;
+
+  // S12: read the exponent and delay, so S13 carries no extra mux
+  always_comb begin
+    k_12     = '0;
+    delay_12 = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (s12_context == 3'(c)) begin
+        k_12     = act_next_k[c];
+        delay_12 = act_next_delay[c];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      k_13     <= '0;
+      delay_13 <= '0;
+    end else begin
+      k_13     <= k_12;
+      delay_13 <= delay_12;
+    end
+  end
+
+  // S13: read the accumulators of the sample's context
+  always_comb begin
+    old_err     = '0;
+    old_ref     = '0;
+    old_werr    = '0;
+    old_seq     = '0;
+    old_overrun = 1'b0;
+    old_pending = 1'b0;
+    old_tdrift  = '0;
+    live        = 1'b0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (s13_context == 3'(c)) begin
+        old_err     = err_e[c];
+        old_ref     = ref_e[c];
+        old_werr    = werr[c];
+        old_seq     = seq[c];
+        old_overrun = overrun[c];
+        old_pending = pending[c];
+        old_tdrift  = tdrift[c];
+        live        = s13_valid & enable[c];
+      end
+    end
+  end
+
+  // S13: restart at a window's first sample, then add this one
+  always_comb begin
+    new_err  = s13_first ? '0 : old_err;
+    new_ref  = s13_first ? '0 : old_ref;
+    new_werr = s13_first ? '0 : old_werr;
+    if (s13_good) begin
+      new_err = new_err + 56'(s13_err);
+      new_ref = new_ref + 56'(s13_ref);
+    end else begin
+      new_werr = new_werr + 21'd1;
+    end
+  end
+
+  assign keep_record = live & s13_last & ~old_pending;
+
+  // S13: stage the tracked delay for S14
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      s14_valid   <= 1'b0;
+      s14_context <= '0;
+      s14_delay   <= '0;
+      s14_tdrift  <= '0;
+      s14_tofs    <= '0;
+    end else begin
+      s14_valid <= keep_record;
+      if (keep_record) begin
+        s14_context <= s13_context;
+        s14_delay   <= delay_13;
+        s14_tdrift  <= old_tdrift;
+        s14_tofs    <= s13_tofs;
+      end
+    end
+  end
+
+  assign s14_busy = s14_valid;
+  assign tracked  = {8'd0, s14_delay, 24'd0} - s14_tdrift - {{8{s14_tofs[31]}}, s14_tofs};
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
+    logic [55:0]  err_e_q;
+    logic [55:0]  ref_e_q;
+    logic [20:0]  werr_q;
+    logic [15:0]  seq_q;
+    logic         overrun_q;
+    logic         pending_q;
+    logic [5:0][63:0] hold_q;
+    logic hit;
+    logic record;
+    logic late;
+    assign hit    = live & (s13_context == 3'(c));
+    assign record = hit & s13_last & ~pending_q;
+    assign late   = s14_valid & (s14_context == 3'(c)) & enable[c];
+
+    // S13: accumulate, close the window and count records
+    always_ff @(posedge cclk[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        err_e_q   <= '0;
+        ref_e_q   <= '0;
+        werr_q    <= '0;
+        seq_q     <= '0;
+        overrun_q <= 1'b0;
+      end else if (!enable_next[c]) begin
+        err_e_q   <= '0;
+        ref_e_q   <= '0;
+        werr_q    <= '0;
+        seq_q     <= '0;
+        overrun_q <= 1'b0;
+      end else if (hit) begin
+        err_e_q <= new_err;
+        ref_e_q <= new_ref;
+        werr_q  <= new_werr;
+        if (s13_last) begin
+          seq_q     <= seq_q + 16'd1;
+          overrun_q <= pending_q;
+        end
+      end
+    end
+
+    // S13 sets, the sender clears
+    always_ff @(posedge cclk[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        pending_q <= 1'b0;
+      end else if (!enable_next[c]) begin
+        pending_q <= 1'b0;
+      end else if (record) begin
+        pending_q <= 1'b1;
+      end else if (release_hold[c]) begin
+        pending_q <= 1'b0;
+      end
+    end
+
+    // S13 loads the record, S14 adds the tracked delay
+    always_ff @(posedge cclk[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        hold_q <= '0;
+      end else begin
+        if (record) begin
+          hold_q[0] <= {old_seq, 3'd0, k_13, 7'd0, old_overrun, 11'd0, new_werr};
+          hold_q[1] <= {8'd0, new_err};
+          hold_q[2] <= {8'd0, new_ref};
+          hold_q[3] <= {s13_freq, {8{s13_rate[23]}}, s13_rate};
+          hold_q[5] <= {old_seq, 16'd0, s13_pofs};
+        end
+        if (late) begin
+          hold_q[4] <= {24'd0, tracked};
+        end
+      end
+    end
+
+    assign err_e[c] = err_e_q;
+    assign ref_e[c] = ref_e_q;
+    assign werr[c] = werr_q;
+    assign seq[c] = seq_q;
+    assign overrun[c] = overrun_q;
+    assign pending[c] = pending_q;
+    assign hold[c] = hold_q;
+  end
+
+endmodule

@@ -1,0 +1,232 @@
+// Lane rotator, angle path S2 to S4 and vector path S7 to S10
+module tqm_lane_rotator (
+  input  logic                gclk,
+  input  logic                rst_n,
+
+  input  logic [17:0]         s2_angle,
+  input  logic signed [17:0]  y_i,
+  input  logic signed [17:0]  y_q,
+
+  // rotated {i, q} leaving S10
+  output logic signed [19:0]  r_i,
+  output logic signed [19:0]  r_q
+);
+
+  localparam int STEPS = 12;
+  localparam logic signed [17:0] ANGLE [STEPS] = '{
+    18'sd32768, 18'sd19344, 18'sd10221, 18'sd5188, 18'sd2604, 18'sd1303,
+    18'sd652, 18'sd326, 18'sd163, 18'sd81, 18'sd41, 18'sd20
+  };
+
+  logic [1:0]              quad2;
+  logic signed [17:0]      z2;
+  logic [1:0]              quad3;
+  logic [1:0]              quad4;
+  logic [1:0]              quad5;
+  logic [1:0]              quad6;
+  logic [1:0]              quad7;
+  logic signed [17:0]      z3;
+  logic signed [17:0]      z4;
+  logic [STEPS-1:0]        dir2;
+  logic [STEPS-1:0]        dir3;
+  logic [STEPS-1:0]        dir4;
+  logic [STEPS-1:0]        dir5;
+  logic [STEPS-1:0]        dir6;
+  logic [STEPS-1:0]        dir7;
+  logic [STEPS-1:0]        dir8;
+  logic [STEPS-1:0]        dir9;
+  logic [STEPS-1:0]        dir10;
+  logic signed [17:0]      z2_out;
+  logic signed [17:0]      z3_out;
+  logic signed [19:0]      pre_x;
+  logic signed [19:0]      pre_y;
+  logic signed [19:0]      x8;
+  logic signed [19:0]      y8;
+  logic signed [19:0]      x9;
+  logic signed [19:0]      y9;
+  logic signed [19:0]      x10;
+  logic signed [19:0]      y10;
+  logic signed [19:0]      x7_out;
+  logic signed [19:0]      y7_out;
+  logic signed [19:0]      x8_out;
+  logic signed [19:0]      y8_out;
+  logic signed [19:0]      x9_out;
+  logic signed [19:0]      y9_out;
+  logic signed [19:0]      x10_out;
+  logic signed [19:0]      y10_out;
+
+  // run angle steps first .. first+count-1, recording each direction
+  function automatic logic [17+STEPS:0] angle_steps(input logic signed [17:0] z_in,
+                                                    input int first, input int count);
+    logic signed [17:0] z;
+    logic [STEPS-1:0]   dir;
+    z   = z_in;
+    dir = '0;
+    for (int i = first; i < first + count; i++) begin
+      dir[i] = ~z[17];
+      z      = z[17] ? z + ANGLE[i] : z - ANGLE[i];
+    end
+    return {z, dir};
+  endfunction
+
+  // run vector steps first .. first+count-1 with known directions
+  function automatic logic [39:0] vector_steps(input logic signed [19:0] x_in,
+                                               input logic signed [19:0] y_in,
+                                               input logic [STEPS-1:0] dir,
+                                               input int first, input int count);
+    logic signed [19:0] x;
+    logic signed [19:0] y;
+    logic signed [19:0] x_shift;
+    logic signed [19:0] y_shift;
+    x = x_in;
+    y = y_in;
+    for (int i = first; i < first + count; i++) begin
+      x_shift = x >>> i;
+      y_shift = y >>> i;
+      if (dir[i]) begin
+        x = x - y_shift;
+        y = y + x_shift;
+      end else begin
+        x = x + y_shift;
+        y = y - x_shift;
+      end
+    end
+    return {x, y};
+  endfunction
+
+  // S2: quadrant and residual angle, a full turn being 2^18
+  assign quad2 = s2_angle[17:16] + {1'b0, s2_angle[15]};
+  assign z2    = {{2{s2_angle[15]}}, s2_angle[15:0]};
+  assign {z2_out, dir2} = angle_steps(z2, 0, 4);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      quad3 <= '0;
+      z3    <= '0;
+      dir3  <= '0;
+    end else begin
+      quad3 <= quad2;
+      z3    <= z2_out;
+      dir3  <= dir2;
+    end
+  end
+
+  // S3: angle steps 4 to 7
+  logic [STEPS-1:0] dir3_new;
+  assign {z3_out, dir3_new} = angle_steps(z3, 4, 4);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      quad4 <= '0;
+      z4    <= '0;
+      dir4  <= '0;
+    end else begin
+      quad4 <= quad3;
+      z4    <= z3_out;
+      dir4  <= dir3 | dir3_new;
+    end
+  end
+
+  // S4: angle steps 8 to 11
+  logic [STEPS-1:0] dir4_new;
+  logic signed [17:0] z4_unused;
+  assign {z4_unused, dir4_new} = angle_steps(z4, 8, 4);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      quad5 <= '0;
+      quad6 <= '0;
+      quad7 <= '0;
+      dir5  <= '0;
+      dir6  <= '0;
+      dir7  <= '0;
+    end else begin
+      quad5 <= quad4;
+      quad6 <= quad5;
+      quad7 <= quad6;
+      dir5  <= dir4 | dir4_new;
+      dir6  <= dir5;
+      dir7  <= dir6;
+    end
+  end
+
+  // S7: quadrant turn, then steps 0 to 2
+  always_comb begin
+    case (quad7)
+      2'd1: begin
+        pre_x = -20'(y_q);
+        pre_y = 20'(y_i);
+      end
+      2'd2: begin
+        pre_x = -20'(y_i);
+        pre_y = -20'(y_q);
+      end
+      2'd3: begin
+        pre_x = 20'(y_q);
+        pre_y = -20'(y_i);
+      end
+      default: begin
+        pre_x = 20'(y_i);
+        pre_y = 20'(y_q);
+      end
+    endcase
+  end
+
+  assign {x7_out, y7_out} = vector_steps(pre_x, pre_y, dir7, 0, 3);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      x8   <= '0;
+      y8   <= '0;
+      dir8 <= '0;
+    end else begin
+      x8   <= x7_out;
+      y8   <= y7_out;
+      dir8 <= dir7;
+    end
+  end
+
+  // S8: steps 3 to 5
+  assign {x8_out, y8_out} = vector_steps(x8, y8, dir8, 3, 3);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      x9   <= '0;
+      y9   <= '0;
+      dir9 <= '0;
+    end else begin
+      x9   <= x8_out;
+      y9   <= y8_out;
+      dir9 <= dir8;
+    end
+  end
+
+  // S9: steps 6 to 8
+  assign {x9_out, y9_out} = vector_steps(x9, y9, dir9, 6, 3);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      x10   <= '0;
+      y10   <= '0;
+      dir10 <= '0;
+    end else begin
+      x10   <= x9_out;
+      y10   <= y9_out;
+      dir10 <= dir9;
+    end
+  end
+
+  // S10: steps 9 to 11
+  assign {x10_out, y10_out} = vector_steps(x10, y10, dir10, 9, 3);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      r_i <= '0;
+      r_q <= '0;
+    end else begin
+      r_i <= x10_out;
+      r_q <= y10_out;
+    end
+  end
+
+endmodule
