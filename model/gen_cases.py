@@ -559,6 +559,8 @@ def align(contexts, seed):
         mine = [words for _, c, words in records[lane] if c == ctx]
         if mine != first or len(mine) < windows:
             raise CaseError(f"{case.name}: lane {lane} context {ctx} differs in the model")
+    if decode(first[-1])["evm"] > 15.0:
+        raise CaseError(f"{case.name}: the beam does not lock in the model")
     done = max(cycle for lane in records for cycle, _, _ in lane)
     case.wait_until(done + 20)
     for lane, ctx in instances:
