@@ -97,11 +97,15 @@ lane-views: lane-place
 	$(call view_stage,typ_1p20V_25C,typical)
 	$(call view_stage,fast_1p32V_m40C,fast)
 
+lane-image: lane-place
+	$(call openroad_stage,tqm_lane,flow/scripts/write_def.tcl,$(LANE)/8_placed.odb,$(LANE)/8_placed.def,$(LANE_SETUP))
+	$(PYTHON_EXE) scripts/layout_image.py $(LANE)/8_placed.def runs/tqm_lane_placed.png --lefs $(LANE)/8_placed.def.lefs
+
 lane-check: lane-place
 	$(call openroad_stage,tqm_lane,scripts/check_floorplan.tcl,$(LANE)/8_placed.odb,$(LANE)/reports/floorplan.rpt,$(LANE_SETUP) $(LANE)/synth.v)
 
 # monitor top
-.PHONY: top-synth top-floorplan top-macros top-pins top-scan top-grid top-gplace top-repair top-place top-timing
+.PHONY: top-synth top-floorplan top-macros top-pins top-scan top-grid top-gplace top-repair top-place top-timing top-image
 # The top sees the partition as its port list alone.
 top-synth:
 	@mkdir -p $(TOP)
@@ -132,6 +136,10 @@ top-repair: top-gplace
 
 top-place: top-repair
 	$(call openroad_stage,tqm_top,flow/scripts/detail_place.tcl,$(TOP)/7_repair.odb,$(TOP)/8_placed.odb,$(TOP_SETUP))
+
+top-image: top-place
+	$(call openroad_stage,tqm_top,flow/scripts/write_def.tcl,$(TOP)/8_placed.odb,$(TOP)/8_placed.def,$(TOP_SETUP))
+	$(PYTHON_EXE) scripts/layout_image.py $(TOP)/8_placed.def runs/tqm_top_placed.png --lefs $(TOP)/8_placed.def.lefs
 
 top-timing: top-place
 	$(call openroad_stage,tqm_top,flow/scripts/timing.tcl,$(TOP)/8_placed.odb,$(TOP)/reports/timing.rpt,$(TOP_SETUP))
