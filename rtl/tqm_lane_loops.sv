@@ -98,6 +98,14 @@ module tqm_lane_loops
   logic [31:0]        new_tofs;
   logic               commit;
 
+  // shift right by n, rounding half up; 33 bits hold the offset at n = 31
+  function automatic logic signed [31:0] round_shift(input logic signed [31:0] value,
+                                                     input logic [4:0] n);
+    logic signed [32:0] offset;
+    offset = 33'((33'd1 << n) >> 1);
+    return 32'((33'(value) + offset) >>> n);
+  endfunction
+
   // S11: read the loop settings, so S12 carries no context mux
   always_comb begin
     kpp_11 = '0;
@@ -157,10 +165,10 @@ module tqm_lane_loops
   // S12: loop increments
   assign phase_wide  = 32'(phase_det) <<< 12;
   assign timing_wide = 32'(timing_det) <<< 12;
-  assign pinc        = phase_wide >>> kpp;
-  assign finc        = phase_wide >>> kip;
-  assign oinc        = timing_wide >>> kpt;
-  assign tinc        = 24'(timing_wide >>> kit);
+  assign pinc        = round_shift(phase_wide, kpp);
+  assign finc        = round_shift(phase_wide, kip);
+  assign oinc        = round_shift(timing_wide, kpt);
+  assign tinc        = 24'(round_shift(timing_wide, kit));
   assign aided       = 48'(finc) * 48'(aid);
   assign aided_step  = 24'(aided >>> 16);
   assign rinc        = tinc + aided_step;
