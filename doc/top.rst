@@ -506,12 +506,17 @@ the same samples:
    (upper) and ``x conj(c)`` (lower) from the same four products.
 
 A sample takes one cycle each for the SRAM read request, the SRAM, the
-coefficient lookup, the products and the accumulation. When the last tap of a
+operand registers (sample and coefficient, next to the multipliers), the
+partial products, the products and the accumulation. Each 12 x 12 product is
+formed from two 12 x 6 partial products, one for the coefficient's signed
+upper six bits and one for its unsigned lower six bits. When the last tap of a
 pass has been accumulated, the engine rounds the finished parts into hold
-registers and then squares one part per cycle into the band's energy. The
+registers and then squares one part per cycle into the band's energy, in four
+stages: select the part, form the byte partial products of the square, add
+them, and accumulate. The
 squares run while the next pass streams, so the passes follow each other
 without a gap. The 138 outputs need 2 x 64 x 138 = 17,664 reads, and
-``CAP_STATUS`` bit 1 is high for 17,675 cycles (153.7 us).
+``CAP_STATUS`` bit 1 is high for 17,679 cycles (153.7 us).
 
 At the start the engine clears ``ACLR_*`` and ``CAP_STATUS`` bit 2, so the
 registers show partial sums while it runs. At the end it sets ``CAP_STATUS``
@@ -561,8 +566,9 @@ Every SRAM input comes from a flop, and every SRAM ``DOUT`` goes straight
 into its wrapper's read flop. The read flops of the two capture SRAMs meet in
 a two-way mux before the multipliers. Every output pin is driven by a flop,
 and every functional input pin, ``apb_*`` included, goes into a flop first.
-The multipliers (12 x 12 for the products, 16 x 16 for the square) each sit
-alone between two flop stages.
+Every multiplier is split so that no stage holds more than a 12 x 6 or
+8 x 8 multiply, and the 12 x 6 stage starts from operand flops placed next to
+it.
 
 Scan
 ----
