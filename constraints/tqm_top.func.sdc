@@ -5,8 +5,9 @@ create_clock -name clk -period 8.695 [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 
 # test controls
-# Hold test_mode low: it selects the synchronized resets and keeps scan out of the functional paths.
+# Hold test_mode and scan_en low: the synchronizers drive the resets and every flop captures.
 set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] grade.tcl]
 
@@ -40,11 +41,10 @@ set_output_delay {*}$apb -max 8.0 $responses
 set_output_delay {*}$apb -min 0.0 $responses
 
 # scan, south
-# The scan pins are static in function mode and keep 20% of the cycle outside,
-# which leaves the rest to the trees that spread them over the partitions.
-set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -max 1.739 $scan_inputs
-set_input_delay {*}$core -min 0.0 $scan_inputs
+# The scan pins keep 20% of the cycle outside in function mode, which leaves
+# the rest to the wires that carry them to and from the partitions.
+set_input_delay {*}$core -max 1.739 [get_ports scan_in*]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core -max 1.739 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 

@@ -16,6 +16,11 @@ while [ "$1" != "--" ]; do
 done
 shift
 
+# Wait for any other run of this stage in the same checkout, then look again.
+mkdir -p "$(dirname "$output")"
+exec 9> "$output.lock"
+flock 9
+
 stamp="$output.stamp"
 digest=$({ sha256sum $inputs; echo "$*"; } | sha256sum | cut -d' ' -f1)
 if [ -e "$output" ] && [ -e "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
