@@ -8,29 +8,102 @@
     "rtl/tqm_ref_sram.sv",
     "rtl/tqm_sp_sram_512x32.sv",
     "rtl/tqm_sp_sram_256x64.sv",
+    "rtl/tqm_lane_accum.sv",
+    "rtl/tqm_lane_cache.sv",
+    "rtl/tqm_lane_clocks.sv",
+    "rtl/tqm_lane_config.sv",
+    "rtl/tqm_lane_farrow.sv",
+    "rtl/tqm_lane_gain.sv",
+    "rtl/tqm_lane_loops.sv",
+    "rtl/tqm_lane_refbuf.sv",
+    "rtl/tqm_lane_rotator.sv",
+    "rtl/tqm_lane_sender.sv",
+    "rtl/tqm_lane_seq.sv",
+    "rtl/tqm_lane_track.sv",
     "rtl/tqm_lane.sv",
+    "rtl/tqm_top_aclr.sv",
+    "rtl/tqm_top_aclr_coeffs.sv",
+    "rtl/tqm_top_apb.sv",
+    "rtl/tqm_top_capture.sv",
+    "rtl/tqm_top_cfg.sv",
+    "rtl/tqm_top_cross.sv",
+    "rtl/tqm_top_edge.sv",
+    "rtl/tqm_top_regs.sv",
+    "rtl/tqm_top_results.sv",
+    "rtl/tqm_top_rsp_buffer.sv",
     "rtl/tqm_top.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tqm_tb",
-    "files": ["tb/tqm_tb.sv"],
+    "files": [
+      "tb/tqm_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 30,
-    "plusargs": ["+test=workload", "+test=idle"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=align +seed=1",
+      "+test=align +seed=2",
+      "+test=gating",
+      "+test=refill",
+      "+test=apb",
+      "+test=fullscale",
+      "+test=capture",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=resets +seed=3"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/lane.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "tqm_lane"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/tqm_top/config.mk", "sdc": ["constraints/tqm_top.func.sdc"]},
-  "goal": {"figure": "lane_msps_per_context", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tqm_top/config.mk",
+    "sdc": [
+      "constraints/tqm_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lane_msps_per_context",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -35,6 +35,9 @@ may be asserted alone at any time.
   any transfer in progress. A request already handed to the core domain is
   completed there exactly once, and its response is discarded. The core
   domain keeps its state.
+* An access whose acknowledge is already crossing when ``rst_n`` falls may
+  complete without error. It was performed before the reset, and its read
+  data are undefined.
 
 In test mode (``test_mode`` = 1) each synchronized reset is replaced by its
 raw pin after the synchronizer, so that scan shift never resets a chain.
@@ -288,7 +291,8 @@ Results
 
 Lane L's context c owns slot ``8 L + c``. The top writes each 64-bit record
 word into the results SRAM at ``{slot, word}`` and drives it on ``res_*`` in
-the same cycle. Words 6 and 7 of a slot are never written. When word 5 of a
+the same cycle. Words 6 and 7 of a slot are never written, and a word that
+was never written reads undefined data. When word 5 of a
 record is written, ``RES_NEW`` bit ``slot`` and ``IRQ_STATUS`` bit 0 are set.
 
 Where requests meet
