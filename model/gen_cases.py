@@ -41,9 +41,10 @@ RESET_VALUES = {CTRL: 0, WINDOW: 8, GAIN: 0x9B78, DELAY: 0, LOOP_REG: 0x1818100C
 # timing of the testbench against the design, in clk cycles
 PERIOD_NS = 8.695
 APB_COST = 40          # a generous estimate of one APB access
-LAND_EARLIEST = 0      # first cycle after a timed access starts at which a lane may see it
+LAND_EARLIEST = 8      # a lane sees a timed access no earlier than this many cycles after its start
 APB_SLACK = 40         # added to the estimate to form the deadline of an access
 RECORD_LATENCY = 200   # from a window's last sample to the record's last word on res_*
+ACLR_CYCLES = 17675    # CAP_STATUS bit 1 high, as Top, section ACLR engine gives it
 RELEASE_QUIET = (8, 32)
 RESET_QUIET = 160
 
@@ -185,6 +186,18 @@ class Case:
     def wait_until(self, cycle, number=0):
         """Hold the program until a cycle; later accesses may land from there on."""
         self.add(Op(OP_STEP, max(cycle, self.floor, 1), data=number))
+
+    def pause(self, cycles):
+        """Hold the program for some cycles after the previous operation, wherever it ended."""
+        self.add(Op(OP_STEP, aux=cycles))
+        self.floor += cycles
+        self.cursor += cycles
+
+    def poll(self, addr, data, mask, at_least, at_most):
+        """Read a register until it shows a value, expected between two cycles."""
+        self.add(Op(OP_POLL, addr=addr, data=data, aux=mask))
+        self.floor = max(self.floor, at_least)
+        self.cursor = max(self.cursor, at_most)
 
     def wait_record(self, slot, count, at_least):
         """Wait for a slot's record; at_least is the record's model cycle."""
@@ -877,11 +890,12 @@ def capture(contexts):
     case.read(CAP_STATUS, 1, mask=0x7)
     case.read(CAP_CTRL, 1 << 8 | slot, mask=0x100)
     case.write(CAP_CTRL, 1 << 8 | 0)
-    case.add(Op(OP_POLL, addr=CAP_STATUS, data=2, aux=0x7))
+    capture_end = obs_cycles[600 + aclr.SAMPLES - 1]
+    case.poll(CAP_STATUS, 2, 0x7, capture_end, capture_end + 100)
     case.read(CAPTURE, 0, err=1)
     case.read(CAPTURE + 4 * 1023, 0, err=1)
     case.read(CAP_STATUS, 2, mask=0x7)
-    case.add(Op(OP_POLL, addr=CAP_STATUS, data=4, aux=0x7))
+    case.poll(CAP_STATUS, 4, 0x7, capture_end + ACLR_CYCLES, capture_end + ACLR_CYCLES + 200)
     case.add(Op(OP_IRQ, arg=1))
     case.read(IRQ_STATUS, 2, mask=2)
     for band, energy in enumerate(energies):
@@ -1018,7 +1032,7 @@ def resets(contexts, seed):
     release = case.cursor + 40
     case.add(Op(OP_RESET, release, arg=1 | 8))
     case.resets.append((1, at, release))
-    case.wait_until(release + 20)
+    case.pause(20)
     case.lane_read(3, ctx_reg(0, GAIN))
     case.read(IRQ_ENABLE, 0)
     case.step(4)
@@ -1032,8 +1046,10 @@ def resets(contexts, seed):
     release = case.reset(3, at, minimum)
     case.truncate_between(at + 1, 1 << 30)
     case.floor = case.cursor = release
+    case.add(Op(OP_READ2, arg=2, addr=ID, data=ID_VALUE, aux=ID_VALUE), APB_COST)
+    case.pause(20)
     case.read(ID, ID_VALUE)
-    case.floor = release + 8
+    case.floor = max(case.floor, release + 8)
     for lane in range(4):
         case.lane_read(lane, lane_reg(DROPS))
     for (lane, reg), value in list(written.items())[:8]:

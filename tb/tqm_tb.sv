@@ -143,6 +143,7 @@ module tqm_tb;
   int          slot_next     [SLOTS];
   int          slot_word     [SLOTS];
   int          slot_last     [SLOTS];
+  int unsigned slot_done     [SLOTS];
   int          words_checked;
   int          word_fails = 0;
 
@@ -302,6 +303,7 @@ module tqm_tb;
       fail($sformatf("slot %0d seq %0d word %0d: expected %016h got %016h", slot,
                      rec_table[record * 7 + 1][63:48], word, expected, data));
     if (word == 5) begin
+      slot_done[slot] = cycle;
       slot_word[slot] = 0;
       slot_last[slot] = record;
       slot_next[slot]++;
@@ -466,6 +468,7 @@ module tqm_tb;
       slot_next[s]     = 0;
       slot_word[s]     = 0;
       slot_last[s]     = -1;
+      slot_done[s]     = 0;
       obs_ptr[s]       = 0;
       ref_ptr[s]       = 0;
     end
@@ -632,9 +635,9 @@ module tqm_tb;
     real          lowest;
     int           lane_samples [4];
 
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    core_reset_pin = 1'b1;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    core_reset_pin = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
@@ -670,8 +673,13 @@ module tqm_tb;
     load_case();
     loaded = 1'b1;
 
-    // power-on reset of both domains
-    #1.0;
+    // Power-on reset of both domains. The pins start high so that the
+    // synchronizers rise first: a reset pin low from time zero gives no edge,
+    // and the flops behind the synchronizers would never be reset.
+    #(100.0);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    core_reset_pin = 1'b1;
     judging = 1'b1;
     #(400.0);
     presetn = 1'b1;
@@ -808,7 +816,10 @@ module tqm_tb;
 
         OP_SWEEP: sweep(arg, addr, data, real'(aux) / 1000.0);
 
-        OP_STEP: if (data != 0) $display("step %0d at cycle %0d", data, cycle);
+        OP_STEP: begin
+          if (data != 0) $display("step %0d at cycle %0d", data, cycle);
+          repeat (aux) @(posedge clk);
+        end
 
         OP_POLL: begin
           waited = 0;
@@ -825,7 +836,8 @@ module tqm_tb;
         // the previous access must have ended before this record's last word
         OP_PENDING: begin
           if (slot_next[arg[4:0]] >= int'(data))
-            fail($sformatf("slot %0d record %0d was complete before the access ended", arg[4:0], data));
+            fail($sformatf("slot %0d record %0d was complete at cycle %0d, before the access ended",
+                           arg[4:0], data, slot_done[arg[4:0]]));
           else $display("slot %0d record %0d still pending after the access", arg[4:0], data);
         end
 
