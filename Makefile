@@ -50,7 +50,7 @@ define synth_stage
 	    cp $(ORFS_WORK)/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $(BUILD)/$(1)/synth.v'
 endef
 
-.PHONY: help ci-flow flow-faults
+.PHONY: help ci ci-flow flow-faults
 help:
 	@echo "lane-synth lane-floorplan lane-macros lane-pins lane-scan lane-grid lane-gplace lane-repair"
 	@echo "lane-place lane-timing lane-check lane-views lane-image"
@@ -145,6 +145,8 @@ top-timing: top-place
 	$(call openroad_stage,tqm_top,flow/scripts/timing.tcl,$(TOP)/8_placed.odb,$(TOP)/reports/timing.rpt,$(TOP_SETUP))
 
 # continuous integration
+ci: ci-flow flow-faults
+
 # The partition through global placement: each stage stops on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or a loose supply.
 ci-flow: lane-gplace
