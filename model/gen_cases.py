@@ -43,6 +43,7 @@ PERIOD_NS = 8.695
 APB_COST = 40          # a generous estimate of one APB access
 LAND_EARLIEST = 8      # a lane sees a timed access no earlier than this many cycles after its start
 APB_SLACK = 40         # added to the estimate to form the deadline of an access
+APB_SHORTEST = 20      # the least time between two accesses reaching the core
 RECORD_LATENCY = 200   # from a window's last sample to the record's last word on res_*
 ACLR_CYCLES = 17675    # CAP_STATUS bit 1 high, as Top, section ACLR engine gives it
 RELEASE_QUIET = (8, 32)
@@ -100,6 +101,7 @@ class Case:
         self.resets = []
         self.floor = 0
         self.cursor = 64
+        self.last_early = 0
         self.records = None
         self.summary = []
 
@@ -150,6 +152,10 @@ class Case:
             self.floor = op.at
             self.cursor = max(self.cursor, op.at)
         op.early = self.floor + (LAND_EARLIEST if op.at else 0)
+        if cost:
+            # accesses follow each other, each at least ten pclk cycles long
+            op.early = max(op.early, self.last_early + (0 if op.at else APB_SHORTEST))
+            self.last_early = op.early
         self.cursor += cost
         if cost:
             op.deadline = self.cursor + APB_SLACK
@@ -201,7 +207,7 @@ class Case:
 
     def wait_record(self, slot, count, at_least):
         """Wait for a slot's record; at_least is the record's model cycle."""
-        self.add(Op(OP_WAITREC, arg=slot, data=count, aux=4000))
+        self.add(Op(OP_WAITREC, arg=slot, data=count, aux=at_least + RECORD_LATENCY + 1000))
         self.floor = max(self.floor, at_least)
         self.cursor = max(self.cursor, at_least + RECORD_LATENCY)
 
@@ -276,14 +282,23 @@ class Case:
     # output
 
     def finish(self):
-        probes = {}
+        # A read samples between its earliest cycle and its deadline. In the run with every
+        # write at its earliest cycle the window ends before the next write to that lane, and in
+        # the run with every write at its deadline it starts after the previous one.
+        early_probes, late_probes = {}, {}
         for number, op in enumerate(self.ops):
             if op.probe:
                 lane, reg = op.probe
-                probes[(number, "early")] = (lane, reg, op.early)
-                probes[(number, "late")] = (lane, reg, op.deadline)
-        early, early_values = self.simulate(False, probes)
-        late, late_values = self.simulate(True, probes)
+                after = [other for other in self.ops[number + 1:] if other.write and other.write[0] == lane]
+                before = [other for other in self.ops[:number] if other.write and other.write[0] == lane]
+                last = min([op.deadline] + [other.early - 1 for other in after[:1]])
+                first = max([op.early] + [other.deadline + 1 for other in before[-1:]])
+                early_probes[(number, "early")] = (lane, reg, op.early)
+                early_probes[(number, "late")] = (lane, reg, max(op.early, last))
+                late_probes[(number, "early")] = (lane, reg, min(first, op.deadline))
+                late_probes[(number, "late")] = (lane, reg, op.deadline)
+        early, early_values = self.simulate(False, early_probes)
+        late, late_values = self.simulate(True, late_probes)
         if early != late:
             for lane in range(4):
                 if early[lane] != late[lane]:
@@ -396,17 +411,21 @@ def beam_waveform(case, reference, offset, obs_count, ref_pre=48, lead=8, seed=1
     return obs_base, total_obs, -obs_first, reference.base + offset, ref_count, ref_pre
 
 
-def round_robin(beams, start, count_per_beam, period, busy):
+def round_robin(beams, start, count_per_beam, period, busy, offsets=None):
     """Cycles of each beam on one link: the link is used in the cycles of period whose offset is
-    in busy, and the beams take them in turn."""
+    in busy, and the beams take them in turn, each from start plus its own offset."""
+    offsets = offsets or {beam: 0 for beam in beams}
     cycles = {beam: [] for beam in beams}
     cycle, turn = start, 0
     while any(len(cycles[beam]) < count_per_beam for beam in beams):
         if (cycle - start) % period in busy:
-            beam = beams[turn % len(beams)]
-            if len(cycles[beam]) < count_per_beam:
-                cycles[beam].append(cycle)
-            turn += 1
+            for step in range(len(beams)):
+                beam = beams[(turn + step) % len(beams)]
+                if cycle >= start + offsets[beam]:
+                    if len(cycles[beam]) < count_per_beam:
+                        cycles[beam].append(cycle)
+                    turn += step + 1
+                    break
         cycle += 1
     return cycles
 
@@ -449,29 +468,39 @@ def workload(contexts):
     for lane in range(4):
         for beam in range(contexts):
             observed, settings = beam_settings(rng)
+            if beam % 2:
+                settings[AID_REG] = int(rng.integers(-2048, 2048)) & 0xFFFF
             plans.append((lane, beam, observed))
             case.configure(lane, beam, settings)
     case.write(IRQ_ENABLE, 1)
     start = case.cursor + 200
 
-    # five observed samples in six cycles, half as many reference samples
+    # Five observed samples in six cycles, half as many reference samples. The beams of a
+    # lane start one after another, so their write addresses and windows differ, and the
+    # lanes run the same pattern, so they end their windows together.
     total = obs_count + 2 * (48 + 8)
-    obs = round_robin(list(range(contexts)), start, total, 6, range(5))
-    ref = round_robin(list(range(contexts)), start, total // 2 + 16, 12, (0, 2, 5, 7, 9))
+    offsets = {beam: 101 * beam for beam in range(contexts)}
+    obs = round_robin(list(range(contexts)), start, total, 6, range(5), offsets)
+    ref = round_robin(list(range(contexts)), start, total // 2 + 16, 12, (0, 2, 5, 7, 9), offsets)
     reference = Reference(case, total // 2 + 60 + 37 * 4 * contexts, seed=7)
     for number, (lane, beam, observed) in enumerate(plans):
         tables = beam_waveform(case, reference, 37 * number, obs_count, seed=100 + number, **observed)
         place_beam(case, lane, beam, obs[beam], ref[beam], tables)
-    stop = max(max(cycles) for cycles in obs.values())
+    stop = min(max(cycles) for cycles in obs.values())
 
-    # offered rate over whole patterns of the steady part
-    first = start + 36
-    last = first + 36 * ((stop - first) // 36 - 1)
+    # offered rate over whole patterns while every beam runs
+    first = start + max(offsets.values()) + 36
+    last = first + 36 * ((stop - first) // 36)
     case.add(Op(OP_FIGURE, data=first, aux=last))
     case.summary.append(f"rate measured over cycles {first} to {last}")
 
+    # lane reads while the records flow, so read responses meet record words
     records = case.lane_records()
     done = max(cycle for lane in records for cycle, _, _ in lane)
+    case.wait_until(first)
+    while case.cursor + 2 * APB_COST < done:
+        number = len(case.ops)
+        case.lane_read(number % 4, ctx_reg(number % contexts, GAIN) if number % 3 else lane_reg(INFO))
     case.wait_until(done + 20)
     for lane in range(4):
         case.lane_read(lane, lane_reg(DROPS))
@@ -506,6 +535,17 @@ def idle(contexts):
                 values = rng.integers(-2048, 2048, (2, len(cycles))) * (16 if side == "ref" else 1)
                 base = case.table(side, values[0], values[1])
                 case.stream(lane, side, tag, cycles, base, set(range(0, len(cycles), 37)))
+    # then reference samples alone, then observed samples alone
+    for lane in range(4):
+        for side, first in (("ref", start + length), ("obs", start + length + 400)):
+            cycles = [first + n for n in range(400) if (n * (lane + 3)) % 7 < 5]
+            tags = rng.integers(0, 8, len(cycles))
+            values = rng.integers(-2048, 2048, (2, len(cycles)))
+            for tag in range(8):
+                mine = [c for c, t in zip(cycles, tags) if t == tag]
+                base = case.table(side, values[0][:len(mine)], values[1][:len(mine)])
+                case.stream(lane, side, tag, mine, base)
+    length += 800
     case.wait_until(start + length + 10)
 
     for lane in range(4):
@@ -673,6 +713,17 @@ def refill(contexts):
         ctx = (1 + 2 * lane) % contexts
         case.configure(lane, ctx, settings, enable=lane != 3)
         plans.append((lane, ctx, observed, settings))
+
+    # a second beam per lane with a long delay and only six reference samples before its
+    # mark, so its first window counts errors until the window has filled
+    seconds = []
+    for lane in range(4):
+        observed, settings = beam_settings(rng)
+        observed.update(delay=20.4 + lane, noise_db=-40.0)
+        settings[DELAY] = 20 + lane
+        ctx = (1 + 2 * lane + 3) % contexts
+        case.configure(lane, ctx, settings)
+        seconds.append((lane, ctx, observed, settings))
     start = case.cursor + 64
 
     reference = Reference(case, count // 2 + 400 + 4 * 200, seed=18)
@@ -692,10 +743,25 @@ def refill(contexts):
         place_beam(case, lane, ctx, obs_cycles, ref_cycles, tables)
         streams[lane] = obs_cycles
 
+    for lane, ctx, observed, settings in seconds:
+        tables = beam_waveform(case, reference, 200 * lane + 100, count, ref_pre=6, seed=75 + lane, **observed)
+        obs_cycles = list(range(start + lane + 1, start + lane + 1 + period * tables[1], period))
+        free = (c for c in range(start + lane + 3, 1 << 30, 2 * period) if c not in case.ref[lane])
+        ref_cycles = [next(free) for _ in range(tables[4])]
+        place_beam(case, lane, ctx, obs_cycles, ref_cycles, tables)
+
     # window ends do not move with the delay, so take them all from the first model run
     records = case.lane_records()
     ends = {lane: [cycle for cycle, c, _ in records[lane] if c == ctx] for lane, ctx, _, _ in plans}
     changes = []
+
+    # the second beams: loop settings, aid, gain and window changed in the middle of windows
+    for lane, ctx, _, settings in seconds:
+        mine = [cycle for cycle, c, _ in records[lane] if c == ctx]
+        values = [(AID_REG, int(rng.integers(-3000, 3000)) & 0xFFFF), (GAIN, int(rng.integers(0x7000, 0xC000))),
+                  (LOOP_REG, 3 | 10 << 8 | 7 << 16 | 15 << 24), (WINDOW, 9)]
+        for number, (reg, value) in enumerate(values):
+            changes.append((mine[number + 1] + 260 + 7 * lane, lane, ctx_reg(ctx, reg), value))
 
     # lane 0: coarse delay steps in the middle of windows 2 and 4
     lane, ctx, _, settings = plans[0]
@@ -717,7 +783,7 @@ def refill(contexts):
     records = case.lane_records()
     done = max(cycle for lane in records for cycle, _, _ in lane)
     case.wait_until(done + 20)
-    record_summary(case, [8 * lane + ctx for lane, ctx, _, _ in plans])
+    record_summary(case, [8 * lane + ctx for lane, ctx, _, _ in plans + seconds])
     case.end()
     return case
 
@@ -746,8 +812,21 @@ def apb(contexts):
             if lane == 0 or reg in (GAIN, LOOP_REG):
                 case.lane_read(lane, ctx_reg(contexts - 1 - lane % 2, reg))
 
-    # two beams whose records come at different times
+    # every context keeps its own settings: unique values written everywhere, then read back
     plans = [(0, 0, 4), (1, 3, 3)]
+    regs = [WINDOW, GAIN, DELAY, LOOP_REG, AID_REG, FREQ0, RATE0]
+    written = []
+    for lane in range(4):
+        for ctx in range(contexts):
+            if (lane, ctx) in [(plan[0], plan[1]) for plan in plans]:
+                continue
+            for reg in (regs[(ctx + lane + n) % 7] for n in range(0, 8, 2)):
+                case.lane_write(lane, ctx_reg(ctx, reg), int(rng.integers(0, 2 ** 32)))
+                written.append((lane, ctx_reg(ctx, reg)))
+    for lane, reg in written:
+        case.lane_read(lane, reg)
+
+    # two beams whose records come at different times
     beams = []
     for lane, ctx, period in plans:
         observed, settings = beam_settings(rng)

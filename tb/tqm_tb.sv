@@ -764,14 +764,11 @@ module tqm_tb;
         end
 
         OP_WAITREC: begin
+          // aux is the last cycle at which the record may arrive
           slot = int'(arg[4:0]);
-          waited = 0;
-          while (slot_next[slot] < int'(data) && waited < int'(aux)) begin
-            @(posedge clk);
-            waited++;
-          end
+          while (slot_next[slot] < int'(data) && cycle < aux) @(posedge clk);
           if (slot_next[slot] < int'(data))
-            fail($sformatf("slot %0d: %0d records after %0d cycles, %0d expected", slot, slot_next[slot], aux, data));
+            fail($sformatf("slot %0d: %0d records by cycle %0d, %0d expected", slot, slot_next[slot], aux, data));
         end
 
         OP_IRQ: begin
