@@ -37,12 +37,16 @@ repository root once for each entry of ``bench.plusargs`` in
      - checked
    * - ``+test=workload``
      - all 24 beams at five samples in six cycles per lane, in bursts of one
-       a cycle, k = 8, all lanes ending windows together
-     - every record word, ``DROPS`` = 0, ``RES_NEW``, ``IRQ_STATUS``, both
-       figures
+       a cycle, k = 8; the beams of a lane start 101 cycles apart and the
+       four lanes run the same pattern, so they end their windows together;
+       random ``AID`` on every other beam; lane register reads while the
+       records flow
+     - every record word, the lane reads, ``DROPS`` = 0, ``RES_NEW``,
+       ``IRQ_STATUS``, both figures
    * - ``+test=idle``
-     - every context disabled, settings written, random tags on every lane
-       for 3,000 cycles
+     - every context disabled, settings written, random tags on both links of
+       every lane for 3,000 cycles, then 400 cycles of reference samples
+       alone and 400 of observed samples alone
      - ``DROPS`` exact, no record, ``irq`` low throughout
    * - ``+test=align +seed=1``, ``+seed=2``
      - one beam on eight contexts of four lanes, in bursts of four samples in
@@ -60,13 +64,17 @@ repository root once for each entry of ``bench.plusargs`` in
    * - ``+test=refill``
      - an enable in mid-traffic, coarse delay steps of +3 and -2 in mid
        window, a delay of 250 for one window, and a reference outage of 320
-       cycles with catch-up
-     - every record, including the window errors
+       cycles with catch-up; on each lane a second beam with a delay of 20 to
+       23 and only six reference samples before its mark, whose ``AID``,
+       ``GAIN``, ``LOOP`` and ``WINDOW`` change in mid window
+     - every record, including the window errors of the filling window
    * - ``+test=apb``
-     - two beams, records read through the results window
-     - register map and errors, lane window, reset values, interrupts,
-       ``RES_NEW``, both halves of every word, the high-half latch across a
-       rewrite and the sequence count in words 0 and 5
+     - unique values written to four registers of every other context of
+       every lane, then two beams whose records are read through the results
+       window
+     - register map and errors, lane window, reset values, every value read
+       back, interrupts, ``RES_NEW``, both halves of every word, the high-half
+       latch across a rewrite and the sequence count in words 0 and 5
    * - ``+test=fullscale``
      - a reference on the diagonals at full scale (magnitude 46,341) on four
        lanes with frequency offsets of up to 60 kHz, one lane's gain at
@@ -154,11 +162,15 @@ a line that names the command.
 The model is stepped once per schedule cycle. Both links pass one edge
 register in the top, so their relative timing at the lane is that of the
 schedule. An APB access reaches a lane after a crossing of uncertain length.
-Every access that matters to the model therefore has a window, from its
-start cycle to a deadline by which the testbench must have seen it complete.
-The generator runs the model twice, with every write landing at the start of
-its window and at its deadline, and refuses a case whose records or read
-values differ between the two. Mid-run changes are placed far from window
+Every access that matters to the model therefore has a window. It opens 8
+cycles after the start of a timed access (the crossing of Top, section APB
+slave and crossing, takes longer) or 20 cycles after the window of the
+access before, because an access lasts at least ten ``pclk`` cycles. It
+closes at a deadline by which the testbench must have seen the access
+complete, and a late access fails the run. The generator runs the model
+twice, with every write landing at the start of its window and at its
+deadline, and refuses a case whose records or read values differ between the
+two. Mid-run changes are placed far from window
 starts, and the traffic stops around each release of ``rst_n``. Records are
 compared by slot and sequence, never by arrival cycle.
 
@@ -173,3 +185,56 @@ Not checked
 * The exact cycle of a lane register write, beyond its window.
 * Windows longer than k = 11, and the ``sof`` of a later subframe.
 * Clock gating as power: the runs check only that gated units still work.
+
+Results
+~~~~~~~
+
+On the RTL of this revision, built by the sign-off tool with all twelve runs,
+the runs take 1.3 s of simulation in all and print ``FIGURE lane_msps 95.84``
+and ``FIGURE contexts 6`` (15.97 Msps per context). Every functional run
+passes, with all 306 records of those runs bit-exact. The functional runs
+also pass from random and all-ones starts and at clock periods from 8 to
+12.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``clk`` cycles
+     - result
+   * - ``workload``
+     - 19,700
+     - pass, 144 records
+   * - ``idle``
+     - 5,300
+     - pass
+   * - ``align``, seeds 1 and 2
+     - 6,400 each
+     - pass, 24 identical records each
+   * - ``gating``
+     - 7,600
+     - pass, the record was still pending after the disable
+   * - ``refill``
+     - 6,400
+     - pass, 52 records
+   * - ``apb``
+     - 18,400
+     - pass
+   * - ``fullscale``
+     - 3,900
+     - pass
+   * - ``capture``
+     - 25,100
+     - pass, of which 17,675 cycles are the ACLR measurement
+   * - ``resets``, seeds 1 to 3
+     - 10,500 to 32,000
+     - fail
+
+The resets runs fail at their first access after an APB reset: it starts at
+the first ``pclk`` edge after ``presetn`` rises, while the slave's reset
+synchronizer still holds it, so the slave never sees the setup phase and
+``apb_pready`` stays low (``APB read of 1048 never completed`` in seed 1,
+cycle 4,254). The same happens after both resets together and at every edge
+of the ``presetn`` sweeps. With a local copy of the slave that also starts an
+access whose setup phase it missed, all three resets runs pass, the sweeps
+over every ``pclk`` edge of a write included.

@@ -1155,7 +1155,6 @@ def resets(contexts, seed):
         case.add(Op(OP_FILL, arg=0, data=1))
         case.add(Op(OP_SWEEP, arg=0x12, addr=lane_addr(0, lane_reg(DROPS)), data=0, aux=1000 * 1000))
         case.add(Op(OP_FILL, arg=0, data=0))
-    case.cursor += 20000
     case.end(drain=100)
     return case
 
