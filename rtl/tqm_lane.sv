@@ -149,6 +149,7 @@ module tqm_lane
   logic                tofs_write;
   logic [2:0]          tofs_context;
   logic [31:0]         tofs_step;
+  logic                tofs_up;
   logic [33:0]         s13_err;
   logic [31:0]         s13_ref;
   logic [31:0]         s13_freq;
@@ -294,6 +295,7 @@ module tqm_lane
     .tofs_write     (tofs_write),
     .tofs_context   (tofs_context),
     .tofs_step      (tofs_step),
+    .tofs_up        (tofs_up),
     .obs_drop       (obs_drop),
     .s1_busy        (s1_busy),
     .s0_valid       (s0_valid),
@@ -430,6 +432,7 @@ module tqm_lane
     .tofs_write   (tofs_write),
     .tofs_context (tofs_context),
     .tofs_step    (tofs_step),
+    .tofs_up      (tofs_up),
     .s13_err      (s13_err),
     .s13_ref      (s13_ref),
     .s13_freq     (s13_freq),

@@ -41,6 +41,7 @@ module tqm_lane_loops
   output logic                       tofs_write,
   output logic [2:0]                 tofs_context,
   output logic [31:0]                tofs_step,
+  output logic                       tofs_up,
 
   // S13 results: energies and the loop fields after the update
   output logic [33:0]                s13_err,
@@ -50,6 +51,8 @@ module tqm_lane_loops
   output logic [31:0]                s13_pofs,
   output logic [31:0]                s13_tofs
 );
+
+  localparam int ROWS = 18;
 
   logic [CONTEXTS-1:0][31:0] prev_pred;
 
@@ -78,16 +81,27 @@ module tqm_lane_loops
   logic signed [31:0] finc;
   logic signed [31:0] oinc;
   logic [23:0]        tinc;
-  logic signed [47:0] aided;
-  logic [23:0]        aided_step;
-  logic [23:0]        rinc;
+  logic               pinc_up;
+  logic               finc_up;
+  logic               oinc_up;
+  logic               tinc_up;
+  logic [ROWS-1:0][39:0] rows;
+  logic [1:0][39:0]   aided;
   logic [33:0]        err;
   logic [31:0]        ref_energy;
 
   logic [31:0]        pinc_13;
   logic [31:0]        finc_13;
   logic [31:0]        oinc_13;
-  logic [23:0]        rinc_13;
+  logic [23:0]        tinc_13;
+  logic               pinc_up_13;
+  logic               finc_up_13;
+  logic               oinc_up_13;
+  logic               tinc_up_13;
+  logic [39:0]        aided_sum_13;
+  logic [39:0]        aided_carry_13;
+  logic               aided_low;
+  logic [15:0]        aided_low_unused;
   logic [31:0]        old_freq;
   logic [23:0]        old_rate;
   logic [31:0]        old_pofs;
@@ -98,12 +112,38 @@ module tqm_lane_loops
   logic [31:0]        new_tofs;
   logic               commit;
 
-  // shift right by n, rounding half up; 33 bits hold the offset at n = 31
-  function automatic logic signed [31:0] round_shift(input logic signed [31:0] value,
-                                                     input logic [4:0] n);
-    logic signed [32:0] offset;
-    offset = 33'((33'd1 << n) >> 1);
-    return 32'((33'(value) + offset) >>> n);
+  // pick the bit that rounding half up adds after a shift by n
+  function automatic logic round_bit(input logic [31:0] value, input logic [4:0] n);
+    logic [4:0] below;
+    below = n - 5'd1;
+    return (n != 5'd0) & value[below];
+  endfunction
+
+  // reduce the product rows to a sum and a carry word with 3:2 compressors
+  function automatic logic [1:0][39:0] compress(input logic [ROWS-1:0][39:0] terms);
+    logic [ROWS-1:0][39:0] level;
+    logic [ROWS-1:0][39:0] next;
+    int count;
+    level = terms;
+    count = ROWS;
+    for (int step = 0; step < 6; step++) begin
+      next = '0;
+      for (int g = 0; g < ROWS / 3; g++) begin
+        if (g < count / 3) begin
+          next[2*g]   = level[3*g] ^ level[3*g+1] ^ level[3*g+2];
+          next[2*g+1] = ((level[3*g] & level[3*g+1]) | (level[3*g] & level[3*g+2])
+                        | (level[3*g+1] & level[3*g+2])) << 1;
+        end
+      end
+      for (int r = 0; r < 2; r++) begin
+        if (r < count % 3) begin
+          next[2*(count/3) + r] = level[3*(count/3) + r];
+        end
+      end
+      count = 2 * (count / 3) + count % 3;
+      level = next;
+    end
+    return {level[1], level[0]};
   endfunction
 
   // S11: read the loop settings, so S12 carries no context mux
@@ -162,16 +202,30 @@ module tqm_lane_loops
   assign phase_det  = (pred_i[15] ? -18'(err_q) : 18'(err_q)) - (pred_q[15] ? -18'(err_i) : 18'(err_i));
   assign timing_det = ((pred_i >= prev_i) ? 18'(err_i) : -18'(err_i)) + ((pred_q >= prev_q) ? 18'(err_q) : -18'(err_q));
 
-  // S12: loop increments
+  // S12: loop increments, truncated here; S13 adds the rounding bit as a carry
   assign phase_wide  = 32'(phase_det) <<< 12;
   assign timing_wide = 32'(timing_det) <<< 12;
-  assign pinc        = round_shift(phase_wide, kpp);
-  assign finc        = round_shift(phase_wide, kip);
-  assign oinc        = round_shift(timing_wide, kpt);
-  assign tinc        = 24'(round_shift(timing_wide, kit));
-  assign aided       = 48'(finc) * 48'(aid);
-  assign aided_step  = 24'(aided >>> 16);
-  assign rinc        = tinc + aided_step;
+  assign pinc        = phase_wide >>> kpp;
+  assign finc        = phase_wide >>> kip;
+  assign oinc        = timing_wide >>> kpt;
+  assign tinc        = 24'(timing_wide >>> kit);
+  assign pinc_up     = round_bit(phase_wide, kpp);
+  assign finc_up     = round_bit(phase_wide, kip);
+  assign oinc_up     = round_bit(timing_wide, kpt);
+  assign tinc_up     = round_bit(timing_wide, kit);
+
+  // S12: rows of finc * aid modulo 2^40, rounding bit included; S13 adds the
+  // sum and carry words inside the rate update to keep the final adder out of S12
+  always_comb begin
+    for (int k = 0; k < 15; k++) begin
+      rows[k] = aid[k] ? 40'(40'(finc) << k) : '0;
+    end
+    rows[15] = aid[15] ? ~40'(40'(finc) << 15) : '0;
+    rows[16] = 40'(aid[15]);
+    rows[17] = finc_up ? 40'(aid) : '0;
+  end
+
+  assign aided = compress(rows);
 
   // S12: energies
   assign err        = 34'(34'(err_i) * 34'(err_i)) + 34'(34'(err_q) * 34'(err_q));
@@ -179,19 +233,31 @@ module tqm_lane_loops
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      pinc_13 <= '0;
-      finc_13 <= '0;
-      oinc_13 <= '0;
-      rinc_13 <= '0;
-      s13_err <= '0;
-      s13_ref <= '0;
+      pinc_13        <= '0;
+      finc_13        <= '0;
+      oinc_13        <= '0;
+      tinc_13        <= '0;
+      pinc_up_13     <= 1'b0;
+      finc_up_13     <= 1'b0;
+      oinc_up_13     <= 1'b0;
+      tinc_up_13     <= 1'b0;
+      aided_sum_13   <= '0;
+      aided_carry_13 <= '0;
+      s13_err        <= '0;
+      s13_ref        <= '0;
     end else begin
-      pinc_13 <= pinc;
-      finc_13 <= finc;
-      oinc_13 <= oinc;
-      rinc_13 <= rinc;
-      s13_err <= err;
-      s13_ref <= ref_energy;
+      pinc_13        <= pinc;
+      finc_13        <= finc;
+      oinc_13        <= oinc;
+      tinc_13        <= tinc;
+      pinc_up_13     <= pinc_up;
+      finc_up_13     <= finc_up;
+      oinc_up_13     <= oinc_up;
+      tinc_up_13     <= tinc_up;
+      aided_sum_13   <= aided[0];
+      aided_carry_13 <= aided[1];
+      s13_err        <= err;
+      s13_ref        <= ref_energy;
     end
   end
 
@@ -213,10 +279,13 @@ module tqm_lane_loops
     end
   end
 
-  assign new_freq = old_freq + finc_13;
-  assign new_rate = old_rate + rinc_13;
-  assign new_pofs = old_pofs + pinc_13;
-  assign new_tofs = old_tofs + oinc_13;
+  // S13: rate takes (finc * aid) >>> 16 from the carry-save words
+  assign {aided_low, aided_low_unused} = {1'b0, aided_sum_13[15:0]} + {1'b0, aided_carry_13[15:0]};
+  assign new_freq  = old_freq + finc_13 + 32'(finc_up_13);
+  assign new_pofs  = old_pofs + pinc_13 + 32'(pinc_up_13);
+  assign new_tofs  = old_tofs + oinc_13 + 32'(oinc_up_13);
+  assign new_rate  = old_rate + tinc_13 + 24'(tinc_up_13) + aided_sum_13[39:16]
+                   + aided_carry_13[39:16] + 24'(aided_low);
 
   assign s13_freq = s13_good ? new_freq : old_freq;
   assign s13_rate = s13_good ? new_rate : old_rate;
@@ -226,6 +295,7 @@ module tqm_lane_loops
   assign tofs_write   = commit;
   assign tofs_context = s13_context;
   assign tofs_step    = oinc_13;
+  assign tofs_up      = oinc_up_13;
 
   // S12 and S13: write the fields of the sample's context
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context

@@ -1,4 +1,4 @@
-// Lane rotator, angle path S2 to S4 and vector path S7 to S10
+// Lane rotator, angle path S2 to S5 and vector path S7 to S10
 module tqm_lane_rotator (
   input  logic                gclk,
   input  logic                rst_n,
@@ -38,6 +38,12 @@ module tqm_lane_rotator (
   logic [STEPS-1:0]        dir10;
   logic signed [17:0]      z2_out;
   logic signed [17:0]      z3_out;
+  logic signed [17:0]      z4_out;
+  logic signed [17:0]      z5;
+  logic signed [17:0]      z5_unused;
+  logic [STEPS-1:0]        dir3_new;
+  logic [STEPS-1:0]        dir4_new;
+  logic [STEPS-1:0]        dir5_new;
   logic signed [19:0]      pre_x;
   logic signed [19:0]      pre_y;
   logic signed [19:0]      x8;
@@ -94,10 +100,10 @@ module tqm_lane_rotator (
     return {x, y};
   endfunction
 
-  // S2: quadrant and residual angle, a full turn being 2^18
+  // S2: quadrant and residual angle, a full turn being 2^18, then steps 0 to 2
   assign quad2 = s2_angle[17:16] + {1'b0, s2_angle[15]};
   assign z2    = {{2{s2_angle[15]}}, s2_angle[15:0]};
-  assign {z2_out, dir2} = angle_steps(z2, 0, 4);
+  assign {z2_out, dir2} = angle_steps(z2, 0, 3);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -111,9 +117,8 @@ module tqm_lane_rotator (
     end
   end
 
-  // S3: angle steps 4 to 7
-  logic [STEPS-1:0] dir3_new;
-  assign {z3_out, dir3_new} = angle_steps(z3, 4, 4);
+  // S3: angle steps 3 to 5
+  assign {z3_out, dir3_new} = angle_steps(z3, 3, 3);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -127,25 +132,34 @@ module tqm_lane_rotator (
     end
   end
 
-  // S4: angle steps 8 to 11
-  logic [STEPS-1:0] dir4_new;
-  logic signed [17:0] z4_unused;
-  assign {z4_unused, dir4_new} = angle_steps(z4, 8, 4);
+  // S4: angle steps 6 to 8
+  assign {z4_out, dir4_new} = angle_steps(z4, 6, 3);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       quad5 <= '0;
+      z5    <= '0;
+      dir5  <= '0;
+    end else begin
+      quad5 <= quad4;
+      z5    <= z4_out;
+      dir5  <= dir4 | dir4_new;
+    end
+  end
+
+  // S5: angle steps 9 to 11
+  assign {z5_unused, dir5_new} = angle_steps(z5, 9, 3);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
       quad6 <= '0;
       quad7 <= '0;
-      dir5  <= '0;
       dir6  <= '0;
       dir7  <= '0;
     end else begin
-      quad5 <= quad4;
       quad6 <= quad5;
       quad7 <= quad6;
-      dir5  <= dir4 | dir4_new;
-      dir6  <= dir5;
+      dir6  <= dir5 | dir5_new;
       dir7  <= dir6;
     end
   end

@@ -49,6 +49,7 @@ module tqm_lane_seq
   input  logic                       tofs_write,
   input  logic [2:0]                 tofs_context,
   input  logic [31:0]                tofs_step,
+  input  logic                       tofs_up,
 
   output logic                       obs_drop,
   output logic                       s1_busy,
@@ -237,7 +238,7 @@ module tqm_lane_seq
 
   assign pos_ocnt   = pre_ocnt + 17'(behind);
   assign pos_tdrift = behind ? pre_tdrift + {{16{pre_rate[23]}}, pre_rate} : pre_tdrift;
-  assign pos_tofs   = (tofs_write && tofs_context == in_beam) ? pre_tofs + tofs_step : pre_tofs;
+  assign pos_tofs   = (tofs_write && tofs_context == in_beam) ? pre_tofs + tofs_step + 32'(tofs_up) : pre_tofs;
   assign position   = {pos_ocnt, 23'd0} - {8'd0, pre_delay, 24'd0} + pos_tdrift
                     + {{8{pos_tofs[31]}}, pos_tofs};
 
