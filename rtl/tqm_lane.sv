@@ -162,7 +162,7 @@ module tqm_lane
   logic                s14_busy;
   logic                sender_busy;
 
-  // scan is stitched after synthesis
+  // tie scan off until it is stitched after synthesis
   logic                scan_unused;
   assign scan_unused = scan_en ^ (^scan_in);
   assign scan_out    = '0;

@@ -191,7 +191,7 @@ module tqm_lane_accum
       end
     end
 
-    // S13 sets, the sender clears
+    // S13: set on a kept record; clear when the sender is done
     always_ff @(posedge cclk[c] or negedge rst_n) begin
       if (!rst_n) begin
         pending_q <= 1'b0;
@@ -204,7 +204,7 @@ module tqm_lane_accum
       end
     end
 
-    // S13 loads the record, S14 adds the tracked delay
+    // S13: load the record; S14: add the tracked delay
     always_ff @(posedge cclk[c] or negedge rst_n) begin
       if (!rst_n) begin
         hold_q <= '0;

@@ -31,7 +31,7 @@ module tqm_lane_farrow (
     end
   end
 
-  // one parabolic branch per component, I in the upper half of each tap
+  // resample I and Q alike, I in the upper half of each tap
   for (genvar part = 0; part < 2; part++) begin : g_part
     logic signed [15:0] xm;
     logic signed [15:0] x0;
@@ -54,7 +54,7 @@ module tqm_lane_farrow (
     logic signed [17:0] y_sat;
     logic signed [17:0] y_out;
 
-    // S4: curvature and slope
+    // S4: form curvature and slope
     assign xm     = taps[0][16*part +: 16];
     assign x0     = taps[1][16*part +: 16];
     assign x1     = taps[2][16*part +: 16];
@@ -76,7 +76,7 @@ module tqm_lane_farrow (
       end
     end
 
-    // S5: inner Horner step
+    // S5: take the inner Horner step
     assign c1    = 18'(dx_5) - 18'(c2_5);
     assign c2_mu = 30'(c2_5) * $signed({18'd0, mu5});
     assign t_5   = 19'(c2_mu >>> 12) + 19'(c1);
@@ -91,7 +91,7 @@ module tqm_lane_farrow (
       end
     end
 
-    // S6: outer Horner step and saturation
+    // S6: take the outer Horner step and saturate
     assign t_mu   = 32'(t_6) * $signed({20'd0, mu6});
     assign y_wide = 20'(t_mu >>> 12) + 20'(x0_6);
     assign y_sat  = (y_wide > 20'sd131071) ? 18'sd131071 :

@@ -192,17 +192,17 @@ module tqm_lane_loops
     end
   end
 
-  // S12: error on the 16-bit scale
+  // S12: form the error on the 16-bit scale
   assign obs_i = {s12_i, 4'd0};
   assign obs_q = {s12_q, 4'd0};
   assign err_i = 17'(obs_i) - 17'(pred_i);
   assign err_q = 17'(obs_q) - 17'(pred_q);
 
-  // S12: phase and timing detectors
+  // S12: detect phase and timing
   assign phase_det  = (pred_i[15] ? -18'(err_q) : 18'(err_q)) - (pred_q[15] ? -18'(err_i) : 18'(err_i));
   assign timing_det = ((pred_i >= prev_i) ? 18'(err_i) : -18'(err_i)) + ((pred_q >= prev_q) ? 18'(err_q) : -18'(err_q));
 
-  // S12: loop increments, truncated here; S13 adds the rounding bit as a carry
+  // S12: truncate the increments; S13 adds each rounding bit as a carry
   assign phase_wide  = 32'(phase_det) <<< 12;
   assign timing_wide = 32'(timing_det) <<< 12;
   assign pinc        = phase_wide >>> kpp;
@@ -214,8 +214,9 @@ module tqm_lane_loops
   assign oinc_up     = round_bit(timing_wide, kpt);
   assign tinc_up     = round_bit(timing_wide, kit);
 
-  // S12: rows of finc * aid modulo 2^40, rounding bit included; S13 adds the
-  // sum and carry words inside the rate update to keep the final adder out of S12
+  // S12: form the rows of finc * aid modulo 2^40, rounding bit included.
+  // S13 adds the sum and carry words inside the rate update, which keeps the
+  // final adder of the product out of S12.
   always_comb begin
     for (int k = 0; k < 15; k++) begin
       rows[k] = aid[k] ? 40'(40'(finc) << k) : '0;
@@ -227,7 +228,7 @@ module tqm_lane_loops
 
   assign aided = compress(rows);
 
-  // S12: energies
+  // S12: square the error and the prediction
   assign err        = 34'(34'(err_i) * 34'(err_i)) + 34'(34'(err_q) * 34'(err_q));
   assign ref_energy = 32'(32'(pred_i) * 32'(pred_i)) + 32'(32'(pred_q) * 32'(pred_q));
 
@@ -279,7 +280,7 @@ module tqm_lane_loops
     end
   end
 
-  // S13: rate takes (finc * aid) >>> 16 from the carry-save words
+  // S13: add (finc * aid) >>> 16 to rate from the carry-save words
   assign {aided_low, aided_low_unused} = {1'b0, aided_sum_13[15:0]} + {1'b0, aided_carry_13[15:0]};
   assign new_freq  = old_freq + finc_13 + 32'(finc_up_13);
   assign new_pofs  = old_pofs + pinc_13 + 32'(pinc_up_13);

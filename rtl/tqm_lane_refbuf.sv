@@ -183,7 +183,7 @@ module tqm_lane_refbuf
     end
   end
 
-  // S2 to S4: context c uses SRAM c mod 3, half c div 3
+  // S2 to S4: map context c to SRAM c mod 3, half c div 3
   for (genvar s = 0; s < 3; s++) begin : g_sram
     tqm_ref_sram u_sram (
       .clk     (gclk),

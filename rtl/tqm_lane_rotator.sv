@@ -100,7 +100,8 @@ module tqm_lane_rotator (
     return {x, y};
   endfunction
 
-  // S2: quadrant and residual angle, a full turn being 2^18, then steps 0 to 2
+  // S2: split off the quadrant and the residual angle (a full turn is 2^18),
+  // then run steps 0 to 2
   assign quad2 = s2_angle[17:16] + {1'b0, s2_angle[15]};
   assign z2    = {{2{s2_angle[15]}}, s2_angle[15:0]};
   assign {z2_out, dir2} = angle_steps(z2, 0, 3);
@@ -117,7 +118,7 @@ module tqm_lane_rotator (
     end
   end
 
-  // S3: angle steps 3 to 5
+  // S3: run angle steps 3 to 5
   assign {z3_out, dir3_new} = angle_steps(z3, 3, 3);
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -132,7 +133,7 @@ module tqm_lane_rotator (
     end
   end
 
-  // S4: angle steps 6 to 8
+  // S4: run angle steps 6 to 8
   assign {z4_out, dir4_new} = angle_steps(z4, 6, 3);
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -147,7 +148,7 @@ module tqm_lane_rotator (
     end
   end
 
-  // S5: angle steps 9 to 11
+  // S5: run angle steps 9 to 11
   assign {z5_unused, dir5_new} = angle_steps(z5, 9, 3);
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -164,7 +165,7 @@ module tqm_lane_rotator (
     end
   end
 
-  // S7: quadrant turn, then steps 0 to 2
+  // S7: turn by the quadrant, then run steps 0 to 2
   always_comb begin
     case (quad7)
       2'd1: begin
@@ -200,7 +201,7 @@ module tqm_lane_rotator (
     end
   end
 
-  // S8: steps 3 to 5
+  // S8: run steps 3 to 5
   assign {x8_out, y8_out} = vector_steps(x8, y8, dir8, 3, 3);
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -215,7 +216,7 @@ module tqm_lane_rotator (
     end
   end
 
-  // S9: steps 6 to 8
+  // S9: run steps 6 to 8
   assign {x9_out, y9_out} = vector_steps(x9, y9, dir9, 6, 3);
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -230,7 +231,7 @@ module tqm_lane_rotator (
     end
   end
 
-  // S10: steps 9 to 11
+  // S10: run steps 9 to 11
   assign {x10_out, y10_out} = vector_steps(x10, y10, dir10, 9, 3);
 
   always_ff @(posedge gclk or negedge rst_n) begin

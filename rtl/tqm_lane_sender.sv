@@ -52,7 +52,7 @@ module tqm_lane_sender
     end
   end
 
-  // a read goes ahead of every record word not yet sent
+  // send a read ahead of every record word not yet sent
   assign send      = (credits != '0) & (read_valid | active);
   assign read_take = send & read_valid;
 
