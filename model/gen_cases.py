@@ -411,21 +411,24 @@ def beam_waveform(case, reference, offset, obs_count, ref_pre=48, lead=8, seed=1
     return obs_base, total_obs, -obs_first, reference.base + offset, ref_count, ref_pre
 
 
-def round_robin(beams, start, count_per_beam, period, busy, offsets=None):
+def round_robin(beams, start, count_per_beam, period, busy, offsets=None, rng=None):
     """Cycles of each beam on one link: the link is used in the cycles of period whose offset is
-    in busy, and the beams take them in turn, each from start plus its own offset."""
+    in busy, and the beams take them in turn, each from start plus its own offset. With rng the
+    order changes at every turn, so two samples of one beam can follow each other."""
     offsets = offsets or {beam: 0 for beam in beams}
     cycles = {beam: [] for beam in beams}
-    cycle, turn = start, 0
+    order = []
+    cycle = start
     while any(len(cycles[beam]) < count_per_beam for beam in beams):
         if (cycle - start) % period in busy:
-            for step in range(len(beams)):
-                beam = beams[(turn + step) % len(beams)]
-                if cycle >= start + offsets[beam]:
-                    if len(cycles[beam]) < count_per_beam:
-                        cycles[beam].append(cycle)
-                    turn += step + 1
-                    break
+            ready = [beam for beam in beams if cycle >= start + offsets[beam]]
+            if not order:
+                order = list(rng.permutation(beams)) if rng is not None else list(beams)
+            beam = next((b for b in order if b in ready), None)
+            if beam is not None:
+                order.remove(beam)
+                if len(cycles[beam]) < count_per_beam:
+                    cycles[beam].append(cycle)
         cycle += 1
     return cycles
 
@@ -476,12 +479,14 @@ def workload(contexts):
     start = case.cursor + 200
 
     # Five observed samples in six cycles, half as many reference samples. The beams of a
-    # lane start one after another, so their write addresses and windows differ, and the
-    # lanes run the same pattern, so they end their windows together.
+    # lane start a few cycles apart and take the link in a new order at every turn, so their
+    # write addresses differ, and their records still meet on the results path. The lanes run
+    # the same pattern, so they end their windows together.
     total = obs_count + 2 * (48 + 8)
-    offsets = {beam: 101 * beam for beam in range(contexts)}
-    obs = round_robin(list(range(contexts)), start, total, 6, range(5), offsets)
-    ref = round_robin(list(range(contexts)), start, total // 2 + 16, 12, (0, 2, 5, 7, 9), offsets)
+    offsets = {beam: 7 * beam + 3 * (beam > 2) for beam in range(contexts)}
+    obs = round_robin(list(range(contexts)), start, total, 6, range(5), offsets, np.random.default_rng(5))
+    ref = round_robin(list(range(contexts)), start, total // 2 + 16, 12, (0, 2, 5, 7, 9), offsets,
+                      np.random.default_rng(6))
     reference = Reference(case, total // 2 + 60 + 37 * 4 * contexts, seed=7)
     for number, (lane, beam, observed) in enumerate(plans):
         tables = beam_waveform(case, reference, 37 * number, obs_count, seed=100 + number, **observed)
