@@ -430,7 +430,8 @@ class LaneModel:
             writes.append((c, st, "seq", (st.seq + 1) & M16))
             if st.pending:
                 writes.append((c, st, "overrun", 1))
-            else:
+            elif self.enable[c]:
+                # a sample still in flight after a disable forms no record
                 self.records.append((self.cycle, c, words))
                 writes.append((c, st, "overrun", 0))
 
