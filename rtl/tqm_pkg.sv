@@ -2,6 +2,6 @@
 package tqm_pkg;
 
   // beam contexts per lane, chosen at the first synthesis
-  localparam int CONTEXTS = 6;
+  localparam int CONTEXTS = 4;
 
 endpackage
