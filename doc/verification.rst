@@ -36,11 +36,12 @@ repository root once for each entry of ``bench.plusargs`` in
      - stimulus
      - checked
    * - ``+test=workload``
-     - all 24 beams at five samples in six cycles per lane, in bursts of one
-       a cycle, k = 8; the beams of a lane start 101 cycles apart and the
-       four lanes run the same pattern, so they end their windows together;
-       random ``AID`` on every other beam; lane register reads while the
-       records flow
+     - every beam of every lane at five samples in six cycles per lane, in
+       bursts of one
+       a cycle, k = 8; the beams of a lane start a few cycles apart and take
+       each link in a new order at every turn, and the four lanes run the
+       same pattern, so they end their windows together; random ``AID`` on
+       every other beam; lane register reads while the records flow
      - every record word, the lane reads, ``DROPS`` = 0, ``RES_NEW``,
        ``IRQ_STATUS``, both figures
    * - ``+test=idle``
@@ -56,8 +57,8 @@ repository root once for each entry of ``bench.plusargs`` in
        state
    * - ``+test=gating``
      - a beam set up with k = 9 while every lane is idle, then enabled;
-       lane 1's only context disabled right after its window ends while the
-       other lanes' 12 records fill the results path; then idle samples on
+       lane 1's only context disabled right after its window ends while
+       lanes 2 and 3 send a record from every context; then idle samples on
        lane 1; out-of-range tags on lane 0
      - the records reflect the settings, the pending record arrives,
        ``DROPS`` exact on every lane
@@ -189,12 +190,12 @@ Not checked
 Results
 ~~~~~~~
 
-On the RTL of this revision, built by the sign-off tool with all twelve runs,
-the runs take 1.3 s of simulation in all and print ``FIGURE lane_msps 95.84``
-and ``FIGURE contexts 6`` (15.97 Msps per context). Every functional run
-passes, with all 306 records of those runs bit-exact. The functional runs
-also pass from random and all-ones starts and at clock periods from 8 to
-12.5 ns.
+On the RTL of this revision (``CONTEXTS`` = 4), built by the sign-off tool
+with all twelve runs, the runs take 1.4 s of simulation in all and print
+``FIGURE lane_msps 95.84`` and ``FIGURE contexts 4``, which is 23.96 Msps per
+context. Every functional run passes, with all 254 records of those runs
+bit-exact. The functional runs also pass from random and all-ones starts and
+at clock periods from 8 to 12.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -203,8 +204,8 @@ also pass from random and all-ones starts and at clock periods from 8 to
      - ``clk`` cycles
      - result
    * - ``workload``
-     - 19,700
-     - pass, 144 records
+     - 13,000
+     - pass, 96 records
    * - ``idle``
      - 5,300
      - pass
@@ -212,13 +213,13 @@ also pass from random and all-ones starts and at clock periods from 8 to
      - 6,400 each
      - pass, 24 identical records each
    * - ``gating``
-     - 7,600
+     - 6,400
      - pass, the record was still pending after the disable
    * - ``refill``
      - 6,400
      - pass, 52 records
    * - ``apb``
-     - 18,400
+     - 15,900
      - pass
    * - ``fullscale``
      - 3,900
@@ -238,3 +239,10 @@ cycle 4,254). The same happens after both resets together and at every edge
 of the ``presetn`` sweeps. With a local copy of the slave that also starts an
 access whose setup phase it missed, all three resets runs pass, the sweeps
 over every ``pclk`` edge of a write included.
+
+The nine functional runs catch 25 of the 30 mutants of the general draw and
+15 of the 20 in control logic. The survivors are a read flop's hold path, a
+clock gate enable term that the context enables already cover, a test-mode
+input, reset values that only a random start shows, the record overrun path
+that no run reaches, a synchronizer stage stuck high, and the lane 2 ``AID``
+decode of context 0.

@@ -693,7 +693,7 @@ def gating(contexts):
 
     records = case.lane_records()
     done = max(cycle for lane in records for cycle, _, _ in lane)
-    case.wait_until(max(done, quiet + 600) + 20)
+    case.wait_until(max(done, case.cycles) + 20)
     for lane in range(4):
         case.lane_read(lane, lane_reg(DROPS))
     case.lane_read(0, ctx_reg(2, WINDOW))
