@@ -244,5 +244,6 @@ The nine functional runs catch 25 of the 30 mutants of the general draw and
 15 of the 20 in control logic. The survivors are a read flop's hold path, a
 clock gate enable term that the context enables already cover, a test-mode
 input, reset values that only a random start shows, the record overrun path
-that no run reaches, a synchronizer stage stuck high, and the lane 2 ``AID``
-decode of context 0.
+that no run reaches, a lane access flag that only a stale read response would
+show, a synchronizer stage stuck high, and the lane 2 ``AID`` decode of
+context 0.
