@@ -39,6 +39,8 @@ module tqm_top_apb (
   logic       ack;
   logic       core_up;
   logic       setup;
+  logic       fresh;
+  logic       missed;
 
   tqm_sync u_ack_sync (
     .clk   (pclk),
@@ -66,20 +68,32 @@ module tqm_top_apb (
   end
 
   // Load the transfer only in its setup phase and never while a request is
-  // out, so the core domain always reads stable request data.
+  // out, so the core domain always reads stable request data. Right after
+  // reset the access phase may be the first phase seen, since the reset
+  // synchronizer can hide the setup edge, so it loads then too.
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       req_write <= 1'b0;
       req_addr  <= '0;
       req_wdata <= '0;
-    end else if (apb_psel && !apb_penable && !req) begin
+    end else if (apb_psel && (!apb_penable || fresh) && !req && state == IDLE) begin
       req_write <= apb_pwrite;
       req_addr  <= apb_paddr;
       req_wdata <= apb_pwdata;
     end
   end
 
-  assign setup = sel_q && !enable_q;
+  // mark the first transfer after reset, whose setup phase may be hidden
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh <= 1'b1;
+    end else if (state != IDLE || !apb_psel) begin
+      fresh <= 1'b0;
+    end
+  end
+
+  assign missed = fresh && sel_q && enable_q;
+  assign setup  = sel_q && !enable_q;
 
   // Wait two edges after reset before trusting the synchronizers, which
   // still show their reset value until then.
@@ -105,7 +119,7 @@ module tqm_top_apb (
       apb_pready <= 1'b0;
       case (state)
         IDLE: begin
-          if (setup) begin
+          if (setup || missed) begin
             state <= START;
           end
         end
