@@ -12,6 +12,9 @@ module tqm_ref_sram (
 
   logic [31:0] dout;
   logic        rd_pending;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0] write_port_dout;
+  // verilator lint_on UNUSEDSIGNAL
 
   // port A writes, port B reads; BIST held off, DLY tied high as the datasheet asks
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
@@ -22,7 +25,7 @@ module tqm_ref_sram (
     .A_ADDR      (wr_addr),
     .A_DIN       (wr_data),
     .A_DLY       (1'b1),
-    .A_DOUT      (),
+    .A_DOUT      (write_port_dout),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
