@@ -53,6 +53,7 @@ module tqm_lane_loops
 );
 
   localparam int ROWS = 18;
+  localparam int SQUARE_ROWS = 34;
 
   logic [CONTEXTS-1:0][31:0] prev_pred;
 
@@ -87,7 +88,12 @@ module tqm_lane_loops
   logic               tinc_up;
   logic [ROWS-1:0][39:0] rows;
   logic [1:0][39:0]   aided;
+  logic [SQUARE_ROWS-1:0][33:0] err_rows;
+  logic [SQUARE_ROWS-1:0][33:0] ref_rows;
+  logic [1:0][33:0]   err_sum;
+  logic [1:0][33:0]   ref_sum;
   logic [33:0]        err;
+  logic [1:0]         ref_unused;
   logic [31:0]        ref_energy;
 
   logic [31:0]        pinc_13;
@@ -129,6 +135,45 @@ module tqm_lane_loops
     for (int step = 0; step < 6; step++) begin
       next = '0;
       for (int g = 0; g < ROWS / 3; g++) begin
+        if (g < count / 3) begin
+          next[2*g]   = level[3*g] ^ level[3*g+1] ^ level[3*g+2];
+          next[2*g+1] = ((level[3*g] & level[3*g+1]) | (level[3*g] & level[3*g+2])
+                        | (level[3*g+1] & level[3*g+2])) << 1;
+        end
+      end
+      for (int r = 0; r < 2; r++) begin
+        if (r < count % 3) begin
+          next[2*(count/3) + r] = level[3*(count/3) + r];
+        end
+      end
+      count = 2 * (count / 3) + count % 3;
+      level = next;
+    end
+    return {level[1], level[0]};
+  endfunction
+
+  // form the rows of x * x from the magnitude bits y of a signed x.
+  // A negative x is squared as (~x + 1)^2 = y^2 + 2y + 1, with y = ~x, and the
+  // rows of y^2 fold each cross product y[i]*y[j] into one row at 2^(i+j+1).
+  function automatic logic [16:0][33:0] square_rows(input logic [15:0] y, input logic negative);
+    logic [16:0][33:0] r;
+    for (int i = 0; i < 16; i++) begin
+      r[i] = y[i] ? ((34'(y >> (i + 1)) << (2 * i + 2)) | (34'd1 << (2 * i))) : '0;
+    end
+    r[16] = negative ? 34'({y, 1'b1}) : '0;
+    return r;
+  endfunction
+
+  // reduce the square rows to a sum and a carry word
+  function automatic logic [1:0][33:0] compress_square(input logic [SQUARE_ROWS-1:0][33:0] terms);
+    logic [SQUARE_ROWS-1:0][33:0] level;
+    logic [SQUARE_ROWS-1:0][33:0] next;
+    int count;
+    level = terms;
+    count = SQUARE_ROWS;
+    for (int step = 0; step < 8; step++) begin
+      next = '0;
+      for (int g = 0; g < SQUARE_ROWS / 3; g++) begin
         if (g < count / 3) begin
           next[2*g]   = level[3*g] ^ level[3*g+1] ^ level[3*g+2];
           next[2*g+1] = ((level[3*g] & level[3*g+1]) | (level[3*g] & level[3*g+2])
@@ -229,8 +274,14 @@ module tqm_lane_loops
   assign aided = compress(rows);
 
   // S12: square the error and the prediction
-  assign err        = 34'(34'(err_i) * 34'(err_i)) + 34'(34'(err_q) * 34'(err_q));
-  assign ref_energy = 32'(32'(pred_i) * 32'(pred_i)) + 32'(32'(pred_q) * 32'(pred_q));
+  assign err_rows   = {square_rows(err_i[15:0] ^ {16{err_i[16]}}, err_i[16]),
+                       square_rows(err_q[15:0] ^ {16{err_q[16]}}, err_q[16])};
+  assign ref_rows   = {square_rows({1'b0, pred_i[14:0] ^ {15{pred_i[15]}}}, pred_i[15]),
+                       square_rows({1'b0, pred_q[14:0] ^ {15{pred_q[15]}}}, pred_q[15])};
+  assign err_sum    = compress_square(err_rows);
+  assign ref_sum    = compress_square(ref_rows);
+  assign err        = err_sum[0] + err_sum[1];
+  assign {ref_unused, ref_energy} = ref_sum[0] + ref_sum[1];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
