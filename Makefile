@@ -147,7 +147,8 @@ top-timing: top-place
 	$(call openroad_stage,tqm_top,flow/scripts/timing.tcl,$(TOP)/8_placed.odb,$(TOP)/reports/timing.rpt,$(TOP_SETUP))
 
 # continuous integration
-ci: ci-flow flow-faults
+ci:
+	scripts/ci.sh
 
 # The partition through global placement: each stage stops on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or a loose supply.

@@ -1,0 +1,60 @@
+#!/bin/bash
+# Continuous integration suite
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+# record one step's outcome
+note() {
+  if [ "$2" -eq 0 ]; then
+    echo "ci: PASS $1"
+    passed=$((passed + 1))
+  else
+    echo "ci: FAIL $1 (exit $2, log build/ci/$1.log)"
+    tail -n 20 "build/ci/$1.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# run one step with its log
+step() {
+  local name=$1
+  shift
+  echo "ci: start $name"
+  "$@" > "build/ci/$name.log" 2>&1
+  note "$name" $?
+}
+
+# function checks of both levels, beside the flow
+(
+  step top-function signoff run signoff/tqm_top.toml --only lock,design,bench,mutants -j 6 --out build/ci/top_function
+  step lane-function signoff run signoff/tqm_lane.toml --only lock,design,bench,mutants -j 6 --out build/ci/lane_function
+  echo "$passed $failed" > build/ci/function.counts
+) &
+function_job=$!
+
+# model self-test
+PYTHON=$(command -v /usr/bin/python3 || command -v python3)
+step model-selftest "$PYTHON" model/selftest.py
+
+# partition through global placement, then the placed checks
+step lane-flow make ci-flow
+step lane-place make lane-place
+step lane-check make lane-check
+step flow-faults make flow-faults
+step lane-early signoff run signoff/tqm_lane.toml --early build/pnr/tqm_lane/8_placed.odb -j 4 --out build/ci/lane_early
+
+# top constraints on its synthesized netlist
+step top-synth make top-synth
+step top-early signoff run signoff/tqm_top.toml --early build/pnr/tqm_top/synth.v -j 4 --out build/ci/top_early
+
+# join the function checks
+wait "$function_job"
+read -r function_passed function_failed < build/ci/function.counts || { function_passed=0; function_failed=1; }
+passed=$((passed + function_passed))
+failed=$((failed + function_failed))
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
