@@ -29,6 +29,13 @@ gds = "build/pnr/tqm_lane/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# the top's memories, simulated by the top-level testbench around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
