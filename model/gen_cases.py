@@ -25,7 +25,7 @@ CASES = ROOT / "tests" / "cases"
 OP_END, OP_HEAD, OP_WRITE, OP_READ, OP_READ2, OP_RESET = 0x00, 0x01, 0x02, 0x03, 0x04, 0x05
 OP_RDREC, OP_WAITREC, OP_IRQ, OP_NREC, OP_FIGURE, OP_INFO = 0x06, 0x07, 0x08, 0x09, 0x0A, 0x0B
 OP_SEQCHK, OP_SWEEP, OP_STEP, OP_POLL, OP_FILL, OP_CUT = 0x0C, 0x0D, 0x0E, 0x0F, 0x10, 0x11
-OP_PENDING = 0x12
+OP_PENDING, OP_RELEASE = 0x12, 0x13
 MAGIC = 0x7A4D
 
 # APB map
@@ -726,7 +726,8 @@ def refill(contexts):
         observed, settings = beam_settings(rng)
         observed.update(delay=20.4 + lane, noise_db=-40.0)
         settings[DELAY] = 20 + lane
-        ctx = (1 + 2 * lane + 3) % contexts
+        # lane 2 takes context 2, so a fill-limited window runs on every context of some lane
+        ctx = (1 + 2 * lane + (1 if lane == 2 else 3)) % contexts
         case.configure(lane, ctx, settings)
         seconds.append((lane, ctx, observed, settings))
     start = case.cursor + 64
@@ -830,6 +831,15 @@ def apb(contexts):
                 written.append((lane, ctx_reg(ctx, reg)))
     for lane, reg in written:
         case.lane_read(lane, reg)
+
+    # toggle every bit of every register of those contexts, a value and then its complement
+    values = {(lane, ctx, reg): int(rng.integers(0, 2 ** 32)) for lane in range(4) for ctx in range(contexts)
+              for reg in regs if (lane, ctx) not in [(plan[0], plan[1]) for plan in plans]}
+    for flip in (0, 0xFFFFFFFF):
+        for (lane, ctx, reg), value in values.items():
+            case.lane_write(lane, ctx_reg(ctx, reg), value ^ flip)
+        for lane, ctx, reg in values:
+            case.lane_read(lane, ctx_reg(ctx, reg))
 
     # two beams whose records come at different times
     beams = []
@@ -1148,6 +1158,12 @@ def resets(contexts, seed):
     case.add(Op(OP_READ2, arg=2, addr=ID, data=ID_VALUE, aux=ID_VALUE), APB_COST)
     case.read(ID, ID_VALUE)
     case.step(6)
+
+    # a core reset with one dropped sample per cycle on one lane; the count after the release
+    # shows the two synchronizer edges exactly
+    case.add(Op(OP_RELEASE, arg=seed % 4, data=26, aux=40))
+    case.resets.append((1, case.cursor, case.cursor + 1))
+    case.step(7)
 
     # one reset swept over every pclk cycle of a write
     mode = {1: 1, 2: 2, 3: 3}[seed]

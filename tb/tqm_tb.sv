@@ -34,6 +34,7 @@ module tqm_tb;
   localparam logic [7:0] OP_FILL    = 8'h10;
   localparam logic [7:0] OP_CUT     = 8'h11;
   localparam logic [7:0] OP_PENDING = 8'h12;
+  localparam logic [7:0] OP_RELEASE = 8'h13;
 
   localparam int APB_TIMEOUT = 400;
   localparam int MAX_FAILS   = 40;
@@ -319,6 +320,7 @@ module tqm_tb;
       if (res_valid === 1'b1) take_word(int'(res_beam), int'(res_word), res_data);
       else if (res_valid !== 1'b0) fail("res_valid is unknown");
       if (irq_low_required && irq !== 1'b0) fail("irq asserted");
+      if (scan_out !== '0) fail($sformatf("scan_out is %018h in function mode", scan_out));
     end
   end
 
@@ -526,6 +528,36 @@ module tqm_tb;
         reset_release(which);
       end
     join
+  endtask
+
+  // Release the core reset with one dropped sample per cycle on a lane. The two-flop
+  // synchronizer holds the core through the first two clk edges after the release, so
+  // exactly the samples of the later edges are counted.
+  task automatic release_count(input int lane, input int hold_cycles, input int sample_cycles);
+    logic [31:0] rdata;
+    logic err;
+    int unsigned at_release;
+    int unsigned driven;
+
+    fill_on[lane] = 1'b1;
+    @(posedge clk);
+    #2.0;
+    reset_assert(8'h01);
+    repeat (hold_cycles) @(posedge clk);
+    #2.0;
+    reset_release(8'h01);
+    at_release = fill_count[lane];
+    repeat (sample_cycles) @(posedge clk);
+    #2.0;
+    fill_on[lane] = 1'b0;
+    driven = fill_count[lane] - at_release;
+    repeat (40) @(posedge clk);
+
+    apb_read(lane_addr(lane, 7 * 16), rdata, err);
+    if (err || rdata !== 32'(driven - 1))
+      fail($sformatf("lane %0d DROPS reads %0d err %b after the core reset, %0d of %0d samples expected",
+                     lane, rdata, err, driven - 1, driven));
+    else $display("lane %0d counted %0d of the %0d samples after the core reset", lane, rdata, driven);
   endtask
 
   // loop a reset over every pclk cycle of one write
@@ -837,6 +869,8 @@ module tqm_tb;
                            arg[4:0], data, slot_done[arg[4:0]]));
           else $display("slot %0d record %0d still pending after the access", arg[4:0], data);
         end
+
+        OP_RELEASE: release_count(int'(arg[1:0]), int'(data), int'(aux));
 
         OP_CUT: begin
           cut_write(arg & 8'h03, addr, data, int'(arg[7:4]), real'(aux) / 1000.0, cut_cycle);
