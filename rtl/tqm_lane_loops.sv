@@ -116,6 +116,7 @@ module tqm_lane_loops
   logic [23:0]        new_rate;
   logic [31:0]        new_pofs;
   logic [31:0]        new_tofs;
+  logic               commit_12;
   logic               commit;
 
   // pick the bit that rounding half up adds after a shift by n
@@ -313,20 +314,38 @@ module tqm_lane_loops
     end
   end
 
+  // S12: decide the S13 timing offset write a stage early. The enable that
+  // S13 sees is the one that S12 sees as the next enable, and registering
+  // the decision keeps the context decode out of the S0 position path.
+  always_comb begin
+    commit_12 = 1'b0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (s12_context == 3'(c)) begin
+        commit_12 = s12_valid & s12_good & enable_next[c];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit <= 1'b0;
+    end else begin
+      commit <= commit_12;
+    end
+  end
+
   // S13: read and advance the loop fields
   always_comb begin
     old_freq = '0;
     old_rate = '0;
     old_pofs = '0;
     old_tofs = '0;
-    commit   = 1'b0;
     for (int c = 0; c < CONTEXTS; c++) begin
       if (s13_context == 3'(c)) begin
         old_freq = freq[c];
         old_rate = rate[c];
         old_pofs = pofs[c];
         old_tofs = tofs[c];
-        commit   = s13_valid & s13_good & enable[c];
       end
     end
   end
