@@ -15,8 +15,9 @@ plays the case's program of APB accesses, resets and checks, and ends with
 ``clk`` runs at the period given by ``+period_ns`` and ``pclk`` at 20 ns with
 a phase of 7.071 ns, so the crossings see every alignment of the two clocks.
 Inputs change 1 ns after the clock edge, and ``res_*`` and ``irq`` are
-sampled at the falling edge of ``clk``. A watchdog ends a run 60,000 cycles
-after the last scheduled event.
+sampled at the falling edge of ``clk``, where ``scan_out`` must also be low
+in every cycle. A watchdog ends a run 60,000 cycles after the last scheduled
+event.
 
 Running it
 ~~~~~~~~~~
@@ -67,15 +68,18 @@ repository root once for each entry of ``bench.plusargs`` in
        window, a delay of 250 for one window, and a reference outage of 320
        cycles with catch-up; on each lane a second beam with a delay of 20 to
        23 and only six reference samples before its mark, whose ``AID``,
-       ``GAIN``, ``LOOP`` and ``WINDOW`` change in mid window
+       ``GAIN``, ``LOOP`` and ``WINDOW`` change in mid window (contexts 0, 2,
+       2 and 2 of lanes 0 to 3)
      - every record, including the window errors of the filling window
    * - ``+test=apb``
      - unique values written to four registers of every other context of
-       every lane, then two beams whose records are read through the results
-       window
+       every lane, then every register but ``CTRL`` of those fourteen
+       contexts written with a random value and then with its complement,
+       then two beams whose records are read through the results window
      - register map and errors, lane window, reset values, every value read
-       back, interrupts, ``RES_NEW``, both halves of every word, the high-half
-       latch across a rewrite and the sequence count in words 0 and 5
+       back (so every register bit is seen at 0 and at 1), interrupts,
+       ``RES_NEW``, both halves of every word, the high-half latch across a
+       rewrite and the sequence count in words 0 and 5
    * - ``+test=fullscale``
      - a reference on the diagonals at full scale (magnitude 46,341) on four
        lanes with frequency offsets of up to 60 kHz, one lane's gain at
@@ -90,9 +94,10 @@ repository root once for each entry of ``bench.plusargs`` in
    * - ``+test=resets +seed=1``, ``+seed=2``, ``+seed=3``
      - random settings and traffic, then each reset alone in mid-traffic
        cutting a write, the core reset held during accesses, both resets
-       together at 200 ns from a second random state, and one reset swept
-       over every ``pclk`` edge of a write (seed 1 ``rst_n``, seed 2
-       ``presetn`` and a ``DROPS`` clear, seed 3 both)
+       together at 200 ns from a second random state, a core reset released
+       with one dropped sample per cycle on lane 1, 2 or 3 (by seed), and one
+       reset swept over every ``pclk`` edge of a write (seed 1 ``rst_n``,
+       seed 2 ``presetn`` and a ``DROPS`` clear, seed 3 both)
      - the rules of Interface, section Clocks and resets, listed below
 
 After a reset the resets runs check that:
@@ -111,7 +116,13 @@ After a reset the resets runs check that:
   the old or the new value, and a later write to it is never overwritten.
   In the ``DROPS`` sweep one sample is dropped every cycle and the reset is
   held for 1 us, so the count read after the release shows when the cut
-  clear took place.
+  clear took place;
+* the core leaves reset exactly two ``clk`` edges after ``rst_n`` rises.
+  ``rst_n`` is held for 26 cycles and released 2 ns after a rising edge
+  while a sample with tag 7 arrives on one lane in every cycle. The 40
+  samples driven after the release meet the second to the 41st edge after
+  it, and ``DROPS`` must count exactly 39 of them, because the sample at the
+  second synchronizer edge still meets the reset.
 
 The figures go into the run's output as ``FIGURE lane_msps`` (the lowest
 lane's offered rate over a whole number of six-cycle patterns, in Msps at the
@@ -191,11 +202,10 @@ Results
 ~~~~~~~
 
 On the RTL of this revision (``CONTEXTS`` = 4), built by the sign-off tool
-with all twelve runs, the runs take 1.4 s of simulation in all and print
+with all twelve runs, the runs take 2.1 s of simulation in all and print
 ``FIGURE lane_msps 95.84`` and ``FIGURE contexts 4``, which is 23.96 Msps per
-context. Every functional run passes, with all 254 records of those runs
-bit-exact. The functional runs also pass from random and all-ones starts and
-at clock periods from 8 to 12.5 ns.
+context. Every run passes, with all 266 records bit-exact, and every run also
+passes at clock periods of 8 and 12.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +229,7 @@ at clock periods from 8 to 12.5 ns.
      - 6,400
      - pass, 52 records
    * - ``apb``
-     - 15,900
+     - 31,400
      - pass
    * - ``fullscale``
      - 3,900
@@ -228,22 +238,53 @@ at clock periods from 8 to 12.5 ns.
      - 25,100
      - pass, of which 17,675 cycles are the ACLR measurement
    * - ``resets``, seeds 1 to 3
-     - 10,500 to 32,000
-     - fail
+     - 9,900, 11,800 and 10,100
+     - pass, 39 of 40 samples counted after each timed release
 
-The resets runs fail at their first access after an APB reset: it starts at
-the first ``pclk`` edge after ``presetn`` rises, while the slave's reset
-synchronizer still holds it, so the slave never sees the setup phase and
-``apb_pready`` stays low (``APB read of 1048 never completed`` in seed 1,
-cycle 4,254). The same happens after both resets together and at every edge
-of the ``presetn`` sweeps. With a local copy of the slave that also starts an
-access whose setup phase it missed, all three resets runs pass, the sweeps
-over every ``pclk`` edge of a write included.
+Mutants
+~~~~~~~
 
-The nine functional runs catch 25 of the 30 mutants of the general draw and
-15 of the 20 in control logic. The survivors are a read flop's hold path, a
-clock gate enable term that the context enables already cover, a test-mode
-input, reset values that only a random start shows, the record overrun path
-that no run reaches, a lane access flag that only a stale read response would
-show, a synchronizer stage stuck high, and the lane 2 ``AID`` decode of
-context 0.
+The sign-off mutation check catches 25 of the 30 mutants of the general draw
+(83%, 26 are required) and 17 of the 20 in control logic. Each new check
+was also seen to fail on a hand-made copy of the faulty RTL: the ``AID`` bit
+in ``apb``, the window fill in ``refill``, the synchronizer stage in all
+three ``resets`` runs, and a ``scan_out`` bit in every run.
+
+.. list-table:: Survivors
+   :header-rows: 1
+
+   * - mutant
+     - why no port shows it
+   * - ``rd_data`` bit 20 of reference SRAM 2 of lane 3 stuck at 0 while
+       no read is pending
+     - The tap cache takes ``rd_data`` only in the cycle after its read, so
+       the held value is never used. A copy with that bit cleared in every
+       idle cycle of every reference SRAM passes all runs.
+   * - lane 0 sender ``busy`` with its pending term stuck at 1
+     - The root clock gate of lane 0 stays open. Every unit behind it works
+       the same with a running clock, and the top leaves the lane's ``busy``
+       unconnected, so only power changes.
+   * - lane 2 root gate enable without the ``r1_valid`` term
+     - A reference sample is written only for a context whose
+       ``enable_next`` was set, so ``enable`` is set in the cycle that
+       ``r1_valid`` is high and keeps the root gate open.
+   * - test enable of a context clock gate of lane 0 stuck at 0
+     - It acts only when ``test_mode`` is 1. A gate that is forced open
+       changes no function in any mode, so even a run in test mode would
+       not show it.
+   * - read data of the upper capture SRAM never reset
+     - Every capture read and every ACLR read loads the flop before its
+       data are used, so its reset value never reaches a port. Only the data
+       of a capture read refused with ``apb_pslverr`` = 1 could show it, and
+       those are undefined.
+   * - ``overrun`` keep term of lane 0 (control)
+     - A window would have to end while the previous record of its context
+       is still pending, and the results path drains a record long before.
+   * - lane access start in the top inverted (control)
+     - Only a stale read response would show it, and the lane never sends
+       one.
+   * - S0 valid of lane 1's sequencer never reset (control)
+     - The top's edge register holds the lane link low during the core
+       reset, so the flop is low when the reset ends. Only a reset shorter
+       than one ``clk`` cycle would show it, and the interface requires
+       200 ns.
