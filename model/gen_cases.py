@@ -726,7 +726,7 @@ def refill(contexts):
         observed, settings = beam_settings(rng)
         observed.update(delay=20.4 + lane, noise_db=-40.0)
         settings[DELAY] = 20 + lane
-        # lane 2 takes context 2, so a fill-limited window runs on every context of some lane
+        # lane 2's second beam takes context 2 too, so a filling window runs on context 2 of three lanes
         ctx = (1 + 2 * lane + (1 if lane == 2 else 3)) % contexts
         case.configure(lane, ctx, settings)
         seconds.append((lane, ctx, observed, settings))
