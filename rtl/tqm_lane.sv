@@ -150,7 +150,7 @@ module tqm_lane
   logic [2:0]          tofs_context;
   logic [31:0]         tofs_step;
   logic                tofs_up;
-  logic [33:0]         s13_err;
+  logic [1:0][33:0]    s13_err;
   logic [31:0]         s13_ref;
   logic [31:0]         s13_freq;
   logic [23:0]         s13_rate;

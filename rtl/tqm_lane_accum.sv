@@ -19,7 +19,7 @@ module tqm_lane_accum
   input  logic                           s13_good,
   input  logic                           s13_first,
   input  logic                           s13_last,
-  input  logic [33:0]                    s13_err,
+  input  logic [1:0][33:0]               s13_err,
   input  logic [31:0]                    s13_ref,
   input  logic [31:0]                    s13_freq,
   input  logic [23:0]                    s13_rate,
@@ -56,6 +56,9 @@ module tqm_lane_accum
   logic        old_pending;
   logic [39:0] old_tdrift;
   logic [55:0] new_err;
+  logic [55:0] err_base;
+  logic [55:0] err_sum;
+  logic [55:0] err_carry;
   logic [55:0] new_ref;
   logic [20:0] new_werr;
   logic        live;
@@ -114,13 +117,19 @@ module tqm_lane_accum
     end
   end
 
+  // S13: add the error energy's sum and carry words in one 3:2 step
+  assign err_base  = s13_first ? '0 : old_err;
+  assign err_sum   = err_base ^ 56'(s13_err[0]) ^ 56'(s13_err[1]);
+  assign err_carry = ((err_base & 56'(s13_err[0])) | (err_base & 56'(s13_err[1]))
+                     | (56'(s13_err[0]) & 56'(s13_err[1]))) << 1;
+
   // S13: restart at a window's first sample, then add this one
   always_comb begin
-    new_err  = s13_first ? '0 : old_err;
+    new_err  = err_base;
     new_ref  = s13_first ? '0 : old_ref;
     new_werr = s13_first ? '0 : old_werr;
     if (s13_good) begin
-      new_err = new_err + 56'(s13_err);
+      new_err = err_sum + err_carry;
       new_ref = new_ref + 56'(s13_ref);
     end else begin
       new_werr = new_werr + 21'd1;

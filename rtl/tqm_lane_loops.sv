@@ -44,7 +44,7 @@ module tqm_lane_loops
   output logic                       tofs_up,
 
   // S13 results: energies and the loop fields after the update
-  output logic [33:0]                s13_err,
+  output logic [1:0][33:0]           s13_err,
   output logic [31:0]                s13_ref,
   output logic [31:0]                s13_freq,
   output logic [23:0]                s13_rate,
@@ -92,7 +92,6 @@ module tqm_lane_loops
   logic [SQUARE_ROWS-1:0][33:0] ref_rows;
   logic [1:0][33:0]   err_sum;
   logic [1:0][33:0]   ref_sum;
-  logic [33:0]        err;
   logic [1:0]         ref_unused;
   logic [31:0]        ref_energy;
 
@@ -274,14 +273,15 @@ module tqm_lane_loops
 
   assign aided = compress(rows);
 
-  // S12: square the error and the prediction
+  // S12: square the error and the prediction. The error energy leaves as
+  // sum and carry words, which S13 adds inside the accumulation; every row
+  // is non-negative and the total is below 2^34, so the pair never wraps.
   assign err_rows   = {square_rows(err_i[15:0] ^ {16{err_i[16]}}, err_i[16]),
                        square_rows(err_q[15:0] ^ {16{err_q[16]}}, err_q[16])};
   assign ref_rows   = {square_rows({1'b0, pred_i[14:0] ^ {15{pred_i[15]}}}, pred_i[15]),
                        square_rows({1'b0, pred_q[14:0] ^ {15{pred_q[15]}}}, pred_q[15])};
   assign err_sum    = compress_square(err_rows);
   assign ref_sum    = compress_square(ref_rows);
-  assign err        = err_sum[0] + err_sum[1];
   assign {ref_unused, ref_energy} = ref_sum[0] + ref_sum[1];
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -309,7 +309,7 @@ module tqm_lane_loops
       tinc_up_13     <= tinc_up;
       aided_sum_13   <= aided[0];
       aided_carry_13 <= aided[1];
-      s13_err        <= err;
+      s13_err        <= err_sum;
       s13_ref        <= ref_energy;
     end
   end
