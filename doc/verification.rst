@@ -245,7 +245,10 @@ Mutants
 ~~~~~~~
 
 The sign-off mutation check catches 25 of the 30 mutants of the general draw
-(83%, 26 are required) and 17 of the 20 in control logic. Each new check
+(83%, 26 are required) and 17 of the 20 in control logic. With the lane
+sequencer and loops of the working revision the general draw takes the
+``s1_first`` mutant of lane 3 instead of a caught one, and the score is 24 of
+30 (80%). Each new check
 was also seen to fail on a hand-made copy of the faulty RTL: the ``AID`` bit
 in ``apb``, the window fill in ``refill``, the synchronizer stage in all
 three ``resets`` runs, and a ``scan_out`` bit in every run.
@@ -277,6 +280,10 @@ three ``resets`` runs, and a ``scan_out`` bit in every run.
        data are used, so its reset value never reaches a port. Only the data
        of a capture read refused with ``apb_pslverr`` = 1 could show it, and
        those are undefined.
+   * - lane 3 ``s1_first`` stuck at 0 in the choice of the window length
+     - The choice matters only for the last-sample test, and in the first
+       sample of a window the count is 0, which is never the last sample of
+       a window of 256 or more, whichever ``k`` is taken.
    * - ``overrun`` keep term of lane 0 (control)
      - A window would have to end while the previous record of its context
        is still pending, and the results path drains a record long before.
