@@ -4,7 +4,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := help
 
-BUILD := build/pnr
+# BUILD can name another folder under build/, to keep a run apart from others in the same cache.
+BUILD ?= build/pnr
 ORFS_WORK := $(BUILD)/orfs
 OPENROAD := openroad -exit -no_init -threads 4
 STAGE := flow/stage.sh
@@ -156,4 +157,4 @@ ci-flow: lane-gplace
 
 # Planted faults that each of those stops must catch.
 flow-faults: lane-place
-	scripts/flow_faults.sh
+	BUILD=$(BUILD) scripts/flow_faults.sh

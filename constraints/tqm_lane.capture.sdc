@@ -46,5 +46,6 @@ set_output_delay {*}$core -max [expr {0.5 * $period}] [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
 # reset, released by the top's synchronizer in function mode and by the tester in scan modes
-set_input_delay {*}$core -max [expr {0.5 * $period}] [get_ports rst_n]
+# Its tree reaches every flop of the partition, so the partition keeps 70% of the cycle for it.
+set_input_delay {*}$core -max [expr {0.3 * $period}] [get_ports rst_n]
 set_input_delay {*}$core -min 0.0 [get_ports rst_n]

@@ -5,8 +5,8 @@
 # message; a fault that passes, or fails for another reason, counts as failed.
 set -u
 
-lane=build/pnr/tqm_lane
-out=build/pnr/faults
+lane=${BUILD:-build/pnr}/tqm_lane
+out=${BUILD:-build/pnr}/faults
 mkdir -p "$out"
 cases=tests/cases/flow
 openroad="openroad -exit -no_init -threads 4"

@@ -1,6 +1,10 @@
 include = "signoff/tqm_lane.limits.toml"
 design = "designs/tqm_lane.json"
 
+# The flow's build folder; -D pnr=build/OTHER judges another run.
+[vars]
+pnr = "build/pnr"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tqm_lane.func.sdc"]
@@ -13,18 +17,26 @@ sdc = ["constraints/tqm_lane.shift.sdc"]
 name = "capture"
 sdc = ["constraints/tqm_lane.capture.sdc"]
 
-# Partition ports share the core cycle with the top's wires: half inside, half outside.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 25
+
+# The reset tree reaches every flop, so the partition keeps 70% of the cycle for it.
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 30]
+
+# Other partition ports share the core cycle with the top: half inside, half outside.
 [[timing.port]]
 name = "*"
 input_pct = [0, 50]
 output_pct = [0, 50]
-driver = "sg13g2_buf_2"
-load_ff = 25
 
 [files]
-synth = "build/pnr/tqm_lane/synth.v"
-odb = "build/pnr/tqm_lane/8_placed.odb"
-gds = "build/pnr/tqm_lane/final.gds"
+synth = "$pnr/tqm_lane/synth.v"
+odb = "$pnr/tqm_lane/8_placed.odb"
+gds = "$pnr/tqm_lane/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

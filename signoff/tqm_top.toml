@@ -1,6 +1,10 @@
 include = "signoff/tqm_top.limits.toml"
 design = "design.json"
 
+# The flow's build folder; -D pnr=build/OTHER judges another run.
+[vars]
+pnr = "build/pnr"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
@@ -12,9 +16,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "tqm_lane"
-lef = "build/pnr/tqm_lane/views/tqm_lane.lef"
-gds = "build/pnr/tqm_lane/final.gds"
-lib = { slow = "build/pnr/tqm_lane/views/tqm_lane_slow_1p08V_125C.lib", typical = "build/pnr/tqm_lane/views/tqm_lane_typ_1p20V_25C.lib", fast = "build/pnr/tqm_lane/views/tqm_lane_fast_1p32V_m40C.lib" }
+lef = "$pnr/tqm_lane/views/tqm_lane.lef"
+gds = "$pnr/tqm_lane/final.gds"
+lib = { slow = "$pnr/tqm_lane/views/tqm_lane_slow_1p08V_125C.lib", typical = "$pnr/tqm_lane/views/tqm_lane_typ_1p20V_25C.lib", fast = "$pnr/tqm_lane/views/tqm_lane_fast_1p32V_m40C.lib" }
 
 [[mode]]
 name = "func"
@@ -42,9 +46,9 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 
 [files]
-synth = "build/pnr/tqm_top/synth.v"
-odb = "build/pnr/tqm_top/8_placed.odb"
-gds = "build/pnr/tqm_top/final.gds"
+synth = "$pnr/tqm_top/synth.v"
+odb = "$pnr/tqm_top/8_placed.odb"
+gds = "$pnr/tqm_top/final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

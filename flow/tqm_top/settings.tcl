@@ -2,7 +2,7 @@
 
 # macros
 set macro_views(kit) {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
-set macro_views(own) {tqm_lane build/pnr/tqm_lane/views}
+set macro_views(own) [list tqm_lane [file dirname $build]/tqm_lane/views]
 set macro_pattern *
 set partition_master tqm_lane
 set memory_pattern RM_IHPSG13_1P_*
