@@ -1,2 +1,2 @@
 # Lane settings with a core too narrow for two memories side by side
-set aspect 0.9
+set aspect 0.3
