@@ -1,0 +1,54 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Figures are at the
+slow corner (1.08 V, 125 C) with the grade derates and uncertainty, and with
+placement parasitics where the stage is placement. Hold, overflow and DRC
+count need a clock tree and routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cells, area
+   * - lane-c6-place
+     - 6022769 (CONTEXTS = 6)
+     - tqm_lane
+     - detailed placement
+     - -8.295
+     - -2,256
+     - not run
+     - not run
+     - not run
+     - 76,688 mapped cells
+   * - top-c6-place
+     - 6022769
+     - tqm_top
+     - detailed placement
+     - -3.585
+     - -218
+     - not run
+     - not run
+     - not run
+     - 12,726 own cells
+   * - lane-c4-place
+     - 9dc0074 (CONTEXTS = 4)
+     - tqm_lane
+     - detailed placement
+     - -7.410
+     - -9,203
+     - not run
+     - not run
+     - not run
+     - 64,674 mapped cells, core 2,118.7 x 1,326.8 um, 51.0% placed
+
+Records: Sizing run record (sizing.rst), Four-context partition placement
+(lane_c4_place.rst).
