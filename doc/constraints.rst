@@ -145,18 +145,23 @@ other half.
      - 4.348 ns
      - 20 ns
    * - ``rst_n`` in
-     - 4.348 ns
-     - 20 ns
+     - 2.609 ns (30%)
+     - 12 ns (30%)
 
 The partition's ``rst_n`` comes from the top's core reset synchronizer in
 function mode and from the raw pin behind the test mux in the scan modes, so
 inside the partition it is an ordinary input with a budget, and its
-recovery and removal checks stay timed. The chain between a top scan pin and
-a partition's first scan flop is split 40% outside, 10% in the top and 50%
-in the partition in shift mode.
+recovery and removal checks stay timed. Its tree reaches every flop of the
+partition, so the partition keeps 70% of the cycle for it, and the top's
+synchronizer output must reach the four partitions within 30%.
 
-The signoff configuration of the partition holds its ports to the same split
-as 50% of the period of the delay's clock, so that the figure follows the mode.
+The path from a top scan pin to a partition's first scan flop is split 40%
+outside, 10% in the top and 50% in the partition in shift mode, and the path
+from a partition's last scan flop to a top scan pin is split the same way.
+
+The sign-off configuration of the partition holds its ports to the same split
+as a share of the period of the delay's clock (30% for ``rst_n``, 50% for the
+rest), so that the figure follows the mode.
 
 Exceptions
 ----------
@@ -197,7 +202,7 @@ Sign-off configuration
 ----------------------
 
 The partition's configuration names the three SDCs as its modes and holds its
-ports to 50% of the period. The top's adds 20% for the scan pins in function
+ports to their shares of the period. The top's adds 20% for the scan pins in function
 mode and 40% for every port in the scan modes. Both list the scan ports as
 inserted in layout, with ``scan_en`` held low for the functional comparisons.
 The top lists its crossings:

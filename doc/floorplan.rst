@@ -1,0 +1,262 @@
+Floorplan
+=========
+
+The partition ``tqm_lane`` is hardened once and placed four times in
+``tqm_top``, as a 2 x 2 array above a south strip that holds the top's own
+logic and its three SRAMs. Both levels are synthesized by ORFS and then placed
+by the project's own OpenROAD stages, which this chapter describes together
+with the sizes they derive.
+
+Flow
+----
+
+Synthesis runs ORFS up to its netlist, with the SRAM views taken from the kit
+(the platform lacks the dual-port macro and the single-port 512 x 32), the
+slow-corner Liberty, ``ABC_AREA = 1`` (its script maps for delay, and gave
+faster logic on this kit than the speed script) and ``SYNTH_HIERARCHICAL = 1``,
+so that cells keep their module names. The top reads the partition as its port
+list alone, a black box. Every later stage is one OpenROAD script that reads
+the database of the stage before it and writes its own:
+
+=================  ================================  ==============================================
+make target        script                            what it does
+=================  ================================  ==============================================
+``*-synth``        ORFS                              netlist ``synth.v``
+``*-floorplan``    ``floorplan.tcl`` of the level    tie cells per load, the mapper's buffers
+                                                     removed, the core sized, tracks and layers
+``*-macros``       ``macros.tcl`` of the level       macros placed and checked, rows cut
+``*-pins``         ``pins.tcl``                      pins by edge
+``*-scan``         ``scan.tcl``                      every flop swapped for its scan twin
+``*-grid``         ``grid.tcl`` of the level         supply connections and power grid
+``*-gplace``       ``global_place.tcl``              timing-driven global placement
+``*-repair``       ``repair.tcl``                    ``repair_design``
+``*-place``        ``detail_place.tcl``              detailed placement, placement and grid checks
+``*-timing``       ``timing.tcl``                    slow-corner timing report
+=================  ================================  ==============================================
+
+The prefix is ``lane`` or ``top``. ``make lane-views`` writes the partition's
+abstract LEF and its Liberty views for the top, one corner per OpenROAD
+session, since a session with several corners gives every view the slow
+clock-to-output. ``make lane-check`` runs the floorplan check below, and
+``make lane-image`` and ``make top-image`` draw the placed levels.
+
+Each stage runs with four threads, so that a rerun gives the same database
+byte for byte, and writes a stamp beside its output that
+holds a hash of the content of its inputs (scripts, settings, SDCs, the
+database before it) and of its command line. A stage is run again only when
+that hash changes, never because a file is newer, and a second run of the
+same stage in the checkout waits for the first. Everything is written under
+``build/pnr``. ``BUILD=build/NAME`` keeps a run in a folder of its own, and
+``RTL_DIR`` points synthesis at a copy of committed RTL (for example from
+``git archive``), so that edits in progress stay out of a run. Sign-off then
+reads that run with ``-D pnr=build/NAME``.
+
+Scan flops replace the flops by an odb script before the power grid is built,
+because the kit's ``scan_replace`` crashes once the grid exists. Each flop
+becomes its twin (sg13g2_dfrbpq_1 becomes sg13g2_sdfrbpq_1, and so on) under
+its own name. The scan enable is joined to ``scan_en`` and the scan input to
+the flop's own output, so that no input floats until the chains are
+stitched.
+
+Partition
+---------
+
+The core is sized from the synthesized netlist without the mapper's buffers.
+Each flop is counted at the area of its scan twin, a reserve of 17.5% is added
+for the clock tree and timing repair, and the SRAMs are added at their full
+area:
+
+.. math::
+
+   A_{core} = \frac{1.175\,A_{cells} + A_{SRAM}}{0.53}
+
+The core is then cut to 1.6:1, wider than tall, with its width a whole number
+of sites (0.48 um) and its height a whole number of rows (3.78 um). The die
+adds 10.08 um at the west and east and 11.34 um at the south and north, for
+the pins.
+
+.. list-table:: Partition size
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells after synthesis, without buffers
+     - 60,372 (64,155 with the mapper's buffers)
+   * - cell area with scan flops
+     - 879,148 um² (790,198 um² before scan), 6,128 flops
+   * - SRAM area, 3 x 685.49 x 219.77 um
+     - 451,950 um²
+   * - core
+     - 2,117.28 x 1,326.78 um (2.81 mm², 1.596:1)
+   * - die
+     - 2,137.44 x 1,349.46 um
+   * - utilization after placement
+     - 53.4% (80,181 cells, 1,048,224 um²)
+
+The three RM_IHPSG13_2P_512x32_c2_bm_bist stand in the corners of the core,
+with their signal pins, all on one long edge of each macro, facing the
+central band:
+
+==========  ==========  ===========  ====================
+instance    corner      orientation  pins face
+==========  ==========  ===========  ====================
+first       north-west  R0           south
+second      north-east  R0           south
+third       south-east  MX           north
+==========  ==========  ===========  ====================
+
+The stage takes the macros by master name and in order of instance name, and
+checks that each lies inside the core and on the manufacturing grid, keeps
+10 um from every other macro, and has the orientation and pin side of its
+edge. A violation stops the stage. Rows are cut under each macro and its
+10 um keep-out.
+
+Pins sit on the die edge, on Metal3 on the west and east sides and on Metal2
+on the south side, each on the stretch of its edge that no macro shadows.
+
+======  ==================================================  ===========
+edge    ports                                               count
+======  ==================================================  ===========
+west    ``obs_*``                                           29
+east    ``ref_*``                                           37
+south   everything else: ``cfg_*``, ``rsp_*``, ``busy``,    120
+        ``clk``, ``rst_n``, scan and test controls
+======  ==================================================  ===========
+
+Signals route on Metal1 to TopMetal1. The global-route capacity is reduced by
+0.65 on Metal2, 0.5 on Metal3 and 0.15 above, and the tracks of Metal1 to
+Metal5 are laid at 0.48 um in x and 0.42 um in y, on the cells' own grid.
+
+The power grid has Metal1 rails under TopMetal1 straps (2.2 um wide, 75.6 um
+pitch, north to south), which carry the partition's supply pins. Each SRAM
+has its supply pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` upright on Metal4,
+with ``VDD!`` only in the 47 um next to the pin edge, so a macro grid crosses
+each SRAM with Metal5 straps east to west (2.2 um wide, 15 um pitch) and joins
+them down to Metal4 and up to TopMetal1. ``VDD!`` and ``VDDARRAY!`` join
+``VDD``, and ``VSS!`` joins ``VSS``.
+
+Top
+---
+
+The top's width follows from the partition's and its height from the
+partitions and the south strip. The strip's height is its own cell area (with
+scan flops and the 17.5% reserve) and its SRAMs at 53%, spread over the core
+width, and at least the tallest SRAM and its keep-outs.
+
+.. list-table:: Top size
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - channel between partitions
+     - 40.32 um
+   * - gap to the die edge
+     - 40 to 41.6 um
+   * - gap between the lower partitions and the strip
+     - 40 um
+   * - south strip
+     - 264.6 um planned, 262.4 um from the core edge to 40 um below the partitions
+   * - cells of the top after synthesis, without buffers
+     - 18,011 (306,661 um² with scan flops), 2,642 flops
+   * - die
+     - 4,395.36 x 3,095.82 um (13.6 mm²)
+
+Every channel and gap is thus within 50 um. The partitions are placed R0, in
+order of instance name: ``u_lane0`` south-west, ``u_lane1`` south-east,
+``u_lane2`` north-west and ``u_lane3`` north-east. The two
+RM_IHPSG13_1P_512x32_c2_bm_bist and the RM_IHPSG13_1P_256x64_c2_bm_bist stand
+side by side on the south edge from the west end, as MX, so that their pins
+face north into the strip.
+
+The observed lanes enter on the west edge and the reference lanes on the east
+edge. APB, ``res_*``, ``irq``, scan, clocks and resets are on the south edge,
+east of the SRAMs.
+
+Signals route on Metal1 to TopMetal1, and TopMetal2 carries power only. The
+top's grid has Metal1 rails under TopMetal1 straps and TopMetal2 straps east
+to west over everything (both 2.2 um wide at a 75.6 um pitch), with the top's
+supply pins on TopMetal2. A macro grid on each partition only connects the
+TopMetal2 straps to the partition's TopMetal1 supply pins, and the SRAMs get
+the same Metal5 macro grid as in the partition.
+
+Floorplan check
+---------------
+
+``make lane-check`` holds the placed partition and the flow's settings to the
+targets. It prints one line for each check and exits non-zero if any fails.
+
+==============  ===========================================================
+check           passes when
+==============  ===========================================================
+settings        the settings give 53%, 1.6:1, Metal1 to TopMetal1, supply
+                pins on TopMetal1 and the pin edges above
+utilization     cells and macros over the core lie between 53% less the
+                reserve still unspent (17.5% of the placed cell area) and
+                55%
+aspect          the core is 1.6:1 within 0.05
+macros          three SRAMs, inside the core, on grid, 10 um apart, R0 on
+                the north edge and MX on the south edge, pins facing the
+                centre
+keep-outs       no cell within 10 um of an SRAM
+pin-sides       every pin on its edge
+scan            no plain flop left, and as many scan flops as the netlist
+                had flops
+layers          routing from Metal1 to TopMetal1 in the database, no pin
+                above TopMetal1, supply pins on TopMetal1
+==============  ===========================================================
+
+``make flow-faults`` shows the check failing: once with a setting that routes
+on Metal2 to Metal5 (``FAIL settings``), and once on a database whose south
+SRAM has been turned to R0 (``FAIL macros``), besides the faults that stop
+the flow's stages (see Constraints, section Errors in the constraints).
+
+Placed results
+--------------
+
+Placement leaves the clocks ideal. Timing is read at the slow corner in
+function mode, with the derates and uncertainty of Constraints and parasitics
+estimated from placement.
+
+=====================  ==================  ==================
+figure                 partition           top
+=====================  ==================  ==================
+cells placed           80,181              23,182 and 4 partitions
+utilization            53.4%               (not judged)
+worst setup slack      -2.17 ns            +0.50 ns
+total negative slack   -928 ns             0
+=====================  ==================  ==================
+
+The top is timed against the partition's placed views, so its slack leaves
+out paths inside the partitions.
+
+======================  ============  =========================================
+stage                   partition     top
+======================  ============  =========================================
+synthesis               243 s         16 s
+floorplan to grid       11 s          6 s
+global placement        195 s         105 s
+repair                  26 s          6 s
+detailed placement      33 s          9 s
+timing, check, views    8, 3, 27 s    2 s
+======================  ============  =========================================
+
+The partition misses its placed goal of -0.43 ns (5% of the period) by logic
+depth. Its failing endpoints by module, with the worst path of each:
+
+=========  =========  =======  ======  ================================================
+module     endpoints  WNS      stages  worst path
+=========  =========  =======  ======  ================================================
+u_rotator  102        -2.17    69      ``u_rotator/dir10[9]`` to ``u_rotator/r_i[19]``
+u_refbuf   58         -2.13    57      ``u_seq/tap_context[2]`` to ``u_refbuf/rd_addr[3]``
+u_seq      173        -2.11    55      ``u_seq/tap_context[2]`` to ``nco_q[31]``
+u_loops    298        -1.78    57      ``u_gain/pred_i[0]`` to ``u_loops/aided_sum_13[15]``
+u_accum    523        -1.40    52      ``u_track/s13_context[2]`` to ``u_accum/hold[639]``
+u_farrow   60         -1.16    45      ``u_track/s4_context[1]`` to ``g_part[1].c2_5[15]``
+u_gain     30         -0.58    50      ``u_rotator/r_i[6]`` to ``u_gain/pred_i[1]``
+=========  =========  =======  ======  ================================================
+
+On every one of these paths the cells take 9.5 to 10.3 ns of the 8.1 ns
+available, in chains of two- and three-input NANDs (carry and mux logic).
+Buffers add 1 to 2.6 ns, most on the paths from ``u_seq/tap_context``, whose
+context select fans out to every context's state under the fanout limit of 8.
+The reset, budgeted at 30%, meets its recovery checks with 0.08 ns to spare.
