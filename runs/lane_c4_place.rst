@@ -37,3 +37,37 @@ What follows: decode the context once per stage into one-hot enables that are
 registered and replicated next to their registers, timing repair in the flow,
 and area work on the record hold registers and the sender's record mux. Not
 run: clock tree, routing, hold, and any corner but the slow one.
+
+Second run
+----------
+
+Run lane-c4-place-b took the partition through placement again on commit
+3753201, with two changes. The lane RTL of commit a3be0e1 adds folded squarers
+and carry-save energy words, and takes the context decode out of the S0
+position path. The flow of commit f454ec1 lets the placer keep its own
+buffering and gives the reset tree 70% of the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane-c4-place
+     - lane-c4-place-b
+   * - WNS
+     - -7.41 ns
+     - -2.17 ns
+   * - TNS
+     - -9,203 ns
+     - -928 ns
+   * - worst module
+     - u_loops
+     - u_rotator (``dir10[9]`` to ``r_i[19]``)
+   * - reset recovery
+     - -0.87 ns
+     - +0.08 ns
+
+The goal of -0.43 ns is still missed. On every failing path the cells alone
+take 9.5 to 10.3 ns of the 8.1 ns available, and buffers on the context
+select add 1 to 2.6 ns. The rotator's vector stages, the context-selected
+tap address and the ``finc * aid`` stage are the next RTL work. With these
+views the top meets timing after placement (WNS +0.50 ns, run top-c4-place).

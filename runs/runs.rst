@@ -50,5 +50,26 @@ count need a clock tree and routing, which no run has reached yet.
      - not run
      - 64,674 mapped cells, core 2,118.7 x 1,326.8 um, 51.0% placed
 
+   * - lane-c4-place-b
+     - 3753201 (flow f454ec1, lane RTL a3be0e1)
+     - tqm_lane
+     - detailed placement
+     - -2.17
+     - -928
+     - not run
+     - not run
+     - not run
+     - 80,181 placed cells, 53.4% placed
+   * - top-c4-place
+     - 3753201
+     - tqm_top
+     - detailed placement
+     - +0.50
+     - 0
+     - not run
+     - not run
+     - not run
+     - 23,182 own placed cells
+
 Records: Sizing run record (sizing.rst), Four-context partition placement
 (lane_c4_place.rst).
