@@ -55,9 +55,11 @@ endef
 
 .PHONY: help ci ci-flow flow-faults
 help:
-	@echo "lane-synth lane-floorplan lane-macros lane-pins lane-scan lane-grid lane-gplace lane-repair"
-	@echo "lane-place lane-timing lane-check lane-views lane-image"
-	@echo "top-synth ... top-place top-timing top-image, ci-flow, flow-faults"
+	@echo "partition: lane-synth lane-floorplan lane-macros lane-pins lane-scan lane-grid lane-gplace"
+	@echo "           lane-repair lane-place lane-timing lane-check lane-views lane-image"
+	@echo "top:       top-synth top-floorplan ... top-place top-timing top-image"
+	@echo "checks:    ci (ci-flow and flow-faults)"
+	@echo "options:   BUILD=build/NAME, RTL_DIR=DIR"
 
 # lane partition
 .PHONY: lane-synth lane-floorplan lane-macros lane-pins lane-scan lane-grid lane-gplace lane-repair \
