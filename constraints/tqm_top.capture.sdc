@@ -34,14 +34,37 @@ set_output_delay {*}$apb -max 16.0 $responses
 set_output_delay {*}$apb -min 0.0 $responses
 
 # scan, south
-set_input_delay {*}$core -max 16.0 [get_ports scan_in*]
-set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core -max 16.0 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+# Chain 7 holds the APB slave's flops, so its pins count from pclk.
+set scan_inputs {}
+set scan_outputs {}
+for {set chain 0} {$chain < 72} {incr chain} {
+  if {$chain == 7} continue
+  lappend scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 16.0 $scan_inputs
+set_input_delay {*}$core -min 0.0 $scan_inputs
+set_output_delay {*}$core -max 16.0 $scan_outputs
+set_output_delay {*}$core -min 0.0 $scan_outputs
+set_input_delay {*}$apb -max 16.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$apb -max 16.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[7]}]
+
+# partition scan outputs
+# The partitions' views have no arc to scan_out, because they are written in
+# function mode, where an AND with test_mode holds it low. Give the pins the
+# partition's half of the period, as its own SDC budgets them.
+set lane_scan_outputs [get_pins u_lane*/scan_out*]
+set_input_delay {*}$core -max 20.0 $lane_scan_outputs
+set_input_delay {*}$core -min 0.0 $lane_scan_outputs
 
 # resets
-set_input_delay {*}$core 0.0 [get_ports rst_n]
-set_input_delay {*}$apb 0.0 [get_ports presetn]
+# Count the reset pins from the bare clock. Their bound below drops the
+# capture clock's latency, so a reference pin would add the tree's latency to
+# the launch alone.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock pclk 0.0 [get_ports presetn]
 # rst_n and presetn reach the flops raw in test mode and are asserted at any
 # time, so each gets a bound of one functional core cycle instead of a budget.
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n presetn}]

@@ -8,6 +8,9 @@ create_clock -name pclk -period 20.0 [get_ports pclk]
 # Hold test_mode and scan_en low: the synchronizers drive the resets and every flop captures.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+# Each partition drives scan_out through an AND with test_mode, which its
+# timing view does not show. Hold the pins low here as the partition does.
+set_case_analysis 0 [get_pins u_lane*/scan_out*]
 
 source [file join [file dirname [info script]] grade.tcl]
 
@@ -43,14 +46,29 @@ set_output_delay {*}$apb -min 0.0 $responses
 # scan, south
 # The scan pins keep 20% of the cycle outside in function mode, which leaves
 # the rest to the wires that carry them to and from the partitions.
-set_input_delay {*}$core -max 1.739 [get_ports scan_in*]
-set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core -max 1.739 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+# Chain 7 holds the APB slave's flops, so its pins count from pclk.
+set scan_inputs {}
+set scan_outputs {}
+for {set chain 0} {$chain < 72} {incr chain} {
+  if {$chain == 7} continue
+  lappend scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 1.739 $scan_inputs
+set_input_delay {*}$core -min 0.0 $scan_inputs
+set_output_delay {*}$core -max 1.739 $scan_outputs
+set_output_delay {*}$core -min 0.0 $scan_outputs
+set_input_delay {*}$apb -max 4.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$apb -max 4.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[7]}]
 
 # resets
-set_input_delay {*}$core 0.0 [get_ports rst_n]
-set_input_delay {*}$apb 0.0 [get_ports presetn]
+# Count the reset pins from the bare clock. Their bound below drops the
+# capture clock's latency, so a reference pin would add the tree's latency to
+# the launch alone.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock pclk 0.0 [get_ports presetn]
 # rst_n and presetn are asserted at any time and released through their own
 # synchronizers, so each gets a bound of one core cycle instead of a budget.
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n presetn}]

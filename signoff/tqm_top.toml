@@ -1,6 +1,11 @@
 include = "signoff/tqm_top.limits.toml"
 design = "design.json"
 
+# The tester pulses clk and pclk from one source in the scan modes, where the
+# SDCs time them together. In function mode the SDC bounds them instead, so
+# they stay unrelated there.
+related_clocks = [["clk", "pclk"]]
+
 # The flow's build folder; -D pnr=build/OTHER judges another run.
 [vars]
 pnr = "build/pnr"
@@ -60,6 +65,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "every flop becomes its scan twin in layout; the top's own flops are stitched there into eight chains from scan_in[7:0] to scan_out[7:0], and each partition's sixteen chains run through scan_in and scan_out[8 + 16L +: 16]"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are word addresses: the slave loads apb_paddr[15:2] and ignores the byte offset in apb_paddr[1:0]"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
@@ -71,6 +81,13 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift", "capture"]
 reason = "in test mode each raw reset pin bypasses its synchronizer, so that scan shift never resets a chain"
+
+[[crossing]]
+scheme = "other"
+from = ["u_lane*/scan_out"]
+to = ["scan_out"]
+modes = ["capture"]
+reason = "each pin is the last flop of a partition chain on clk, behind an AND with test_mode; the partition's views are written in function mode and have no arc to it, so the SDC gives the pin the partition's half of the period"
 
 [[crossing]]
 scheme = "synchroniser"
