@@ -30,7 +30,10 @@ both levels, and ``pclk`` exists at the top only.
 In the scan modes the tester pulses ``clk`` and ``pclk`` from one source at
 40 ns, so the SDCs time paths between them like any other. In function mode
 the two clocks are unrelated, and their crossings are bounded instead (see
-Exceptions).
+Exceptions). Because both clocks pulse together in capture mode, their trees
+must reach the registers of the crossing within a hold margin of each other.
+Otherwise the core side of the crossing captures request data that the same
+pulse has just launched on ``pclk``.
 
 Grade set-up
 ------------
@@ -104,9 +107,13 @@ All minimum delays are 0.
      - clk
      - 4.2 ns
      - 16 ns
-   * - ``scan_in*`` in, ``scan_out*`` out
+   * - ``scan_in*`` in, ``scan_out*`` out, but chain 7
      - clk
      - 1.739 ns (20%)
+     - 16 ns (40%)
+   * - ``scan_in[7]`` in, ``scan_out[7]`` out
+     - pclk
+     - 4 ns (20%)
      - 16 ns (40%)
    * - ``rst_n``, ``presetn`` in
      - clk, pclk
@@ -118,6 +125,17 @@ chip, which leaves 24 ns to the chains. In function mode the scan pins keep
 20% of the cycle outside, so that the wires from the south edge to the far
 partitions fit in what remains. ``test_mode`` and ``scan_en`` need no delay,
 since case analysis holds them in every mode.
+
+A chain never crosses a clock domain, and the top's chain 7 holds the
+flops of the APB slave. Its two pins therefore count from the mean arrival of
+``pclk``. The tree of ``clk`` is balanced to the partitions' latency and is
+far longer than that of ``pclk``, so timed against ``clk``, ``scan_out[7]``
+would miss hold by the difference in both scan modes.
+
+The reset pins take their delay of 0 against the bare clock, without a
+reference pin. Their bound ignores the latency of the capture clock, so it
+must ignore the latency on the launch side as well, and it then limits the
+delay from the pin to the last reset pin it reaches.
 
 Partition ports
 ---------------
@@ -159,6 +177,19 @@ The path from a top scan pin to a partition's first scan flop is split 40%
 outside, 10% in the top and 50% in the partition in shift mode, and the path
 from a partition's last scan flop to a top scan pin is split the same way.
 
+The partition's timing views are written in function mode, where each
+``scan_out`` bit is the AND of its chain's last flop and ``test_mode`` and
+therefore low. The views carry no arc to ``scan_out``. The top's SDCs make up for
+it at the 64 pins ``u_lane*/scan_out``:
+
+* In function mode case analysis holds the pins low, as the partition does.
+* In the scan modes each pin has an input delay of the partition's 50%
+  (20 ns) against ``clk``, so the top keeps 10% (4 ns) from the pin to its
+  scan output.
+
+These budgets stand in for the partition's own timing until its views
+include the scan modes.
+
 The sign-off configuration of the partition holds its ports to the same split
 as a share of the period of the delay's clock (30% for ``rst_n``, 50% for the
 rest), so that the figure follows the mode.
@@ -177,6 +208,10 @@ Each exception stands in the SDC with its reason right above it.
    * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
      - every SDC
      - selects the mode
+   * - ``set_case_analysis 0`` on ``u_lane*/scan_out``
+     - top, func
+     - each partition holds its scan outputs low while ``test_mode`` is low,
+       which its timing view does not show
    * - ``set_max_delay 8.695 -ignore_clock_latency`` from ``rst_n`` and
        ``presetn``
      - top, every mode
@@ -194,6 +229,11 @@ Each exception stands in the SDC with its reason right above it.
    * - ``set_false_path -hold`` between ``pclk`` and ``clk``, both ways
      - top, func
      - hold has no meaning between unrelated clocks
+   * - ``set_false_path -hold`` between ``pclk`` and ``clk``, both ways
+     - top, shift
+     - every flop takes its scan input and no chain crosses between the two
+       clocks, so no path between them is captured. The kit's scan flops
+       keep the hold check on ``D`` whatever ``scan_en`` holds.
 
 No clock group or full false path is used, so every crossing keeps a bound.
 The partition's SDCs hold no exception but the case analysis.
@@ -205,6 +245,12 @@ The partition's configuration names the three SDCs as its modes and holds its
 ports to their shares of the period. The top's adds 20% for the scan pins in function
 mode and 40% for every port in the scan modes. Both list the scan ports as
 inserted in layout, with ``scan_en`` held low for the functional comparisons.
+The top's configuration also allows ``apb_paddr[1:0]`` as unread inputs,
+since APB addresses are word addresses and the slave ignores the byte offset.
+
+The top declares ``clk`` and ``pclk`` related. This holds only where an SDC
+times them together, which is in the scan modes, so their paths there are
+judged by timing and not as crossings. In function mode they stay unrelated.
 The top lists its crossings:
 
 .. list-table::
@@ -231,6 +277,9 @@ The top lists its crossings:
    * - qualified
      - ``u_cross/rsp_rdata``, ``rsp_err``
      - func
+   * - other (partition scan outputs)
+     - ``u_lane*/scan_out`` to ``scan_out``
+     - capture
 
 Errors in the constraints
 -------------------------
