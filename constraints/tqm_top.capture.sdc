@@ -51,14 +51,6 @@ set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb -max 16.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[7]}]
 
-# partition scan outputs
-# The partitions' views have no arc to scan_out, because they are written in
-# function mode, where an AND with test_mode holds it low. Give the pins the
-# partition's half of the period, as its own SDC budgets them.
-set lane_scan_outputs [get_pins u_lane*/scan_out*]
-set_input_delay {*}$core -max 20.0 $lane_scan_outputs
-set_input_delay {*}$core -min 0.0 $lane_scan_outputs
-
 # resets
 # Count the reset pins from the bare clock. Their bound below drops the
 # capture clock's latency, so a reference pin would add the tree's latency to

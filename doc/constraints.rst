@@ -179,16 +179,14 @@ from a partition's last scan flop to a top scan pin is split the same way.
 
 The partition's timing views are written in function mode, where each
 ``scan_out`` bit is the AND of its chain's last flop and ``test_mode`` and
-therefore low. The views carry no arc to ``scan_out``. The top's SDCs make up for
-it at the 64 pins ``u_lane*/scan_out``:
-
-* In function mode case analysis holds the pins low, as the partition does.
-* In the scan modes each pin has an input delay of the partition's 50%
-  (20 ns) against ``clk``, so the top keeps 10% (4 ns) from the pin to its
-  scan output.
-
-These budgets stand in for the partition's own timing until its views
-include the scan modes.
+therefore low. The views carry no arc to ``scan_out``. In function mode the
+top's SDC holds the 64 pins ``u_lane*/scan_out`` low by case analysis, as the
+partition does. In the scan modes nothing launches at those pins, so the top
+outputs ``scan_out[71:8]`` stay unconstrained there until the views include
+the arc from ``clk``. An input delay on the inner pins would stand in for
+it, but sign-off rejects any input delay on an inner pin. Once the arc is
+there, the top keeps 10% of the scan period (4 ns) from the partition pin to
+its scan output, with 40% outside and 50% in the partition.
 
 The sign-off configuration of the partition holds its ports to the same split
 as a share of the period of the delay's clock (30% for ``rst_n``, 50% for the

@@ -87,7 +87,7 @@ scheme = "other"
 from = ["u_lane*/scan_out"]
 to = ["scan_out"]
 modes = ["capture"]
-reason = "each pin is the last flop of a partition chain on clk, behind an AND with test_mode; the partition's views are written in function mode and have no arc to it, so the SDC gives the pin the partition's half of the period"
+reason = "each pin is the last flop of a partition chain on clk, behind an AND with test_mode; the partition's views are written in function mode, where that AND holds it low, so they have no arc to it and the pin shows no clock at the top"
 
 [[crossing]]
 scheme = "synchroniser"
