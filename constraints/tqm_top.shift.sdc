@@ -66,6 +66,7 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # crossings between the APB slave and the core
 # Every flop takes its scan input in shift, and no chain crosses between clk
 # and pclk, so no path between the two clocks is captured. Leave out hold on
-# them, because the kit's scan flops keep their D hold check whatever scan_en holds.
+# them, because the kit's scan flops keep their D hold check whatever scan_en
+# holds.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
