@@ -6,8 +6,12 @@ create_clock -name clk -period $period [get_ports clk]
 
 # test controls
 # Hold test_mode and scan_en low: the top's synchronizer drives the reset and every flop captures.
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# Leave them free while block views are written, since the top times the scan
+# outputs through the same views in shift and capture.
+if {!([info exists ::writing_views] && $::writing_views)} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 source [file join [file dirname [info script]] grade.tcl]
 

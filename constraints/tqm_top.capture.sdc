@@ -62,3 +62,13 @@ set_input_delay -clock pclk 0.0 [get_ports presetn]
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Leave out hold on the reset pins for the same reason: their edges have no clock.
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# crossings between the APB slave and the core
+# The tester pulses clk and pclk in separate capture cycles, one domain per
+# pattern, and the pattern generator masks what crosses between them. The
+# crossings keep the bound of function mode, and hold between the clocks is
+# left out, since nothing launched on one is captured on the other.
+set_max_delay 8.695 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

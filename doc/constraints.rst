@@ -27,13 +27,15 @@ mode both are high, and in capture mode ``test_mode`` is high and
 ``scan_en`` low. ``clk`` and ``pclk`` keep their names in every mode and at
 both levels, and ``pclk`` exists at the top only.
 
-In the scan modes the tester pulses ``clk`` and ``pclk`` from one source at
-40 ns, so the SDCs time paths between them like any other. In function mode
-the two clocks are unrelated, and their crossings are bounded instead (see
-Exceptions). Because both clocks pulse together in capture mode, their trees
-must reach the registers of the crossing within a hold margin of each other.
-Otherwise the core side of the crossing captures request data that the same
-pulse has just launched on ``pclk``.
+In shift mode the tester pulses ``clk`` and ``pclk`` from one source at
+40 ns, so the shift SDC times paths between them like any other. In capture
+mode each domain gets a capture pulse of its own, one domain per pattern, and
+the pattern generator masks the flops that take data from the other domain.
+The two trees are far apart at the crossing (``clk`` reaches ``u_cross`` about
+6.5 ns after ``pclk`` reaches ``u_apb``), so a shared capture pulse would let
+the core side take request data that the same pulse had just launched. In
+function mode the two clocks are unrelated, and their crossings are bounded
+instead (see Exceptions).
 
 Grade set-up
 ------------
@@ -227,6 +229,12 @@ Each exception stands in the SDC with its reason right above it.
    * - ``set_false_path -hold`` between ``pclk`` and ``clk``, both ways
      - top, func
      - hold has no meaning between unrelated clocks
+   * - ``set_max_delay 8.695 -ignore_clock_latency`` and
+       ``set_false_path -hold`` between ``pclk`` and ``clk``, both ways
+     - top, capture
+     - each domain is pulsed in a capture pattern of its own, and the pattern
+       generator masks what crosses, so nothing launched on one clock is
+       captured on the other; the crossings keep the bound of function mode
    * - ``set_false_path -hold`` between ``pclk`` and ``clk``, both ways
      - top, shift
      - every flop takes its scan input and no chain crosses between the two
@@ -247,8 +255,9 @@ The top's configuration also allows ``apb_paddr[1:0]`` as unread inputs,
 since APB addresses are word addresses and the slave ignores the byte offset.
 
 The top declares ``clk`` and ``pclk`` related. This holds only where an SDC
-times them together, which is in the scan modes, so their paths there are
-judged by timing and not as crossings. In function mode they stay unrelated.
+times them together, which is in shift mode, so their paths there are judged
+by timing and not as crossings. In function and capture mode they stay
+unrelated, and the crossings below are listed for both.
 The top lists its crossings:
 
 .. list-table::
@@ -265,16 +274,16 @@ The top lists its crossings:
      - shift, capture
    * - synchroniser
      - ``u_apb/req``
-     - func
+     - func, capture
    * - synchroniser
      - ``u_cross/ack``, ``u_cross/core_up``
-     - func
+     - func, capture
    * - qualified
      - ``u_apb/req_write``, ``req_addr``, ``req_wdata``
-     - func
+     - func, capture
    * - qualified
      - ``u_cross/rsp_rdata``, ``rsp_err``
-     - func
+     - func, capture
    * - other (partition scan outputs)
      - ``u_lane*/scan_out`` to ``scan_out``
      - capture

@@ -45,7 +45,10 @@ Modes and clocks
 =============  ============================  =========  =========  ============================
 
 The SDC clocks are named ``clk`` and ``pclk`` in every mode at both levels.
-The capture period is a ceiling, and an at-speed capture is allowed.
+The capture period is a ceiling, and an at-speed capture is allowed. In shift
+the tester pulses both clocks together. In capture it pulses one domain per
+pattern, and the pattern generator masks the flops that take data across the
+crossing, since the two clock trees reach the crossing about 6.5 ns apart.
 
 Resets
 ------

@@ -1,9 +1,9 @@
 include = "signoff/tqm_top.limits.toml"
 design = "design.json"
 
-# The tester pulses clk and pclk from one source in the scan modes, where the
-# SDCs time them together. In function mode the SDC bounds them instead, so
-# they stay unrelated there.
+# The tester pulses clk and pclk from one source in shift, where the SDC times
+# them together. In function mode the SDC bounds them, and in capture each
+# domain is pulsed in a pattern of its own, so they stay unrelated there.
 related_clocks = [["clk", "pclk"]]
 
 # The flow's build folder; -D pnr=build/OTHER judges another run.
@@ -92,25 +92,25 @@ reason = "each pin is the last flop of a partition chain on clk, behind an AND w
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb/req"]
-modes = ["func"]
+modes = ["func", "capture"]
 reason = "the APB request level enters the core domain through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cross/ack", "u_cross/core_up"]
-modes = ["func"]
+modes = ["func", "capture"]
 reason = "the acknowledge and core-up levels return to the APB domain through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb/req_write", "u_apb/req_addr", "u_apb/req_wdata"]
-modes = ["func"]
+modes = ["func", "capture"]
 reason = "held while the request is high, and taken by the core only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cross/rsp_rdata", "u_cross/rsp_err"]
-modes = ["func"]
+modes = ["func", "capture"]
 reason = "held while the acknowledge is high, and taken by the APB side only after the synchronized acknowledge"
 
 [[coverage.exclude]]
