@@ -52,6 +52,7 @@ CAP_ARM, CAP_CANCEL, CAP_ABORTED = 1 << 8, 1 << 9, 1 << 3
 CAP_TIMEOUT = 1024              # cycles without a sample of the slot that end a capture
 CAP_DARK = 1400                 # the beam goes dark for longer than that
 CAP_GAP = 1010                  # a gap between two samples that must not end the capture
+LONE_LEAD = (10, 16)            # a disable starts this many cycles ahead of the lone sample it may meet
 WRAP_K = 11                     # window of the count wrap beams in align_2
 ROUND_CYCLES = 1100             # one enable and disable round of the idle run
 # A reversed record read starts at the first offset from the update, so that its read of
@@ -818,8 +819,72 @@ def gating(contexts):
     case.lane_read(0, ctx_reg(2, WINDOW))
     case.lane_read(1, ctx_reg(contexts - 1, CTRL))
     record_summary(case, [2, slot])
+    lone_sample_disables(case, rng)
     case.end()
     return case
+
+
+def lone_sample_disables(case, rng):
+    """Disables that meet a lone observed sample on an otherwise idle lane, each followed long
+    after by an enable with no other write and a window whose record must not see that sample.
+    The lead of the disable changes by one cycle per lane and attempt, since its landing cycle
+    in the lane is only known within its window."""
+    contexts = case.contexts
+    ctx = 1 % contexts
+
+    # leave one context enabled on every lane, and that one only for the sweep
+    for lane, beams in ((0, [2 % contexts]), (2, range(contexts)), (3, range(contexts))):
+        for beam in beams:
+            case.lane_write(lane, ctx_reg(beam, CTRL), 0)
+    impairments = []
+    for lane in range(4):
+        observed, settings = beam_settings(rng)
+        case.configure(lane, ctx, settings, enable=False)
+        impairments.append(observed)
+    case.step(10)
+    begin = case.cursor
+
+    attempts = 13
+    count = 256 + 24
+    reference = Reference(case, (count + 64) // 2 + 40 + 64 * 4 * attempts + 60, seed=18)
+    for attempt in range(attempts):
+        for lane in range(4):
+            case.lane_write(lane, ctx_reg(ctx, CTRL), 1)
+        start = case.cursor + APB_SLACK + 20
+        lone = []
+        for lane in range(4):
+            tables = beam_waveform(case, reference, 64 * (4 * attempt + lane), count, ref_pre=24,
+                                   seed=91 + 4 * attempt + lane, **impairments[lane])
+            obs_base, obs_total, obs_mark, ref_base, ref_total, ref_mark = tables
+            window = obs_mark + 256
+            first = start + lane
+            case.stream(lane, "obs", ctx, list(range(first, first + window)), obs_base, {obs_mark})
+            case.stream(lane, "ref", ctx, list(range(first + 1, first + 1 + 2 * ref_total, 2)), ref_base, {ref_mark})
+            lone.append(obs_base + window)
+        records = case.lane_records()
+        last = max(cycle for found in records for cycle, _, _ in found)
+        quiet = max(last, case.cycles) + 150
+        case.step(11 + attempt)
+
+        # the lone sample of each lane 60 cycles after the one before, its disable swept
+        for lane in range(4):
+            sample = quiet + 60 * lane
+            if attempt < attempts - 1:
+                case.stream(lane, "obs", ctx, [sample], lone[lane])
+                lead = LONE_LEAD[0] + (4 * attempt + lane) % (LONE_LEAD[1] - LONE_LEAD[0])
+                case.lane_write(lane, ctx_reg(ctx, CTRL), 0, at=sample - lead)
+            else:
+                case.lane_write(lane, ctx_reg(ctx, CTRL), 0, at=sample)
+        case.invalidate()
+        case.pause(40)
+    records = case.lane_records()
+    for lane in range(4):
+        found = [cycle for cycle, c, _ in records[lane] if c == ctx and cycle > begin]
+        if len(found) < attempts:
+            raise CaseError(f"{case.name}: lane {lane} has {len(found)} sweep records, {attempts} expected")
+    case.wait_until(max(cycle for found in records for cycle, _, _ in found) + 20)
+    for lane in range(4):
+        case.lane_read(lane, ctx_reg(ctx, CTRL))
 
 
 def refill(contexts):
