@@ -871,7 +871,7 @@ def lone_sample_disables(case, rng):
             sample = quiet + 60 * lane
             if attempt < attempts - 1:
                 case.stream(lane, "obs", ctx, [sample], lone[lane])
-                lead = LONE_LEAD[0] + (4 * attempt + lane) % (LONE_LEAD[1] - LONE_LEAD[0])
+                lead = LONE_LEAD[0] + (attempt + lane) % (LONE_LEAD[1] - LONE_LEAD[0])
                 case.lane_write(lane, ctx_reg(ctx, CTRL), 0, at=sample - lead)
             else:
                 case.lane_write(lane, ctx_reg(ctx, CTRL), 0, at=sample)
