@@ -73,9 +73,14 @@ repository root once for each entry of ``bench.plusargs`` in
      - a beam set up with k = 9 while every lane is idle, then enabled;
        lane 1's only context disabled right after its window ends while
        lanes 2 and 3 send a record from every context; then idle samples on
-       lane 1; out-of-range tags on lane 0
+       lane 1; out-of-range tags on lane 0; then context 1 of every lane
+       alone for thirteen windows, each window's record followed by one lone
+       observed sample and a disable started 10 to 15 cycles ahead of it
+       (one cycle more per attempt), and at least 40 cycles later an enable
+       with no other write
      - the records reflect the settings, the pending record arrives,
-       ``DROPS`` exact on every lane
+       ``DROPS`` exact on every lane; every record after such an enable,
+       which the lone sample must not reach
    * - ``+test=refill``
      - an enable in mid-traffic, coarse delay steps of +3 and -2 in mid
        window, a delay of 250 for one window, and a reference outage of 320
@@ -312,11 +317,13 @@ Results
 ~~~~~~~
 
 On the RTL of this revision (``CONTEXTS`` = 4), built by the sign-off tool
-with all twelve runs, the runs simulate 2.9 ms of ``clk`` in 17.8 s and print
+with all twelve runs, the runs take 15.3 s (the ``gating`` run stops at the
+assertion of its first failure, 73 us in) and print
 ``FIGURE lane_msps 95.84`` and ``FIGURE contexts 4``, which is 23.96 Msps
-per context. Every run passes, with all 544 records bit-exact. Every run also
-passes at clock periods of 8 and 12.5 ns. The partition bench passes in
-about 26,500 cycles, also at 8 and 12.5 ns.
+per context. Eleven runs pass, with all their records bit-exact, and they
+also pass at clock periods of 8 and 12.5 ns. The ``gating`` run fails at all
+three periods on a defect of the design (see Sample frozen at S2 below). The
+partition bench passes in about 26,500 cycles, also at 8 and 12.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -340,8 +347,10 @@ about 26,500 cycles, also at 8 and 12.5 ns.
      - pass, 24 identical records, 136 records of the drifting beams, whose
        tracked delay moves from 2.52 to 4.58 and from 6.63 to 4.57 samples
    * - ``gating``
-     - 6,500
-     - pass, the record was still pending after the disable
+     - 20,600
+     - fail: the record was still pending after the disable, and then the
+       first record after an enable on lanes 0 to 3 carries a sample frozen
+       at S2 by the disable before it
    * - ``refill``
      - 6,400
      - pass, 52 records
@@ -395,13 +404,47 @@ hand outside the repository:
      - ``idle``, at the ``CTRL`` read of context 2 of every lane before the
        quiet window
 
+Sample frozen at S2
+~~~~~~~~~~~~~~~~~~~
+
+The ``gating`` run fails on this RTL, and the failure is the design's. A
+lane's root gate is held open by the enables, a pending access, R1, S1
+(``s1_busy``), S3 to S13 (``track_busy``), S14 and the sender, but no term
+covers S2. When a disable lands in the cycle in which a lone live sample is
+at S1, with S2 to S12 empty and no record pending, the sample moves to S2 at
+the next edge and the gate shuts behind it. It then stays in S2 until the
+lane sees its next enable or access. The Lane datapath chapter (section
+Pipeline and context state) lets samples in flight write again only if
+their context is enabled before they leave the pipeline, which 16 cycles of
+disable rule out. Here the sample waits through 40 cycles or more, and the
+enable that follows carries it through S3 to S13 into the new run of its
+context, where it counts as a window error or moves the loops. The first
+record after that enable then differs from the model in every word (for
+example ``werr`` 6 where the model gives 4). A register access to the lane
+in between lets the sample leave without effect.
+
+The run cannot place a disable on an exact lane cycle, because the crossing
+decides where it lands, so every lane takes six leads of the disable over
+its lone sample, twice. At 8.695 ns the disable meets the sample 1, 2, 2 and
+4 times on lanes 0 to 3 (1, 1, 2, 1 at 8 ns and 2, 1, 2, 2 at 12.5 ns). In
+RTL simulation the lane's own latency assertion in ``tqm_lane_track`` ends
+the run at the first of them. Built without assertions, as the mutation
+check builds it, the run compares all 63 records and finds 50 words wrong.
+A copy of the RTL in which ``track_busy`` also covers S2
+(``|valid[13:2]``), built by hand outside the repository, passes the run at
+all three periods and the other eleven runs at 8.695 ns. The RTL is frozen,
+so the run stays failing until the RTL is changed with this run as the
+reason, and ``signoff/pending`` lists it.
+
 Coverage
 ~~~~~~~~
 
 The sign-off coverage check runs every bench of a level and counts lines
 and branches of the RTL, each module once however often it is instantiated.
 Both levels pass, and the partition reaches the same figures by the twelve
-runs alone.
+runs alone. These figures are from before the sweep of disables in
+``gating``. While that run fails on the design, the check gives no figure at
+either level, because it needs every run to pass.
 
 .. code-block:: sh
 
@@ -446,8 +489,8 @@ partition bench, which counts everywhere but at a release.
 
 .. code-block:: sh
 
-   signoff run signoff/tqm_top.toml --only lock,design,bench,mutants -j 4 --out build/mutants_top
-   signoff run signoff/tqm_lane.toml --only lock,design,bench,mutants -j 4 --out build/mutants_lane
+   signoff run signoff/tqm_top.toml --only lock,design,bench,mutants -j 2 --out build/mutants_top
+   signoff run signoff/tqm_lane.toml --only lock,design,bench,mutants -j 2 --out build/mutants_lane
 
 .. list-table::
    :header-rows: 1
@@ -459,33 +502,43 @@ partition bench, which counts everywhere but at a release.
    * - ``tqm_top``, all
      - 24 of 30
      - not run
-     - 24 of 30
+     - 24 of 30 (no score with the sweep of disables in ``gating``)
    * - ``tqm_top``, control
      - 17 of 20
      - not run
-     - 16 of 20
+     - 16 of 20 (no score with the sweep)
    * - ``tqm_lane``, all
      - 28 of 30 (27 by the top's runs alone)
      - 25 of 30 (25 by the top's runs alone)
-     - 26 of 30 (26 by the top's runs alone)
+     - 26 of 30 (26 by the top's runs alone), no score with the sweep
    * - ``tqm_lane``, control
      - 19 of 20 (16 by the top's runs alone)
      - 19 of 20 (16 by the top's runs alone)
-     - 20 of 20 (16 by the top's runs alone)
+     - 20 of 20 (16 by the top's runs alone), no score with the sweep
 
 The lane rework (registers that load every cycle, a tap cache that is not
 cleared on a disable, clock-gated context registers) moved the top's general
 draw onto six survivors. At three threads the top's run takes 1,131 s and
 the partition's 382 s, and at two threads the top's takes 1,644 s. The quiet
-window of the ``idle`` run catches none of the six. Each was checked again
-against the specification. Five are equivalent at the top's ports, which the
-tool's proof did not settle in its time, and the sixth holds a root clock
-gate open, which changes only the partition's ``busy`` port and idle power
-(see Not checked for why ``tqm_tb`` can't see that gate). None of the six
-changes a value that the specification defines at a port of the top, so
-there is no test for ``tqm_tb`` to add. The control draw keeps its three
+window of the ``idle`` run catches none of the six.
+
+Each of the six was read again against the specification, looking for an
+access whose result the specification defines and the mutant changes: a
+read of capture data or of a register as the first access after a core
+reset, a core reset in the middle of the tap cache's first refill, and a
+disable against a sample in flight. Five are equivalent at the top's ports.
+The sixth holds lane 0's root gate open. The one place found where an open
+gate changes a port is the frozen sample of the previous section, and there
+the mutant behaves as the specification asks and the design does not, so a
+run that passes on the design cannot catch it. No test was added for the
+six, and the reasons below say what was tried. The control draw keeps its
 survivors. The top's survivors that lie in the lane are answered at the
 partition where a port shows them.
+
+With the ``gating`` run failing on the design, the mutation check gives no
+score, because every run must pass with no mutant on. The score
+in the last column comes from the same RTL and the bench before the sweep
+of disables was added.
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -496,13 +549,19 @@ partition where a port shows them.
      - Lane datapath leaves the tap cache data out of the start values
        (section Pipeline and context state), and a sample is valid only when
        four taps read since its context's last restart are in, so taps from
-       before a reset are shifted out unused.
+       before a reset are shifted out unused. A partition copy with the
+       reset taken from every context's cache, cut by a core reset at each of
+       the first 24 samples of a refill and then enabled alone, gave the
+       same record as the design each time.
    * - top: lane 0 sender ``busy`` with its pending term stuck at 1
-     - Not equivalent: it holds lane 0's root gate open, which changes the
-       partition's ``busy`` port and idle power only. The top leaves
-       ``busy`` unconnected and a bench may not look inside ``dut``, so the
-       partition bench (at ``busy``) and the idle ratio script, whose planted
-       fault is this gate held open (46.6%), are the checks that see it.
+     - It holds lane 0's root gate open, which changes the partition's
+       ``busy`` port and idle power. The top leaves ``busy`` unconnected and
+       a bench may not look inside ``dut``, so the partition bench (at
+       ``busy``) and the idle ratio script, whose planted fault is this gate
+       held open (46.6%), are the checks that see it. At the top's ports the
+       open gate differs from the design only where the design freezes a
+       sample at S2, and there the mutant is the one that meets the
+       specification.
    * - top: lane 2 root gate enable without the ``r1_valid`` term
      - R1 holds a sample only if ``enable_next`` of its context was set at
        the edge that loaded it, and ``enable`` takes that value at the same
@@ -522,9 +581,11 @@ partition where a port shows them.
        second half still lands, in a window that the reset has emptied.
    * - top: read data of the upper capture SRAM never reset
      - Every capture read and every ACLR read loads the flop before its data
-       are used, and the held value can reach ``apb_prdata`` only on a
-       capture read that fails because ACLR runs, whose read data the
-       specification leaves undefined.
+       are used. The held value could reach ``apb_prdata`` only on a capture
+       read that fails because ACLR runs, and the RTL never leaves a read
+       waiting into ACLR (see Coverage). A top copy without the reset of
+       either capture SRAM's read data gave the same data as the design for
+       reads of both SRAMs before and right after a core reset.
    * - top, control: ``overrun`` keep term of lane 0
      - A window would have to end while the previous record of its context
        is still pending, and the top drains every record long before. The
@@ -575,8 +636,9 @@ ports, and the partition bench now sees both:
 Every new step was seen to fail with its mutant on, in builds of the
 sign-off tool's mutated RTL, and to pass without it.
 
-The top's general draw stays two short of 26 on the same six survivors,
-which ``signoff/pending`` lists. Its control draw has four survivors on the
+On the bench before the sweep, the top's general draw stays two short of 26
+on the same six survivors (1,771 s at two threads), which
+``signoff/pending`` lists. Its control draw has four survivors on the
 reworked RTL, one more than before, and still passes. The new one, the
 settings copy of context 3 of lane 3 inverted where ``aid`` is loaded, was
 not examined. The partition's reaches 26, also by the top's runs alone,
