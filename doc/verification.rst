@@ -317,12 +317,12 @@ Results
 ~~~~~~~
 
 On the RTL of this revision (``CONTEXTS`` = 4), built by the sign-off tool
-with all twelve runs, the runs take 15.3 s (the ``gating`` run stops at the
-assertion of its first failure, 73 us in) and print
-``FIGURE lane_msps 95.84`` and ``FIGURE contexts 4``, which is 23.96 Msps
-per context. Eleven runs pass, with all their records bit-exact, and they
-also pass at clock periods of 8 and 12.5 ns. The ``gating`` run fails at all
-three periods on a defect of the design (see Sample frozen at S2 below). The
+with all twelve runs, every run passes with its records bit-exact, and the
+bench step of ``signoff run ... --only lock,design,bench`` takes 46 s with
+the build. The runs print ``FIGURE lane_msps 95.84`` and ``FIGURE contexts
+4``, which is 23.96 Msps per context. Before the S2 term was added (see
+Sample frozen at S2 below), eleven runs passed and also passed at clock
+periods of 8 and 12.5 ns, and the ``gating`` run failed at all three. The
 partition bench passes in about 26,500 cycles, also at 8 and 12.5 ns.
 
 .. list-table::
@@ -348,8 +348,8 @@ partition bench passes in about 26,500 cycles, also at 8 and 12.5 ns.
        tracked delay moves from 2.52 to 4.58 and from 6.63 to 4.57 samples
    * - ``gating``
      - 20,600
-     - fail: the record was still pending after the disable, and then the
-       first record after an enable on lanes 0 to 3 carries a sample frozen
+     - pass since the S2 term was added to the root enable; before it, the
+       first record after an enable on lanes 0 to 3 carried a sample frozen
        at S2 by the disable before it
    * - ``refill``
      - 6,400
@@ -430,11 +430,12 @@ its lone sample, twice. At 8.695 ns the disable meets the sample 1, 2, 2 and
 RTL simulation the lane's own latency assertion in ``tqm_lane_track`` ends
 the run at the first of them. Built without assertions, as the mutation
 check builds it, the run compares all 63 records and finds 50 words wrong.
-A copy of the RTL in which ``track_busy`` also covers S2
-(``|valid[13:2]``), built by hand outside the repository, passes the run at
-all three periods and the other eleven runs at 8.695 ns. The RTL is frozen,
-so the run stays failing until the RTL is changed with this run as the
-reason, and ``signoff/pending`` lists it.
+The RTL after the freeze was changed for this run: ``track_busy`` now
+covers S2 as well (``|valid[LAST:2]`` in ``tqm_lane_track``), and the run
+passes at both levels (``signoff run ... --only lock,design,bench``, 17 of 17
+items at the top and 16 of 16 at the partition). The partition databases
+routed before the change (runs lane-c4-route-d and the top runs on its views)
+carry the old term.
 
 Coverage
 ~~~~~~~~

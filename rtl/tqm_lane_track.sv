@@ -107,7 +107,7 @@ module tqm_lane_track
     end
   end
 
-  assign busy        = |valid[LAST:3];
+  assign busy        = |valid[LAST:2];
   assign s4_valid    = valid[4];
   assign s4_context  = beam[4];
   assign s4_read     = read[4];
