@@ -138,6 +138,23 @@ set scan_twins {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
+# Names of rebuffer cells that drive nothing but another rebuffer cell.
+# repair_timing can string dozens of them along one path and then stop on it.
+proc rebuffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads [[$iterm getInst] getName] }
+    }
+    if {[llength $loads] == 1 && [string match *rebuffer* [lindex $loads 0]]} {
+      lappend chained [$inst getName]
+    }
+  }
+  return $chained
+}
+
 proc macro_instances {} {
   global macro_pattern
   set found {}

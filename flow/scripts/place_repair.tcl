@@ -21,4 +21,17 @@ repair_timing -setup -repair_tns $placement_repair_share
 report_area "after setup repair"
 report_worst_slack -max
 
+# Take out chains of rebuffer cells and repair once more, since one chain of 58
+# set the placed slack of run lane-c4-route-e (-0.92 ns). The list must not be
+# empty: remove_buffers without names strips every buffer.
+set chained [rebuffer_chains]
+puts "[llength $chained] rebuffer cells drive only another rebuffer cell"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  report_worst_slack -max
+  repair_timing -setup -repair_tns $placement_repair_share
+  report_area "after second setup repair"
+  report_worst_slack -max
+}
+
 save_stage $::env(OUTPUT)
