@@ -16,11 +16,23 @@ report_area "ports buffered"
 # times as resistive, and the tree built on it was 0.7 ns out of balance once routed.
 set_wire_rc -clock -layers $clock_wire_layers
 
-# Build the tree below the root and context gates, which stay as they are.
+# Build a tree below the port and below each gate, which the builder moves to the
+# middle of its registers.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none
+
+# Take out the builder's delay buffers, since it strings them in series to the
+# latest branch (14 in front of the ungated registers in run lane-c4-route-d).
+# Its -delay_buffer_derate of 0 still left all 254.
+set block [ord::get_db_block]
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match *delaybuf_* [$inst getName]]} { lappend delay_buffers [$inst getName] }
+}
+remove_clock_buffers $delay_buffers
+puts "[llength $delay_buffers] delay buffers of the tree builder removed"
 repair_clock_nets
 
 # Split the tree's nets over the fanout limit, since its upper levels can branch
@@ -35,33 +47,94 @@ set_propagated_clock [all_clocks]
 free_test_controls
 estimate_parasitics -placement
 
-# Delay each context branch to the root branch's mean arrival, since the tree
-# builder balances gated branches only coarsely (0.2 to 0.3 ns apart here).
-set block [ord::get_db_block]
-set root [$block findInst $clock_root_gate]
-set root_sinks {}
-foreach iterm [clock_sinks [[$root findITerm GCLK] getNet]] {
-  if {![string match *lgcp* [[[$iterm getInst] getMaster] getName]]} { lappend root_sinks $iterm }
+# Find each branch: the registers of the port or of a gate, driven by the root
+# of their own tree (clkbuf_regs_* where the net also feeds gates) or by the
+# gate, and each memory clock pin on its own.
+set branch_nets [list [[$block findBTerm clk] getNet]]
+foreach inst [$block getInsts] {
+  if {[string match *lgcp* [[$inst getMaster] getName]]} { lappend branch_nets [[$inst findITerm GCLK] getNet] }
 }
-set target [mean_latency $root_sinks]
-puts [format "root branch: %d clock pins, mean arrival %.3f ns" [llength $root_sinks] $target]
-set balance_count 0
-foreach gate [$block getInsts] {
-  if {![string match *lgcp* [[$gate getMaster] getName]] || $gate eq $root} continue
-  set name [$gate getName]
-  set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
-  set mean [mean_latency $sinks]
-  set added 0
-  while {$target - $mean > $balance_tolerance && $added < $balance_limit} {
-    incr balance_count
-    insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $name/CLK] \
-      -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count
-    [[$gate findITerm CLK] getNet] setSigType CLOCK
-    incr added
-    estimate_parasitics -placement
-    set mean [mean_latency $sinks]
+set branches {}
+foreach net $branch_nets {
+  if {$net eq "NULL"} continue
+  set registers {}
+  set gated 0
+  foreach iterm [clock_sinks $net] {
+    set inst [$iterm getInst]
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+      set gated 1
+    } elseif {[[$inst getMaster] isBlock]} {
+      lappend branches [list [$inst getName] [[$iterm getMTerm] getName] [list $iterm]]
+    } else {
+      lappend registers $iterm
+    }
   }
-  puts [format "%s: %d clock pins, mean arrival %.3f ns after %d buffers" $name [llength $sinks] $mean $added]
+  if {![llength $registers]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$gated && ![$iterm isOutputSignal] && [string match *clkbuf_regs* [$inst getName]]} { set driver [list $inst A] }
+    if {!$gated && [$iterm isOutputSignal]} { set driver [list $inst CLK] }
+  }
+  if {$driver eq ""} { error "[$net getName]: no driver of its own for [llength $registers] clock pins" }
+  lassign $driver inst pin
+  lappend branches [list [$inst getName] $pin $registers]
+}
+
+# Delay each branch at its own driver to the balance target, in passes, the
+# first at a nominal delay for each buffer and the next at the one measured.
+# A branch later than the target stays as it is.
+set step $balance_step
+set added [lrepeat [llength $branches] 0]
+set balance_count 0
+for {set pass 1} {$pass <= $balance_passes} {incr pass} {
+  set means {}
+  foreach branch $branches {
+    lappend means [mean_latency [lindex $branch 2]]
+  }
+  if {$pass == 1} {
+    set total 0.0
+    set count 0
+    foreach mean $means branch $branches {
+      set total [expr {$total + $mean * [llength [lindex $branch 2]]}]
+      incr count [llength [lindex $branch 2]]
+    }
+    set target [expr {$balance_target eq "latest" ? [tcl::mathfunc::max {*}$means] : $total / $count}]
+  } else {
+    set gained 0.0
+    set count 0
+    foreach mean $means before $previous number $last {
+      if {$number} {
+        set gained [expr {$gained + $mean - $before}]
+        incr count $number
+      }
+    }
+    set step [expr {$gained / $count}]
+  }
+  set previous $means
+  set last {}
+  foreach branch $branches mean $means total $added {
+    lassign $branch name pin sinks
+    set count [expr {int(floor(($target - $mean) / $step + 0.5))}]
+    set count [expr {$target - $mean <= $balance_tolerance ? 0 : min($count, $balance_limit - $total)}]
+    for {set index 0} {$index < $count} {incr index} {
+      incr balance_count
+      insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $name/$pin] \
+        -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count
+      [[[$block findInst $name] findITerm $pin] getNet] setSigType CLOCK
+    }
+    lappend last [expr {max($count, 0)}]
+  }
+  set added [lmap total $added number $last {expr {$total + $number}}]
+  set changed [tcl::mathop::+ {*}$last]
+  puts [format "balance pass %d: target %.3f ns, %.3f ns a buffer, %d buffers added" $pass $target $step $changed]
+  if {!$changed} break
+  estimate_parasitics -placement
+}
+foreach branch $branches total $added {
+  lassign $branch name pin sinks
+  puts [format "%s: %d clock pins, mean arrival %.3f ns after %d buffers" $name [llength $sinks] \
+    [mean_latency $sinks] $total]
 }
 
 # Put every clock net above the leaf level on the double rule. Metal2 and Metal3

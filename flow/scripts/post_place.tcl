@@ -124,3 +124,25 @@ proc split_clock_fanout {limit buffer} {
   }
   return $split
 }
+
+# Take buffers out of the clock network by name: the loads of each move to its
+# input net. remove_buffers left 36 of the tree builder's delay buffers, those
+# in the hierarchy of a gate.
+proc remove_clock_buffers {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    foreach bterm [$output getBTerms] {
+      error "$name drives port [$bterm getName]"
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}

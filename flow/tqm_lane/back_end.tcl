@@ -9,13 +9,20 @@ set sync_first_stages {*/meta *meta$_*}
 # clock tree
 # Liberty's fanout limit of 8 binds the tree too, so leaves hold at most 8 sinks.
 set cts_cluster_size 8
-set cts_buffer_distance 200
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+# Larger buffers further apart give a shallower tree (11 to 14 cells to most
+# registers at 300 um, against 12 to 17 at 200 um with sg13g2_buf_4 and _8).
+set cts_buffer_distance 300
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
-# Context branches are delayed to the root branch's mean arrival within this margin.
+# Each branch is delayed to the target within this margin, in passes that start
+# from a nominal delay for each buffer. The target is the latest branch's mean
+# arrival (latest) or the mean over every clock pin (mean).
+set balance_target mean
 set balance_buffer sg13g2_buf_8
 set balance_tolerance 0.05
-set balance_limit 6
+set balance_limit 16
+set balance_step 0.15
+set balance_passes 3
 set clock_root_gate u_clocks/u_root/u_cell
 set clock_trunk_layers {Metal4 Metal5}
 # Clock wires are timed on the trunk layers' resistance and capacitance until they are routed.
