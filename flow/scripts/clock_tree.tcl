@@ -49,7 +49,9 @@ estimate_parasitics -placement
 
 # Find each branch: the registers of the port or of a gate, driven by the root
 # of their own tree (clkbuf_regs_* where the net also feeds gates) or by the
-# gate, and each memory clock pin on its own.
+# gate. The memories keep the early clock of the builder's gate tree, which
+# their read paths and their 0.94 ns hold time at the inputs need. Balanced
+# through 14 buffers in series, one missed hold by 0.04 ns after the stage.
 set branch_nets [list [[$block findBTerm clk] getNet]]
 foreach inst [$block getInsts] {
   if {[string match *lgcp* [[$inst getMaster] getName]]} { lappend branch_nets [[$inst findITerm GCLK] getNet] }
@@ -63,9 +65,7 @@ foreach net $branch_nets {
     set inst [$iterm getInst]
     if {[string match *lgcp* [[$inst getMaster] getName]]} {
       set gated 1
-    } elseif {[[$inst getMaster] isBlock]} {
-      lappend branches [list [$inst getName] [[$iterm getMTerm] getName] [list $iterm]]
-    } else {
+    } elseif {![[$inst getMaster] isBlock]} {
       lappend registers $iterm
     }
   }
