@@ -437,6 +437,26 @@ routing.
      - 0
      - not run
      - 0 nets across partitions, 4 nets over the antenna ratio
+   * - lane-cts-e1
+     - c142288 (placed database of lane-c4-route-d)
+     - tqm_lane
+     - clock tree with repair, memories balanced
+     - -0.680
+     - -58.4
+     - -0.042 (1 endpoint)
+     - not run
+     - not run
+     - 68,140 cells, 1,012 hold buffers
+   * - lane-cts-e2
+     - c60a76d (placed database of lane-c4-route-d)
+     - tqm_lane
+     - clock tree with repair, memories left early
+     - -0.712
+     - -55.5
+     - +0.109
+     - not run
+     - not run
+     - 67,921 cells, 878 hold buffers
 
 Records: Sizing run record (sizing.rst), Four-context partition placement
 (lane_c4_place.rst), Partition timing and size, third placement
@@ -446,4 +466,5 @@ Partition placement with setup repair (lane_c4_place_e.rst), Third routed partit
 First routed partition (lane_c4_route.rst), Second routed partition
 (lane_c4_route_b.rst), First routed pass of the top (top_c4_route.rst), Second
 routed pass of the top (top_c4_route_b.rst), Third routed pass of the top
-(top_c4_route_c.rst).
+(top_c4_route_c.rst), Partition clock tree without delay chains
+(lane_cts_e.rst).
