@@ -16,14 +16,13 @@ set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 # Each branch is delayed to the target within this margin, in passes that start
 # from a nominal delay for each buffer. The target is the latest branch's mean
-# arrival (latest) or the mean over every clock pin (mean).
+# arrival (latest) or the mean over every register clock pin (mean).
 set balance_target mean
 set balance_buffer sg13g2_buf_8
 set balance_tolerance 0.05
 set balance_limit 16
 set balance_step 0.15
 set balance_passes 3
-set clock_root_gate u_clocks/u_root/u_cell
 set clock_trunk_layers {Metal4 Metal5}
 # Clock wires are timed on the trunk layers' resistance and capacitance until they are routed.
 set clock_wire_layers $clock_trunk_layers
