@@ -257,6 +257,14 @@ two clocks share nothing below the port::
 The memories' hold at their inputs, which e1 missed, is met in e2 with hold
 repair at its 0.2 ns margin, and 134 fewer hold buffers were needed.
 
+A third whole stage (e3, on a copy of the script, not committed) left the
+port's registers unbalanced as well, at 1.07 ns. Setup repair reached
+-0.59 ns, but hold repair then put 1,063 buffers on the paths from those
+registers into the gated ones (1,704 endpoints under its margin), and the
+stage ended at -1.419 ns (TNS -100.8 ns, 380 endpoints) and -0.111 ns hold,
+worst from ``u_config/access_addr[5]`` to ``u_seq/s1_live``. The port's
+registers therefore stay balanced.
+
 What was run
 ------------
 
