@@ -265,6 +265,36 @@ stage ended at -1.419 ns (TNS -100.8 ns, 380 endpoints) and -0.111 ns hold,
 worst from ``u_config/access_addr[5]`` to ``u_seq/s1_live``. The port's
 registers therefore stay balanced.
 
+Global route, a first look
+--------------------------
+
+The global route stage (``flow/scripts/global_route.tcl``, two minutes at
+three threads) and ``scripts/check_trunk_guides.tcl`` ran once on the saved
+database of e2. Nothing was routed in detail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane-c4-route-d
+     - e2
+   * - overflow, wirelength
+     - 0, 5,355,979 um
+     - 0, 5,266,850 um
+   * - WNS, TNS, hold (ns)
+     - -1.37, -350.3, -0.17
+     - -1.21, -205.5, +0.06
+   * - trunk guide off Metal4/Metal5
+     - 14.4 um on TopMetal1 (1 trunk)
+     - 14.4 um on TopMetal1 on each of 3 trunks (FAIL)
+   * - pin stacks in neighbouring gcells
+     - 215 pairs on 201 trunks
+     - 153 pairs on 141 trunks
+
+The three failing trunks (``clknet_1_1_0_cclk[0]``, ``[2]`` and ``[3]``) get
+their TopMetal1 guide from antenna repair, which put 72 jumpers on 58 nets, as
+in run lane-c4-route-d. That fault is the global route stage's and is open.
+
 What was run
 ------------
 
@@ -293,11 +323,12 @@ kept in the repository.
 What is open
 ------------
 
-* Nothing here was routed. The tree is judged at the tree stage on placement
-  parasitics, and routing moved slack by a few tenths of a nanosecond in
-  earlier runs. The next partition run (global route, route, extraction and
-  sign-off) shows whether the gain holds, and the trunk check has not run on
-  this tree.
+* Nothing here was routed in detail. The tree is judged at the tree stage
+  on placement parasitics, with one look at global route, and routing moved
+  slack by a few tenths of a nanosecond in earlier runs. The next partition
+  run (route, extraction and sign-off) shows whether the gain holds, and
+  ``make lane-trunks`` has not run on this tree. The trunk guide check fails
+  on three antenna jumpers, as above.
 * The context branches stay about 0.25 ns later than the target and spread
   over 0.6 ns inside each context, since the target is the mean and the
   stage never speeds a branch up.
