@@ -121,7 +121,25 @@ global_route -end_incremental -congestion_report_file $build/reports/eco_congest
 
 filler_placement $filler_cells
 global_connect
-set_thread_count 8
+
+# Route the trunk nets again from their guides. Read back from a saved
+# database, their wires came out of a second detailed route open at pins (425
+# of them after the slow round of run lane-c4-route-d), while rerouted from
+# their guides alone they passed sign-off's routing check.
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr trunks
+  }
+}
+puts "$trunks trunk nets to route again"
+
+set route_threads 8
+if {[info exists ::env(ROUTE_THREADS)]} { set route_threads $::env(ROUTE_THREADS) }
+set_thread_count $route_threads
 detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 for {set round 1} {$round <= $antenna_rounds_routed && [check_antennas]} {incr round} {
   puts "antenna round $round after the repair"
