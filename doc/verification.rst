@@ -499,23 +499,23 @@ partition bench, which counts everywhere but at a release.
    * - level, draw
      - before the timing rework
      - timing rework, previous benches
-     - timing rework, this revision
+     - timing rework, S2 root enable (commit 2a92912)
    * - ``tqm_top``, all
      - 24 of 30
      - not run
-     - 24 of 30 (no score with the sweep of disables in ``gating``)
+     - 25 of 30
    * - ``tqm_top``, control
      - 17 of 20
      - not run
-     - 16 of 20 (no score with the sweep)
+     - 15 of 20
    * - ``tqm_lane``, all
      - 28 of 30 (27 by the top's runs alone)
      - 25 of 30 (25 by the top's runs alone)
-     - 26 of 30 (26 by the top's runs alone), no score with the sweep
+     - 26 of 30 (26 by the partition bench alone)
    * - ``tqm_lane``, control
      - 19 of 20 (16 by the top's runs alone)
      - 19 of 20 (16 by the top's runs alone)
-     - 20 of 20 (16 by the top's runs alone), no score with the sweep
+     - 20 of 20 (16 by the partition bench alone)
 
 The lane rework (registers that load every cycle, a tap cache that is not
 cleared on a disable, clock-gated context registers) moved the top's general
@@ -529,17 +529,15 @@ read of capture data or of a register as the first access after a core
 reset, a core reset in the middle of the tap cache's first refill, and a
 disable against a sample in flight. Five are equivalent at the top's ports.
 The sixth holds lane 0's root gate open. The one place found where an open
-gate changes a port is the frozen sample of the previous section, and there
-the mutant behaves as the specification asks and the design does not, so a
-run that passes on the design cannot catch it. No test was added for the
+gate changed a port was the frozen sample of the previous section, which the
+RTL change removed, so no run that passes on the design catches it. No test was added for the
 six, and the reasons below say what was tried. The control draw keeps its
 survivors. The top's survivors that lie in the lane are answered at the
 partition where a port shows them.
 
-With the ``gating`` run failing on the design, the mutation check gives no
-score, because every run must pass with no mutant on. The score
-in the last column comes from the same RTL and the bench before the sweep
-of disables was added.
+The last column comes from the CI dry run of commit 2a92912, in which the
+RTL change of the previous section redrew the top's general draw onto five
+survivors, the same as before less the observed sample data of lane 3.
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -560,18 +558,13 @@ of disables was added.
        a bench may not look inside ``dut``, so the partition bench (at
        ``busy``) and the idle ratio script, whose planted fault is this gate
        held open (46.6%), are the checks that see it. At the top's ports the
-       open gate differs from the design only where the design freezes a
-       sample at S2, and there the mutant is the one that meets the
-       specification.
+       open gate differed from the design only where the design froze a
+       sample at S2, which the RTL change removed.
    * - top: lane 2 root gate enable without the ``r1_valid`` term
      - R1 holds a sample only if ``enable_next`` of its context was set at
        the edge that loaded it, and ``enable`` takes that value at the same
        ungated edge, so ``enable`` holds the gate open whenever
        ``r1_valid`` is high.
-   * - top: observed sample data of lane 3 from S3 to S12 never reset
-     - The data move one stage per lane clock edge beside their valid tags,
-       which are reset, and no stage uses the data of a tag that is not
-       valid, so data left from before a reset never reach a record.
    * - top: write clock of reference SRAM 2 of lane 1 inverted
      - Port A then writes at the falling edge the word that the next rising
        edge would write, because every write input comes from a rising-edge

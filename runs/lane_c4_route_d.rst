@@ -140,6 +140,51 @@ fc95588), and that version has not run. With about 75 minutes per round it
 did not fit in this session, so there is no routed, repaired partition yet,
 and the fast round has not run at all.
 
+Third round and the open trunk nets
+-----------------------------------
+
+The third slow round (commit fc95588, clock network freed before routing)
+repeated the second exactly: the same repair (-0.495 ns, TNS -22.6 ns on its
+own estimate), 1,336 nets routed again, the detailed route at 7,763, 5,074,
+5,017, 70 and 0 violations, and two antenna rounds, in 4,712 s. The fast
+round that followed read -0.036 ns of hold on 13_eco_slow.odb, added 61 hold
+cells, and its detailed route stopped on the router's own connectivity
+check::
+
+    Error: clknet_2_1_0_u_cache\/g_context\[3\].cache_clk 3 pin not visited #guides = 14
+    Error: u_refbuf/delaynet_35_clk 1 pin not visited #guides = 7
+    ...
+    [ERROR DRT-0206] checkConnectivity error.
+
+All 274 nets it named are trunk nets, on the double-width rule. Sign-off's
+routing check on 13_eco_slow.odb (``--only routing``, build/signoff/s13_routing)
+found them open as well::
+
+    fail opens: 425 of 70654 signal nets open: clk (port clk on Metal2 at
+      1055.040 0.360 um does not reach clkbuf_0_clk/A), clknet_7_24__leaf_gclk_regs ...
+    fail rules/Min_Area/Metal4: 284 ...
+    fail rules/Min_Area/Metal5: 567 ...
+
+No cell on those nets had moved between 12_routed.odb and 13_eco_slow.odb,
+and none of their wires was taken out by the repair. The routed database
+itself passed the routing check, and the top shows the same fault: its
+separate antenna stage read the routed database back and left 42 trunk nets
+open, where the database it read had none. So a trunk net read back from a
+saved database comes out of a second detailed route open at its pins, with
+pieces under the minimum area on Metal4 and Metal5, while the router reports
+no violation for it in the same pass.
+
+To test a remedy, 12_routed.odb was read back, the wires of its 995 trunk
+nets were taken out, and the detailed router (four threads) routed them
+from the guides stored with them, in 31 minutes (1,895, 63, 39, 0
+violations). Sign-off's routing check passes on that database::
+
+    PASS  routing      6 of 6 items passed, 808 s
+
+``eco.tcl`` now takes out the wires of every trunk net before its detailed
+route (commit 80e8bb4). A fourth slow round with it was started on this
+database with four routing threads.
+
 Sign-off
 --------
 
