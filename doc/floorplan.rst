@@ -307,8 +307,11 @@ make target        script                       what it does
 =================  ===========================  ==================================================
 ``lane-stitch``    ``scan_stitch.tcl``          16 chains stitched by location
 ``lane-cts``       ``clock_tree.tcl``           ports buffered, tree below the root and context
-                                                gates, fanout split, branches balanced, trunk
-                                                rule, setup, hold and slew repair
+                                                gates, the builder's delay buffers taken out,
+                                                fanout split, each branch balanced at its
+                                                driver to the mean register arrival (memories
+                                                left early), trunk rule, setup, hold and slew
+                                                repair
 ``lane-groute``    ``global_route.tcl``         global route and antenna diodes
 ``lane-route``     ``detail_route.tcl``         filler cells, detailed route on eight threads,
                                                 up to three antenna rounds
@@ -328,8 +331,10 @@ routes again every net on a cell that changed, and repeats the antenna
 rounds. The clock network is kept out of the repair: its buffers, gates and
 nets stay as routed, and the flops are only freed for hold buffers in front
 of their data pins, because clock nets routed again by the incremental
-global route came out open. The round stops if any net is left without
-wires. A round that finds nothing to repair saves its input unchanged. Note
+global route came out open. Every trunk net is routed again from its
+guides as well, because trunk wires read back from a saved database came out
+of a second detailed route open at their pins. The round stops if any net is
+left without wires. A round that finds nothing to repair saves its input unchanged. Note
 that the detailed router then starts again from its first pass over the whole
 partition, which takes 20 to 60 minutes, and it can move other wires, so
 slack after a round is known only from the next extraction.
