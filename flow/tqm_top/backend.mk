@@ -47,16 +47,12 @@ TOP_BACK := $(TOP_SETUP) $(TOP_ROUTE) flow/scripts/post_place.tcl
 top-groute: top-diodes
 	$(call openroad_stage,tqm_top,flow/tqm_top/global_route.tcl,$(TOP)/12_diodes.odb,$(TOP)/13_groute.odb,$(TOP_SETUP) $(TOP_ROUTE))
 
+# Detailed route with its antenna rounds, all in one session (see detail_route.tcl)
 top-route: top-groute
 	$(call openroad_stage,tqm_top,flow/tqm_top/detail_route.tcl,$(TOP)/13_groute.odb,$(TOP)/14_routed.odb,$(TOP_SETUP) $(TOP_ROUTE))
 
-# antenna diodes on the routed wires, and the changed nets routed again
-.PHONY: top-antennas
-top-antennas: top-route
-	$(call openroad_stage,tqm_top,flow/tqm_top/route_antennas.tcl,$(TOP)/14_routed.odb,$(TOP)/15_antennas.odb,$(TOP_SETUP) $(TOP_ROUTE))
-
-top-fill: top-antennas
-	$(call openroad_stage,tqm_top,flow/scripts/final.tcl,$(TOP)/15_antennas.odb,$(TOP)/final.odb,$(TOP_BACK))
+top-fill: top-route
+	$(call openroad_stage,tqm_top,flow/scripts/final.tcl,$(TOP)/14_routed.odb,$(TOP)/final.odb,$(TOP_BACK))
 
 TOP_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \

@@ -1,4 +1,4 @@
-# Top filler cells and detailed route
+# Top filler cells, detailed route and antenna repair
 
 source flow/scripts/common.tcl
 source flow/tqm_top/back_end.tcl
@@ -19,5 +19,23 @@ set_routing_layers -signal [join $routing_layers -] -clock [lindex $clock_trunk_
 # shows where it stands before it ends.
 detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $route_iterations -verbose 1
+write_db $build/14_routed_first.odb
+
+# Repair the antennas of the routed wires with diodes, and route the changed
+# nets again, in this session. A router started on a saved database reads the
+# routed paths of a net with a non-default rule at the layer's own width, and
+# in run top-c4-route-e it left 42 clock trunks open that way, with no
+# violation reported. The fillers make room for the diodes.
+for {set round 1} {$round <= $antenna_rounds_routed && [check_antennas]} {incr round} {
+  puts "antenna round $round after detailed route"
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin_routed -diode_only
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $build/reports/antenna_route_drc_$round.rpt -drc_report_iter_step 1 \
+    -droute_end_iter $route_iterations -verbose 1
+}
+check_antennas -report_file $build/reports/antenna.rpt
 
 save_stage $::env(OUTPUT)

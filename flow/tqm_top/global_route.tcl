@@ -35,6 +35,38 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 
+# Buffer the memory outputs that reach a distant load, just north of the pin,
+# because the router's detours put more wire on them than the estimate shows
+# and the memories' own load limit is low.
+# insert_buffer legalizes against the detailed placer's grid, and stopped on
+# a floating-point exception in a session that had not built it yet.
+detailed_placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set memory_buffers 0
+foreach memory [macro_instances] {
+  if {![string match $memory_pattern [[$memory getMaster] getName]]} continue
+  foreach iterm [$memory getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    lassign [$iterm getAvgXY] found x y
+    set loads {}
+    set farthest 0.0
+    foreach other [$net getITerms] {
+      if {$other eq $iterm || ![$other isInputSignal]} continue
+      lassign [$other getAvgXY] found load_x load_y
+      set farthest [expr {max($farthest, (abs($load_x - $x) + abs($load_y - $y)) / double($dbu))}]
+      lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+    }
+    if {![llength $loads] || $farthest < $memory_output_reach} continue
+    incr memory_buffers
+    insert_buffer -buffer_cell $memory_output_buffer -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $macro_halo + 2}]] \
+      -buffer_name memory_out_$memory_buffers -net_name memory_out_net_$memory_buffers
+  }
+}
+puts "memory outputs buffered: $memory_buffers"
+
 # Repair slew, setup and hold on the routed estimates, since the detours round
 # the partitions are longer than placement assumed, then route the changed
 # nets again. Slew and hold are repaired with the test controls free: the
