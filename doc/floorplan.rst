@@ -355,9 +355,8 @@ make target        script                       what it does
 ``top-groute``     ``global_route.tcl``         global route, repair on its parasitics, nets
                                                 across partitions, antenna repair
 ``top-route``      ``detail_route.tcl``         filler cells and detailed route, six threads,
-                                                violations written after every pass
-``top-antennas``   ``route_antennas.tcl``       diodes for the routed wires, changed nets routed
-                                                again
+                                                violations written after every pass, up to two
+                                                antenna rounds
 ``top-fill``       ``final.tcl`` (generic)      final database, DEF and routed timing
 ``top-gds``        ``stream_gds.py`` (generic)  GDS with the kit's cells and the partition's GDS
 =================  ===========================  ==================================================
@@ -458,7 +457,10 @@ The top keeps all of Metal2 and 90% of Metal3 for the global router, against
 35% and 50% in the partition, because its wires run in channels between
 blocked areas with few cells. The stage then repairs slew, setup and hold on
 global-route parasitics, because the detours round the partitions are longer
-than placement assumed, and routes the changed nets again. It reports the
+than placement assumed, and routes the changed nets again. Ahead of that
+repair, each memory output with a load more than 100 um away gets an
+sg13g2_buf_4 just north of its pin, since the memories allow only 64 fF on an
+output and the router's detours add more wire than the estimate shows. It reports the
 nets whose guides run more than 15 um inside a partition, which must be none.
 Its single round of antenna repair may end with congestion left, so that it
 cannot loop when overflow remains.
@@ -466,3 +468,15 @@ cannot loop when overflow remains.
 The partition's abstract has no antenna areas. The diode stage puts an
 sg13g2_antennanp outside every partition input, beside every top gate that
 drives one, and beside every top gate that a partition output drives.
+
+Detailed routing breaks the antenna ratio on more nets than global routing
+left (175 against 13 in run top-c4-route-e), because the router takes other
+layers than the guides. The routing stage therefore repairs antennas again
+on the routed wires, up to two rounds at a margin of 15%, each taking the
+fillers out for the diodes and routing the changed nets again. Note that
+these rounds must run in the routing stage's own session. A detailed route
+started on a saved routed database reads the routed paths of the clock
+trunks, which carry rule ``clock_trunk``, at the layer's own width, and in
+run top-c4-route-e such a run left 42 trunks open with no violation reported.
+Any later repair of the routed top that routes again in a new session meets
+the same fault, and its result must be checked for open nets.
