@@ -437,6 +437,26 @@ routing.
      - 0
      - not run
      - 0 nets across partitions, 4 nets over the antenna ratio
+   * - top-c4-groute-f
+     - 8d3c787 (routed views of lane-c4-route-d)
+     - tqm_top
+     - global route with repair on its parasitics, memory outputs buffered
+     - -0.34
+     - -7.4
+     - -0.04
+     - 0
+     - not run
+     - 0 nets across partitions, 32 memory output buffers, 28,712 cells
+   * - top-c4-route-f
+     - 8d3c787 (routed views of lane-c4-route-d)
+     - tqm_top
+     - fill and GDS, antenna rounds in the routing session
+     - -1.087
+     - -17.3
+     - -0.378
+     - 0
+     - 0 (router); deck not run
+     - no open net; 3 nets over the antenna ratio; sign-off without the deck (build/signoff/top_p4)
 
 Records: Sizing run record (sizing.rst), Four-context partition placement
 (lane_c4_place.rst), Partition timing and size, third placement
@@ -446,4 +466,5 @@ Partition placement with setup repair (lane_c4_place_e.rst), Third routed partit
 First routed partition (lane_c4_route.rst), Second routed partition
 (lane_c4_route_b.rst), First routed pass of the top (top_c4_route.rst), Second
 routed pass of the top (top_c4_route_b.rst), Third routed pass of the top
-(top_c4_route_c.rst).
+(top_c4_route_c.rst), Routed top on the views of lane-c4-route-d
+(top_c4_route_d.rst).
