@@ -278,6 +278,30 @@ those of the partition after its first slow ECO round, whose database has
 none). The top therefore carries a partition layout with open clock nets,
 which its own LVS cannot see, and timing views extracted from it.
 
+Flat timing
+-----------
+
+``python3 scripts/flat_timing.py --lane build/lane_pre/final.odb --top
+build/p4/tqm_top/final.odb --views build/p4/tqm_lane/views_final --modes func
+--corners slow,fast --threads 2 --out build/flat_timing_p4``, where
+``build/lane_pre/final.odb`` is a copy of the routed partition of run
+lane-c4-route-d before its ECO round (no open clock net). Both levels were
+extracted and stitched, 740 of 740 partition pins joined::
+
+    session  mode     corner      WNS        TNS     hold  hold TNS into setup  out setup  into hold  out hold
+    flat     func     fast      3.312      0.000   -0.306    -6.369      4.829      5.412     -0.306     0.130
+    flat     func     slow     -0.823   -281.277   -1.163   -40.766     -0.617      0.429     -1.163     0.290
+    views    func     slow     -0.546     -6.811   -0.351    -6.831     -0.546      0.833     -0.273    -0.103
+    mean clock arrival at the registers, slow: top 6.247, u_lane0 6.734, u_lane1 6.648, u_lane2 8.233, u_lane3 6.192 ns
+
+The worst hold paths run from the ``ref`` registers of ``u_edge2``, on the
+early gated branch, into ``u_lane2/u_refbuf``, which is clocked 2 ns after the
+top's registers (-1.03 to -1.16 ns). The views do not show it (-0.273 ns into
+the partitions). Note that the top was placed against the views of the
+partition after its ECO round, while this run reads the partition before it:
+outline, pins and RTL are the same, the layouts are not. Shift and capture
+modes were not run.
+
 Stage times
 -----------
 
