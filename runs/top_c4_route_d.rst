@@ -37,8 +37,8 @@ check on a copy of ``14_routed.odb`` laid out as its files expect
 All 42 carry the rule ``clock_trunk``, and none of the 537 clock nets on the
 default rule is open: 42 of the 388 trunks on the rule broke. Their guides
 are the same in all three databases and reach the Metal1 pins, and the
-cells of ``clock_steer_net_3`` did not move. What broke is the wire. In ``clock_steer_net_3`` the
-antenna stage's router replaced a jog on Metal5 near x = 187 um with a
+cells of ``clock_steer_net_3`` did not move. What broke is the wire. In
+``clock_steer_net_3`` the antenna stage's router replaced a jog on Metal5 near x = 187 um with a
 Metal4 jumper, and the rest of the Metal5 trunk, from 189.1 to 241.0 um, was
 written back as a path of one point::
 
@@ -46,14 +46,14 @@ written back as a path of one point::
     NEW Metal5 ( 189120 318780 200 )
 
 The antenna stage started the detailed router on the saved routed database,
-so the router read every routed wire back in. Its reader takes a routed path
-at the layer's own width (``io.cpp`` of the router) and not at the width of
-the net's rule, and the trunks it reworked came out broken, with 0
-violations reported. Within the session that routed them, the router keeps
+so the router read every routed wire back in. In the router's published
+sources (``io.cpp``) that reader sets a routed path's width from the layer,
+not from the net's rule, and the trunks it reworked came out broken, with 0
+violations reported. The source of the installed build was not read. Within the session that routed them, the router keeps
 its own wires and does not read them again, which is how the partition
 repairs its antennas, with no open net in run lane-c4-route-d. The partition's
-ECO rounds, which route again in a new session, lost 424 clock nets the same
-way. The 58 Min_Area marks on Metal4 and Metal5 of the same run sit on the
+first ECO round, which routes again in a new session, left 424 clock nets
+open with no violation reported, which fits the same fault. The 58 Min_Area marks on Metal4 and Metal5 of the same run sit on the
 ends of the lost pieces (``clock_steer_net_3`` at 189.120 and 240.960 um).
 
 Fix
@@ -94,7 +94,7 @@ top-c4-groute-e before routing:
    * - test controls' slew (4.46 ns at ``scan_out_gate_6/B``)
      - no slew violator on ``scan_en`` or ``test_mode`` with the test
        controls free; the worst slews are clock pins of ``u_edge2``
-       (1.04 ns), see Open items
+       (1.04 ns), see Sign-off without the deck
    * - setup at ``u_lane2/cfg_wdata`` (-1.21 ns)
      - +0.64 ns (``cfg_wdata[10]``); sign-off timed the capture clock
        through ``clock_steer_net_3``, one of the open nets
@@ -152,7 +152,7 @@ log reads, for the first route and the two antenna rounds::
      - 777, 52, 44, 0
      - 12 min
 
-The first round stood at 37 violations for three passes, all within 25 um
+The first round stood at 37 violations for two passes, all within 25 um
 above the results memory's pins (x = 1,667 to 1,692 um, shorts on Metal2 and
 Metal3 among nets of ``u_results/u_sram``), and the sixth pass cleared them
 in 25 minutes on what was nearly one thread. The memory buffers stand in the
@@ -239,7 +239,7 @@ exceptions pass as before.
      - -0.47 ns at ``scan_in[5]``
      - -0.378 ns at slow (``u_edge2/ref_q[1]`` to ``ref_sof`` SCD, 76
        endpoints), -0.092 ns at fast (``u_lane0/rsp_data[7]`` to lane 0's
-       results buffer); no path from ``scan_in`` misses
+       results buffer)
    * - clocks
      - port skew 0.96 ns, clock slew 363 ps
      - port skew 1.18 ns (``u_edge2/ref_i[12]`` at 4.93 ns, mean 6.11 ns),
@@ -253,8 +253,9 @@ The electrical, slack and clock misses come from the stages before routing:
 
 * The slew misses sit on sg13g2_buf_1 cells that repair at global route put
   on long wires (``wire17405`` drives 1.4 mm to ``scan_out_gate_6``, 0.24 pF)
-  and on ``steer_1035``, which drives 3.7 mm to ``steer_1042``. The global-route
-  estimate put both within the limit. ``test_mode`` no longer hangs on one
+  and on ``steer_1035`` (sg13g2_buf_16), which drives 3.7 mm to
+  ``steer_1042``. The global-route estimate had the first within the limit
+  and the second at 0.95 ns. ``test_mode`` no longer hangs on one
   port buffer (4.46 ns before), but its long branch still misses.
 * The worst hold path runs from the gated ``ref`` branch of ``u_edge2``,
   clocked at 4.56 ns, to ``ref_sof`` on the register branch at 7.12 ns, through
