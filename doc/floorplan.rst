@@ -460,8 +460,9 @@ global-route parasitics, because the detours round the partitions are longer
 than placement assumed, and routes the changed nets again. Ahead of that
 repair, each memory output with a load more than 100 um away gets an
 sg13g2_buf_4 just north of its pin, since the memories allow only 64 fF on an
-output and the router's detours add more wire than the estimate shows. It reports the
-nets whose guides run more than 15 um inside a partition, which must be none.
+output and the router's detours add more wire than the estimate shows. The
+stage reports the nets whose guides run more than 15 um inside a partition,
+which must be none.
 Its single round of antenna repair may end with congestion left, so that it
 cannot loop when overflow remains.
 
@@ -478,5 +479,5 @@ these rounds must run in the routing stage's own session. A detailed route
 started on a saved routed database reads the routed paths of the clock
 trunks, which carry rule ``clock_trunk``, at the layer's own width, and in
 run top-c4-route-e such a run left 42 trunks open with no violation reported.
-Any later repair of the routed top that routes again in a new session meets
-the same fault, and its result must be checked for open nets.
+If you repair the routed top later and route again in a new session, expect
+the same fault and check the result for open nets.
