@@ -279,6 +279,25 @@ those of the partition after its first slow ECO round, whose database has
 none). The top therefore carries a partition layout with open clock nets,
 which its own LVS cannot see, and timing views extracted from it.
 
+With the constraints of commit b34286b
+--------------------------------------
+
+The same database with the top's constraints as merged from the constraint
+pass (chain 7 on ``pclk``, reset pins against the bare clock, capture mode
+one domain per pattern, the unread ``apb_paddr[1:0]`` allowed),
+``signoff run signoff/tqm_top.toml -j 3 -D pnr=build/p4 --only
+layout,logic,timing,lvs --out build/signoff/top_p4_main``::
+
+    SIGNOFF FAIL tqm_top (not signed off): 15 passed; failed: antenna, lvs,
+      slack, clocks, electrical, constrained
+
+Structure and crossings (11 of 11) now pass, and the shift-mode recovery and
+hold misses of 5.17 and 5.61 ns are gone. Slack keeps the function-mode
+misses above (setup -1.087 ns, recovery -0.705 ns, hold -0.378 ns at slow and
+-0.092 ns at fast, the same hold paths in shift and capture). Constrained
+fails only on the 64 partition scan outputs in shift and capture, because
+these partition views were written with ``test_mode`` held low.
+
 Flat timing
 -----------
 
