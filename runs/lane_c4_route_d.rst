@@ -182,8 +182,19 @@ violations). Sign-off's routing check passes on that database::
     PASS  routing      6 of 6 items passed, 808 s
 
 ``eco.tcl`` now takes out the wires of every trunk net before its detailed
-route (commit 80e8bb4). A fourth slow round with it was started on this
-database with four routing threads.
+route (commit 80e8bb4). The fourth slow round, with it, on four routing
+threads, reached the same repair (-0.495 ns, TNS -22.6 ns, hold +0.043 ns on
+its own estimate), routed 1,336 changed nets and the 995 trunk nets again
+(5,841, 1,384, 1,288, 52, 0 violations) and one antenna round (9 nets, then
+none), in 5,774 s.
+
+Sign-off's routing check passes on its database (``--only routing``,
+build/signoff/s13b_routing)::
+
+    PASS  routing      6 of 6 items passed, 867 s
+
+So the round no longer leaves an open net. Its timing has not been read by
+sign-off, and the fast round has not run with the remedy.
 
 Sign-off
 --------

@@ -51,3 +51,26 @@ lane-c4-route-d (run lane-cts-e2). The twenty worst endpoints are
 Global route ended with no overflow and -1.64 ns setup (TNS -276 ns) and
 -0.16 ns hold on global-route parasitics, in 125 s.
 
+Detailed route
+--------------
+
+Detailed routing on eight threads ended with no violation after seven
+passes (29,593, 3,032, 2,447, 35, 3, 3, 0) in 62 minutes, and two antenna
+rounds in the same session (29 nets, then 2) each routed clean again, so no
+net breaks the ratio at the end. The stage took 6,734 s::
+
+    [INFO DRT-0199]   Number of violations = 29593.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+Sign-off's routing check passes on 12_routed.odb (``--only routing``,
+build/signoff/r12_routing, 783 s): no open net, no rule broken, 3,988,600 um
+of wire.
+
+Not run
+-------
+
+The ECO rounds, fill, GDS, views and sign-off have not run on this database.
+The top has not been placed against its views, whose clock latency is about
+1.3 ns shorter than that of run lane-c4-route-d.

@@ -367,6 +367,27 @@ routing.
      - 0
      - not run
      - 70,980 cells
+   * - lane-c4-route-d, ECO 3
+     - fc95588 (clock network freed before routing)
+     - tqm_lane
+     - slow round routed with 0 router violations; routing check of
+       sign-off fails on 425 open trunk nets; fast round stopped (DRT-0206)
+     - -0.495 (repair's estimate)
+     - -22.6
+     - +0.043 (repair's estimate)
+     - 0
+     - 0 router violations, 425 opens
+     - 70,980 cells
+   * - lane-c4-route-d, ECO 4
+     - 80e8bb4 (trunk nets routed again from their guides)
+     - tqm_lane
+     - slow round routed, one antenna round
+     - -0.495 (repair's estimate)
+     - -22.6
+     - +0.043 (repair's estimate)
+     - 0
+     - 0 router violations; routing check of sign-off passes
+     - 70,980 cells
    * - top-c4-groute-b
      - 4b7f769 (routed views of lane-c4-route)
      - tqm_top
@@ -477,6 +498,17 @@ routing.
      - 0
      - 0 (router); deck not run
      - no open net; 3 nets over the antenna ratio; sign-off without the deck (build/signoff/top_p4)
+   * - lane-c4-route-e
+     - 75d2392 (RTL with the S2 root enable, rebuffer chains taken out,
+       tree of lane-cts-e)
+     - tqm_lane
+     - detailed route with two antenna rounds
+     - -0.854 placed, -0.89 after the tree, -1.64 at global route
+     - -78.4 placed, -93.1 after the tree, -276 at global route
+     - +0.06 after the tree, -0.16 at global route
+     - 0
+     - 0 router violations; routing check of sign-off passes
+     - 68,495 cells, 1,053,560 um2 after the tree
 
 Records: Sizing run record (sizing.rst), Four-context partition placement
 (lane_c4_place.rst), Partition timing and size, third placement
