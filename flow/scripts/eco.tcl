@@ -34,17 +34,29 @@ foreach inst [$block getInsts] {
 # first slow round of run lane-c4-route-d.
 set clock_cells {}
 set clock_nets {}
+set sink_masters {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   lappend clock_nets $net
   foreach iterm [$net getITerms] {
-    lappend clock_cells [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      lappend clock_cells [$iterm getInst]
+    } else {
+      lappend sink_masters [[[$iterm getInst] getMaster] getName]
+    }
   }
 }
 set clock_cells [lsort -unique $clock_cells]
 foreach inst $clock_cells { $inst setDoNotTouch 1 }
 foreach net $clock_nets { $net setDoNotTouch 1 }
-puts "[llength $clock_cells] cells on [llength $clock_nets] clock nets kept as they are"
+puts "[llength $clock_cells] cells driving [llength $clock_nets] clock nets kept as they are"
+
+# Bar resizing of the clock sinks, whose clock pins would move off their
+# routed wires. Held as dont_touch instead, they stopped repair_design from
+# buffering their data inputs (RSZ-3006 in run lane-c4-route-e).
+set sink_masters [lsort -unique $sink_masters]
+set_dont_use $sink_masters
+puts "[llength $sink_masters] clock sink masters barred from resizing"
 
 # Repair on the extracted parasitics, with new wires estimated by global route.
 remove_fillers
@@ -64,15 +76,6 @@ if {"setup" in $repairs} {
   report_area "after setup repair"
 }
 if {"hold" in $repairs} {
-  # Free the clock sinks, since hold buffers go in front of their data pins.
-  foreach inst $clock_cells {
-    set drives_clock 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { set drives_clock 1 }
-    }
-    if {!$drives_clock} { $inst setDoNotTouch 0 }
-  }
   repair_timing -hold -hold_margin $hold_margin
   report_area "after hold repair"
 }
