@@ -39,24 +39,41 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   lappend clock_nets $net
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend clock_cells [$iterm getInst]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal] || [regexp {_(buf|inv)_[0-9]+$|antennanp} $master]} {
+      lappend clock_cells $inst
     } else {
-      lappend sink_masters [[[$iterm getInst] getMaster] getName]
+      lappend sink_masters $master
     }
   }
 }
 set clock_cells [lsort -unique $clock_cells]
 foreach inst $clock_cells { $inst setDoNotTouch 1 }
 foreach net $clock_nets { $net setDoNotTouch 1 }
-puts "[llength $clock_cells] cells driving [llength $clock_nets] clock nets kept as they are"
+puts "[llength $clock_cells] cells on [llength $clock_nets] clock nets kept as they are"
 
-# Bar resizing of the clock sinks, whose clock pins would move off their
-# routed wires. Held as dont_touch instead, they stopped repair_design from
-# buffering their data inputs (RSZ-3006 in run lane-c4-route-e).
+# Hold the data nets into those cells too (the gates' enables), since
+# repair_design stops on a net whose load it may not buffer (RSZ-3006).
+set held 0
+foreach inst $clock_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    $net setDoNotTouch 1
+    lappend clock_nets $net
+    incr held
+  }
+}
+puts "$held data nets into clock cells kept as they are"
+
+# Bar resizing of the registers, gates and memories on clock nets, whose clock
+# pins would move off their routed wires. Held as dont_touch instead, they
+# stopped repair_design from buffering their data inputs (RSZ-3006 at
+# u_accum werr_q[5] in run lane-c4-route-e).
 set sink_masters [lsort -unique $sink_masters]
 set_dont_use $sink_masters
-puts "[llength $sink_masters] clock sink masters barred from resizing"
+puts "clock sink masters barred from resizing: $sink_masters"
 
 # Repair on the extracted parasitics, with new wires estimated by global route.
 remove_fillers
