@@ -87,7 +87,8 @@ repository root once for each entry of ``bench.plusargs`` in
        cycles with catch-up; on each lane a second beam with a delay of 20 to
        23 and only six reference samples before its mark, whose ``AID``,
        ``GAIN``, ``LOOP`` and ``WINDOW`` change in mid window (contexts 0, 2,
-       2 and 2 of lanes 0 to 3)
+       2 and 2 of lanes 0 to 3); lane 3's first beam (context 3) has its
+       ``AID`` changed in the middle of its third window
      - every record, including the window errors of the filling window
    * - ``+test=apb``
      - unique values written to four registers of every other context of

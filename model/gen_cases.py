@@ -918,6 +918,7 @@ def refill(contexts):
 
     reference = Reference(case, count // 2 + 400 + 4 * 200, seed=18)
     streams = {}
+    marks = {}
     for lane, ctx, observed, settings in plans:
         tables = beam_waveform(case, reference, 200 * lane, count, seed=70 + lane, **observed)
         obs_cycles = list(range(start + lane, start + lane + period * tables[1], period))
@@ -932,6 +933,7 @@ def refill(contexts):
                           + [c for c in ref_cycles if c >= gap + 320 + fast])
         place_beam(case, lane, ctx, obs_cycles, ref_cycles, tables)
         streams[lane] = obs_cycles
+        marks[lane] = tables[2]
 
     for lane, ctx, observed, settings in seconds:
         tables = beam_waveform(case, reference, 200 * lane + 100, count, ref_pre=6, seed=75 + lane, **observed)
@@ -966,6 +968,9 @@ def refill(contexts):
     # lane 3: enabled in mid-traffic, before its marks
     lane, ctx, _, settings = plans[3]
     changes.append((start + 20, lane, ctx_reg(ctx, CTRL), 1))
+
+    # lane 3: its aid changed in the middle of its third window, which acts from the fourth
+    changes.append((streams[lane][marks[lane] + 640], lane, ctx_reg(ctx, AID_REG), -2500 & 0xFFFF))
 
     for at, lane, reg, value in sorted(changes):
         case.lane_write(lane, reg, value, at=at)
