@@ -492,7 +492,7 @@ partition bench, which counts everywhere but at a release.
 .. code-block:: sh
 
    signoff run signoff/tqm_top.toml --only lock,design,bench,mutants -j 2 --out build/mutants_top
-   signoff run signoff/tqm_lane.toml --only lock,design,bench,mutants -j 2 --out build/mutants_lane
+   signoff run signoff/tqm_lane.toml --only lock,design,bench,coverage,mutants -j 2 --out build/mutants_lane
 
 .. list-table::
    :header-rows: 1
@@ -500,45 +500,72 @@ partition bench, which counts everywhere but at a release.
    * - level, draw
      - before the timing rework
      - timing rework, previous benches
-     - timing rework, S2 root enable (commit 2a92912)
+     - S2 root enable (commit 2a92912)
+     - same RTL, ``refill`` with the mid-window ``AID`` on lane 3
    * - ``tqm_top``, all
      - 24 of 30
      - not run
+     - 25 of 30
      - 25 of 30
    * - ``tqm_top``, control
      - 17 of 20
      - not run
      - 15 of 20
+     - 16 of 20
    * - ``tqm_lane``, all
      - 28 of 30 (27 by the top's runs alone)
      - 25 of 30 (25 by the top's runs alone)
-     - 26 of 30 (26 by the partition bench alone)
+     - 26 of 30 (26 by the top's runs alone)
+     - 26 of 30 (26 by the top's runs alone)
    * - ``tqm_lane``, control
      - 19 of 20 (16 by the top's runs alone)
      - 19 of 20 (16 by the top's runs alone)
-     - 20 of 20 (16 by the partition bench alone)
+     - 20 of 20 (16 by the top's runs alone)
+     - 20 of 20 (16 by the top's runs alone)
 
-The lane rework (registers that load every cycle, a tap cache that is not
+The third column comes from the CI dry run of commit 2a92912 and the last
+from ``build/mutants_top`` and ``build/mutants_lane`` on this revision. The
+lane rework (registers that load every cycle, a tap cache that is not
 cleared on a disable, clock-gated context registers) moved the top's general
-draw onto six survivors. At three threads the top's run takes 1,131 s and
-the partition's 382 s, and at two threads the top's takes 1,644 s. The quiet
-window of the ``idle`` run catches none of the six.
+draw onto six survivors, and the RTL change of commit 2a92912 redrew it onto
+five, the same less the observed sample data of lane 3. At two threads the
+top's run takes 1,777 s and the partition's 818 s.
 
-Each of the six was read again against the specification, looking for an
-access whose result the specification defines and the mutant changes: a
-read of capture data or of a register as the first access after a core
-reset, a core reset in the middle of the tap cache's first refill, and a
-disable against a sample in flight. Five are equivalent at the top's ports.
-The sixth holds lane 0's root gate open. The one place found where an open
-gate changed a port was the frozen sample of the previous section, which the
-RTL change removed, so no run that passes on the design catches it. No test was added for the
-six, and the reasons below say what was tried. The control draw keeps its
-survivors. The top's survivors that lie in the lane are answered at the
-partition where a port shows them.
+The top's general draw stays one short of 26, and ``signoff/pending`` lists
+it. Each of its five survivors was compared with the design at every top
+output. The sign-off tool's mutated netlist (``mutants/mutated.v`` of a
+mutation run) was built in Verilator with a copy of ``tqm_tb`` that prints
+``res_*``, ``irq`` and ``scan_out`` at each falling edge of ``clk``, and
+``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` at each falling edge of
+``pclk``, whenever one of them changes. All twelve runs were made with each
+survivor switched on and with none. No output differs in any cycle of any
+run, including ``res_data`` while ``res_valid`` is low and ``apb_prdata``
+outside a read. The testbench reacts only to outputs, so the two runs also
+drive the same inputs, and a check of any output in every cycle would have
+nothing to find.
 
-The last column comes from the CI dry run of commit 2a92912, in which the
-RTL change of the previous section redrew the top's general draw onto five
-survivors, the same as before less the observed sample data of lane 3.
+Inputs beyond the twelve runs were compared in the same way. These cases
+were generated outside the repository for this purpose, are not part of the
+bench, and were compared between the two builds only, not with the model:
+
+* 80 random cases on all four lanes or on lane 0 or 1 alone, with random
+  tags, marks and samples on both links, enables, disables and writes of
+  every context register, lane register reads, capture arms, cancels and
+  reads of both capture SRAMs before and after captures, results reads, and
+  up to twelve core resets at random cycles, each run with four of the
+  survivors (20 of them also with the ``r1_valid`` term), and 30 sparse ones
+  on lane 0 with the sender's ``busy`` mutant;
+* 200 cases on lane 0, each of 40 rounds on one context, in which the
+  context is enabled, runs one or two windows and then receives one to four
+  lone samples on either link, with its disable started between 45 cycles
+  before the first lone sample and 5 cycles after it (8,000 disables in
+  all).
+
+None of them shows a difference. The second set does find a state frozen
+behind a shut gate: on the RTL before commit 2a92912, 4 of 20 of its cases
+differ between that RTL and the same RTL with the sender's ``busy`` held
+high. The table gives, for each survivor, why no input that the
+specification allows can show it at the ports. No test was added for them.
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -546,26 +573,30 @@ survivors, the same as before less the observed sample data of lane 3.
    * - mutant
      - reason
    * - top: tap cache of context 2 of lane 1 never reset
-     - Lane datapath leaves the tap cache data out of the start values
-       (section Pipeline and context state), and a sample is valid only when
-       four taps read since its context's last restart are in, so taps from
-       before a reset are shifted out unused. A partition copy with the
-       reset taken from every context's cache, cut by a core reset at each of
-       the first 24 samples of a refill and then enabled alone, gave the
-       same record as the design each time.
+     - A sample counts (``s2_good``) only once S1 has read four taps since
+       its context's last restart (``ccnt`` = 4), and the core reset and
+       every disable clear ``ccnt``. A sample that does not count only adds
+       to ``werr``, so neither the loops nor the sums see its taps, and the
+       taps held from before a reset are shifted out of the cache before
+       any sample counts. A partition copy without the reset of every
+       context's cache, cut by a core reset at each of the first 24 samples
+       of a refill and then enabled alone, gave the design's record each
+       time.
    * - top: lane 0 sender ``busy`` with its pending term stuck at 1
-     - It holds lane 0's root gate open, which changes the partition's
-       ``busy`` port and idle power. The top leaves ``busy`` unconnected and
-       a bench may not look inside ``dut``, so the partition bench (at
-       ``busy``) and the idle ratio script, whose planted fault is this gate
-       held open (46.6%), are the checks that see it. At the top's ports the
-       open gate differed from the design only where the design froze a
-       sample at S2, which the RTL change removed.
+     - It holds lane 0's root gate open, so every register behind the gate
+       loads in cycles in which the design holds it. That changes a port
+       only where the design leaves live state behind a shut gate. The one
+       such state found, the sample frozen at S2, is gone since commit
+       2a92912, and neither the twelve runs nor the disable cases above
+       show a difference. The partition bench sees the mutant at ``busy``,
+       which the top leaves unconnected, and the idle ratio script's
+       planted fault is this gate held open (46.6%).
    * - top: lane 2 root gate enable without the ``r1_valid`` term
-     - R1 holds a sample only if ``enable_next`` of its context was set at
-       the edge that loaded it, and ``enable`` takes that value at the same
-       ungated edge, so ``enable`` holds the gate open whenever
-       ``r1_valid`` is high.
+     - R1 loads ``r1_valid`` from ``in_valid & enable_next`` of the
+       sample's context at an edge at which ``enable`` of that context takes
+       the same ``enable_next``, and the core reset clears both, so
+       ``enable`` holds the gate open whenever ``r1_valid`` is high. The
+       term is redundant.
    * - top: write clock of reference SRAM 2 of lane 1 inverted
      - Port A then writes at the falling edge the word that the next rising
        edge would write, because every write input comes from a rising-edge
@@ -573,14 +604,19 @@ survivors, the same as before less the observed sample data of lane 3.
        and the four-sample guard keeps port B off the address of any write
        in flight (Lane datapath, section Tap position and the tap cache), so
        every read returns the same word. A write cut by ``rst_n`` in its
-       second half still lands, in a window that the reset has emptied.
+       second half still lands, but only at an address that the context
+       writes again before it can read it, because taps are read only from
+       samples written since the context's restart.
    * - top: read data of the upper capture SRAM never reset
-     - Every capture read and every ACLR read loads the flop before its data
-       are used. The held value could reach ``apb_prdata`` only on a capture
-       read that fails because ACLR runs, and the RTL never leaves a read
-       waiting into ACLR (see Coverage). A top copy without the reset of
-       either capture SRAM's read data gave the same data as the design for
-       reads of both SRAMs before and right after a core reset.
+     - The flop reaches ``sample_data`` only two edges after an access of
+       the upper SRAM. After a read it has been loaded at that edge. After a
+       capture write nothing takes ``sample_data``: the ACLR registers that
+       load it every cycle feed the sums only on a tagged stage, and the
+       first tap of each output replaces the sum. The held value could
+       reach ``apb_prdata`` only on a capture read left waiting into ACLR,
+       which the RTL never does (see Coverage). A top copy without the reset
+       of either capture SRAM's read data gave the design's data for reads
+       of both SRAMs before and right after a core reset.
    * - top, control: ``overrun`` keep term of lane 0
      - A window would have to end while the previous record of its context
        is still pending, and the top drains every record long before. The
@@ -593,9 +629,15 @@ survivors, the same as before less the observed sample data of lane 3.
      - The edge register holds the link low during the core reset, so the
        flop is low when the reset ends. Only a reset shorter than one
        ``clk`` cycle would show it, and the interface requires 200 ns.
+   * - top, control: ACLR stage 6 valid stuck at 1 where ``acc_b_re`` adds
+     - The reads of a measurement are issued without a gap, so the stages
+       without a tag come before the first read, whose first tap replaces
+       the sum, and after the last, whose sum stage 7 has already taken.
    * - partition (10): observed sample data (``q``) from S3 to S12 never
        reset
-     - As for the same fault of lane 3 at the top.
+     - The data move one stage per lane clock edge beside their valid tags,
+       which are reset, and no stage uses the data of a tag that is not
+       valid, so data left from before a reset never reach a record.
    * - partition (11): test enable of the late word gate of context 2 stuck
        at 0
      - It acts only while ``test_mode`` is high, where the specification
@@ -611,6 +653,14 @@ survivors, the same as before less the observed sample data of lane 3.
        0 would make it the last sample only at k = 0, which neither value of
        the bit gives for a ``WINDOW`` of 8 to 20, and a sample that S1 does
        not take carries its last flag only beside a tag that is not valid.
+
+The top's control draw also left the settings copy of context 3 of lane 3
+inverted where the active ``AID`` is loaded. The active ``AID`` then follows
+a write in the middle of a window at once instead of from the next window,
+and ``refill`` changed ``AID`` in mid window only on context 2 of lane 3.
+It now also changes it in the third window of lane 3's first beam
+(context 3), which fails with this mutant at the third record of slot 27 and
+passes on the design.
 
 The timing rework drew new mutants in the partition, because the draw
 follows each expression's text. Two of its survivors change a record at the
@@ -629,17 +679,11 @@ ports, and the partition bench now sees both:
   the timing rework overlooked that path.
 
 Every new step was seen to fail with its mutant on, in builds of the
-sign-off tool's mutated RTL, and to pass without it.
-
-On the bench before the sweep, the top's general draw stays two short of 26
-on the same six survivors (1,771 s at two threads), which
-``signoff/pending`` lists. Its control draw has four survivors on the
-reworked RTL, one more than before, and still passes. The new one, the
-settings copy of context 3 of lane 3 inverted where ``aid`` is loaded, was
-not examined. The partition's reaches 26, also by the top's runs alone,
-so it passes at a release as well, where only the design's own bench
-counts. Its control draw reaches 20 only with the partition bench, and
-16 by the top's runs alone.
+sign-off tool's mutated RTL, and to pass without it. The partition's general
+draw reaches 26 by the top's twelve runs alone, which are the partition's own
+bench, so it passes at a release as well, where the partition bench does not
+count. Its control draw reaches 20 only with the partition bench, and 16 by
+the twelve runs alone.
 
 Own checks
 ----------
