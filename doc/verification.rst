@@ -559,7 +559,11 @@ bench, and were compared between the two builds only, not with the model:
   context is enabled, runs one or two windows and then receives one to four
   lone samples on either link, with its disable started between 45 cycles
   before the first lone sample and 5 cycles after it (8,000 disables in
-  all).
+  all);
+* 60 cases on context 2 of lane 1, each of 14 rounds in which the context
+  is enabled, receives both marks and 100 to 700 samples, and is cut by a
+  core reset at a random cycle of its traffic (840 resets in all), run with
+  the tap cache and reference SRAM survivors.
 
 None of them shows a difference. The second set does find a state frozen
 behind a shut gate: on the RTL before commit 2a92912, 4 of 20 of its cases
