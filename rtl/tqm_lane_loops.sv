@@ -56,6 +56,7 @@ module tqm_lane_loops
   localparam int ROWS = 11;
   localparam int DIGITS = 8;
   localparam int SQUARE_ROWS = 17;
+  localparam int ENERGY_ROWS = 39;
 
   logic [CONTEXTS-1:0][31:0] prev_pred;
   logic [CONTEXTS-1:0]       prev_select;
@@ -94,8 +95,8 @@ module tqm_lane_loops
   logic signed [15:0] prev_q;
   logic signed [15:0] obs_i;
   logic signed [15:0] obs_q;
-  logic signed [16:0] err_i;
-  logic signed [16:0] err_q;
+  logic [ENERGY_ROWS-1:0][33:0] energy_rows;
+  logic [1:0][33:0]   err_words;
   logic signed [17:0] phase_det;
   logic signed [17:0] timing_det;
   logic signed [31:0] phase_wide;
@@ -115,7 +116,6 @@ module tqm_lane_loops
   logic               falling_i;
   logic               falling_q;
   logic [3:0][17:0]   timing_sums;
-  logic [3:0][33:0]   err_sum;
   logic [3:0][33:0]   ref_sum;
   logic [33:0]        ref_partial;
   logic [33:0]        ref_partial_carry;
@@ -225,30 +225,78 @@ module tqm_lane_loops
     return {level[1], level[0]};
   endfunction
 
-  // subtract the prediction from the observed sample on the 16-bit scale,
-  // in blocks of four bits whose two outcomes wait for the borrow, so that
-  // the sign that every error row depends on comes after three selects
-  // instead of a chain through all 17 bits
-  function automatic logic [16:0] difference(input logic [11:0] sample, input logic [15:0] pred);
-    logic [19:0] minuend;
-    logic [19:0] subtrahend;
-    logic [19:0] result;
-    logic [4:0]  plain;
-    logic [4:0]  lent;
-    logic        borrow;
-    minuend    = {{4{sample[11]}}, sample, 4'd0};
-    subtrahend = {{4{pred[15]}}, pred};
-    plain      = {1'b0, minuend[3:0]} - {1'b0, subtrahend[3:0]};
-    result     = '0;
-    result[3:0] = plain[3:0];
-    borrow     = plain[4];
-    for (int k = 4; k < 20; k += 4) begin
-      plain  = {1'b0, minuend[k +: 4]} - {1'b0, subtrahend[k +: 4]};
-      lent   = {1'b0, minuend[k +: 4]} - {1'b0, subtrahend[k +: 4]} - 5'd1;
-      result[k +: 4] = borrow ? lent[3:0] : plain[3:0];
-      borrow = borrow ? lent[4] : plain[4];
+  // form the rows of 256*s*s - 32*s*p, which with p*p give the square of the
+  // error 16*s - p with no subtraction ahead of the rows. The cross rows take
+  // radix-4 digits of -s from the sample alone, so the prediction passes one
+  // select, and each holds its partial product with the sign bit inverted,
+  // which adds 2^(21+2j) to row j.
+  function automatic logic [18:0][33:0] energy_terms(input logic [11:0] sample,
+                                                     input logic signed [15:0] pred);
+    logic [18:0][33:0] r;
+    logic [12:0] bits;
+    logic [2:0]  digit;
+    logic [16:0] multiple;
+    logic [10:0] magnitude;
+    logic        one;
+    logic        two;
+    logic        negative;
+    r    = '0;
+    bits = {sample, 1'b0};
+    for (int j = 0; j < 6; j++) begin
+      digit    = bits[2*j +: 3];
+      one      = digit[1] ^ digit[0];
+      two      = (digit == 3'b011) | (digit == 3'b100);
+      negative = ~digit[2];
+      multiple = ({17{one}} & 17'(pred)) | ({17{two}} & (17'(pred) << 1));
+      multiple = multiple ^ {17{negative}};
+      r[j]     = 34'({~multiple[16], multiple[15:0]}) << (2 * j + 5);
+      r[6][2 * j + 5] = negative;
     end
-    return result[16:0];
+
+    // square the sample as in square_rows, eight places up
+    magnitude = sample[10:0] ^ {11{sample[11]}};
+    for (int i = 0; i < 11; i++) begin
+      r[7 + i] = magnitude[i] ? ((34'(magnitude >> (i + 1)) << (2 * i + 10)) | (34'd1 << (2 * i + 8))) : '0;
+    end
+    r[18] = sample[11] ? (34'({magnitude, 1'b1}) << 8) : '0;
+    return r;
+  endfunction
+
+  // 2^33 less the offsets of the twelve cross rows
+  function automatic logic [33:0] energy_offset();
+    logic [33:0] offset;
+    offset = 34'd1 << 33;
+    for (int j = 0; j < 6; j++) begin
+      offset = offset - (34'd2 << (2 * j + 21));
+    end
+    return offset;
+  endfunction
+
+  // reduce the energy rows to a sum and a carry word
+  function automatic logic [1:0][33:0] compress_energy(input logic [ENERGY_ROWS-1:0][33:0] terms);
+    logic [ENERGY_ROWS-1:0][33:0] level;
+    logic [ENERGY_ROWS-1:0][33:0] next;
+    int count;
+    level = terms;
+    count = ENERGY_ROWS;
+    for (int step = 0; step < 8; step++) begin
+      next = '0;
+      for (int g = 0; g < ENERGY_ROWS / 3; g++) begin
+        if (g < count / 3) begin
+          next[2*g]   = level[3*g] ^ level[3*g+1] ^ level[3*g+2];
+          next[2*g+1] = ((level[3*g] & level[3*g+1]) | (level[3*g] & level[3*g+2])
+                        | (level[3*g+1] & level[3*g+2])) << 1;
+        end
+      end
+      for (int r = 0; r < 2; r++) begin
+        if (r < count % 3) begin
+          next[2*(count/3) + r] = level[3*(count/3) + r];
+        end
+      end
+      count = 2 * (count / 3) + count % 3;
+      level = next;
+    end
+    return {level[1], level[0]};
   endfunction
 
   // add three words with one row of full adders, a unit bit in the free low carry
@@ -341,11 +389,9 @@ module tqm_lane_loops
     end
   end
 
-  // S12: form the error on the 16-bit scale
+  // S12: scale the observed sample
   assign obs_i = {s12_i, 4'd0};
   assign obs_q = {s12_q, 4'd0};
-  assign err_i = difference(s12_i, pred_i);
-  assign err_q = difference(s12_q, pred_q);
 
   // S12: detect phase and timing
   // The phase detector is sI*(obsQ - predQ) - sQ*(obsI - predI). Its four
@@ -414,16 +460,17 @@ module tqm_lane_loops
 
   assign aided = compress(rows);
 
-  // S12: square the error and the prediction. The error energy leaves as
-  // a sum and a carry word for each square, and the reference energy as one
-  // pair for both squares, which S13 adds inside the accumulation. Every row
-  // is non-negative and each square is below 2^33, so no pair wraps, and
-  // the reference pair sums to at most 2^31, so 32 bits of each word hold
-  // it.
-  assign err_sum = {compress_square(square_rows(err_i[15:0] ^ {16{err_i[16]}}, err_i[16])),
-                    compress_square(square_rows(err_q[15:0] ^ {16{err_q[16]}}, err_q[16]))};
+  // S12: square the prediction, and form the error energy less the
+  // reference energy plus 2^33 from one tree, which S13 completes with the
+  // reference pair. Every row is non-negative, each square of the prediction
+  // is at most 2^30 and the energy rows sum to below 2^34, so no pair wraps.
+  // The reference pair sums to at most 2^31, so 32 bits of each word hold it.
+  // Words 2 and 3 of s13_err stay zero.
   assign ref_sum = {compress_square(square_rows({1'b0, pred_i[14:0] ^ {15{pred_i[15]}}}, pred_i[15])),
                     compress_square(square_rows({1'b0, pred_q[14:0] ^ {15{pred_q[15]}}}, pred_q[15]))};
+
+  assign energy_rows = {energy_offset(), energy_terms(s12_q, pred_q), energy_terms(s12_i, pred_i)};
+  assign err_words   = compress_energy(energy_rows);
 
   assign ref_partial       = ref_sum[0] ^ ref_sum[1] ^ ref_sum[2];
   assign ref_partial_carry = ((ref_sum[0] & ref_sum[1]) | (ref_sum[0] & ref_sum[2]) | (ref_sum[1] & ref_sum[2])) << 1;
@@ -457,7 +504,7 @@ module tqm_lane_loops
       tinc_up_13     <= tinc_up;
       aided_13       <= aided;
       scale_13       <= scale;
-      s13_err        <= err_sum;
+      s13_err        <= {68'd0, err_words};
       s13_ref        <= {ref_word_carry[31:0], ref_word[31:0]};
     end
   end
