@@ -53,7 +53,7 @@ module tqm_lane_loops
   output logic [31:0]                s13_tofs
 );
 
-  localparam int ROWS = 11;
+  localparam int ROWS = 18;
   localparam int DIGITS = 8;
   localparam int SQUARE_ROWS = 17;
   localparam int ENERGY_ROWS = 39;
@@ -81,7 +81,10 @@ module tqm_lane_loops
   logic [4:0]         narrow;
   logic [4:0]         scale;
   logic [4:0]         scale_13;
-  logic signed [17:0] phase_narrow;
+  logic signed [19:0] narrow_sum;
+  logic signed [19:0] narrow_carry;
+  logic [19:0]        narrow_below;
+  logic               narrow_up;
   logic [20:0]        partial;
   logic [39:0]        sign_offset;
   logic [16:0]        aided_below;
@@ -110,9 +113,11 @@ module tqm_lane_loops
   logic               oinc_up;
   logic               tinc_up;
   logic [ROWS-1:0][39:0] rows;
+  logic [2:0][39:0]   aided_rows;
+  logic [39:0]        aided_late;
   logic [2:0][39:0]   aided;
-  logic [1:0][17:0]   phase_level1;
-  logic [1:0][17:0]   phase_level2;
+  logic [1:0][23:0]   phase_level1;
+  logic [1:0][23:0]   phase_level2;
   logic               falling_i;
   logic               falling_q;
   logic [3:0][17:0]   timing_sums;
@@ -166,7 +171,7 @@ module tqm_lane_loops
     int count;
     level = terms;
     count = ROWS;
-    for (int step = 0; step < 4; step++) begin
+    for (int step = 0; step < 5; step++) begin
       next = '0;
       for (int g = 0; g < ROWS / 3; g++) begin
         if (g < count / 3) begin
@@ -398,11 +403,14 @@ module tqm_lane_loops
   // terms each take their sign by inversion, and the four unit bits that the
   // inversions owe always sum to 2, so it needs one carry chain and no
   // resolved error. The signs come from their own flops in the gain stage,
-  // which keeps these 72 loads off the prediction's sign bits.
-  assign phase_level1 = add3(18'(obs_q) ^ {18{~pred_i_positive}}, 18'(pred_q) ^ {18{pred_i_positive}},
-                             18'(obs_i) ^ {18{pred_q_positive}}, 1'b1);
-  assign phase_level2 = add3(phase_level1[0], phase_level1[1], 18'(pred_i) ^ {18{~pred_q_positive}}, 1'b1);
-  assign phase_det    = phase_level2[0] + phase_level2[1];
+  // which keeps these 72 loads off the prediction's sign bits. The terms
+  // enter with their signs extended to 24 bits, so that each of the two
+  // words reads as a signed number below 2^19 and the two sum to the
+  // detector exactly, which the aided product below relies on.
+  assign phase_level1 = add3_24(24'(obs_q) ^ {24{~pred_i_positive}}, 24'(pred_q) ^ {24{pred_i_positive}},
+                                24'(obs_i) ^ {24{pred_q_positive}}, 1'b1);
+  assign phase_level2 = add3_24(phase_level1[0], phase_level1[1], 24'(pred_i) ^ {24{~pred_q_positive}}, 1'b1);
+  assign phase_det    = phase_level2[0][17:0] + phase_level2[1][17:0];
 
   // The timing detector takes its signs from the prediction's steps and is
   // formed the same way, from four inverted terms and a constant 2. Its sum
@@ -436,29 +444,43 @@ module tqm_lane_loops
   assign oinc_up     = round_bit(timing_wide, kpt);
   assign tinc_up     = round_bit(timing_wide, kit);
 
-  // S12: form the rows of (phase_narrow + finc_up) * aid modulo 2^40, which
-  // is finc * aid before the left shift, with the rounding bit included.
-  // Each radix-4 row holds its partial product with the sign bit inverted,
-  // and a constant row takes back the 2^19 that each inversion adds. The
-  // rows leave as three words, and S13 finishes the sum inside the rate
-  // update, which keeps the product short in S12.
-  assign phase_narrow = phase_det >>> narrow;
+  // S12: form the rows of ((phase_det >>> narrow) + finc_up) * aid modulo
+  // 2^40, which is finc * aid before the left shift, with the rounding bit
+  // included. Each word of the detector is shifted and multiplied alone, so
+  // the product waits for no carry chain. The carry out of the bits that the
+  // shift drops and the rounding bit come last, and join as one row of 0, 1
+  // or 2 times aid after the tree. Each radix-4 row holds its partial product
+  // with the sign bit inverted, and a constant row takes back the 2^20 that
+  // each inversion adds. The rows leave as three words, and S13 finishes the
+  // sum inside the rate update, which keeps the product short in S12.
+  assign narrow_sum   = $signed(phase_level2[0][19:0]) >>> narrow;
+  assign narrow_carry = $signed(phase_level2[1][19:0]) >>> narrow;
+  assign narrow_below = {1'b0, phase_level2[0][18:0] & 19'((20'd1 << narrow) - 20'd1)}
+                      + {1'b0, phase_level2[1][18:0] & 19'((20'd1 << narrow) - 20'd1)};
+  assign narrow_up    = narrow_below[narrow];
 
   always_comb begin
     rows        = '0;
     sign_offset = '0;
     for (int j = 0; j < DIGITS; j++) begin
-      partial = ({21{aid_one[j]}} & 21'(phase_narrow)) | ({21{aid_two[j]}} & (21'(phase_narrow) << 1));
+      partial = ({21{aid_one[j]}} & 21'(narrow_sum)) | ({21{aid_two[j]}} & (21'(narrow_sum) << 1));
       partial = partial ^ {21{aid_neg[j]}};
       rows[j] = 40'({~partial[20], partial[19:0]}) << (2 * j);
-      rows[DIGITS][2 * j] = aid_neg[j];
-      sign_offset = sign_offset - (40'(1) << (2 * j + 20));
+      partial = ({21{aid_one[j]}} & 21'(narrow_carry)) | ({21{aid_two[j]}} & (21'(narrow_carry) << 1));
+      partial = partial ^ {21{aid_neg[j]}};
+      rows[DIGITS + j] = 40'({~partial[20], partial[19:0]}) << (2 * j);
+      rows[2 * DIGITS][2 * j + 1] = aid_neg[j];
+      sign_offset = sign_offset - (40'(1) << (2 * j + 21));
     end
-    rows[DIGITS + 1] = sign_offset;
-    rows[DIGITS + 2] = finc_up ? 40'(aid) : '0;
+    rows[2 * DIGITS + 1] = sign_offset;
   end
 
-  assign aided = compress(rows);
+  assign aided_rows = compress(rows);
+  assign aided_late = (finc_up | narrow_up) ? (40'(aid) << (finc_up & narrow_up)) : '0;
+  assign aided[0]   = aided_rows[0] ^ aided_rows[1] ^ aided_late;
+  assign aided[1]   = ((aided_rows[0] & aided_rows[1]) | (aided_rows[0] & aided_late)
+                      | (aided_rows[1] & aided_late)) << 1;
+  assign aided[2]   = aided_rows[2];
 
   // S12: square the prediction, and form the error energy less the
   // reference energy plus 2^33 from one tree, which S13 completes with the
