@@ -172,14 +172,15 @@ module tqm_lane_accum
     end
   end
 
-  // S13: add the reference pair to the error pair while the accumulator is
-  // read, then add both to it in one 3:2 step. The error pair carries the
-  // error energy less the reference energy plus 2^33, so the first reference
-  // word enters with ones from bit 33 up, which subtract 2^33 modulo 2^53.
+  // S13: reduce the four error words to two while the accumulator is read,
+  // then add them to it in one 3:2 step. Words 0 and 1 carry the error
+  // energy less the reference energy plus 2^33, and words 2 and 3 the
+  // reference pair inverted, so word 2 enters with ones from bit 33 up,
+  // which subtract 2^33 modulo 2^53.
   assign err_base  = old_err;
   assign err_words = add3(ERR_BITS'(s13_err[0]), ERR_BITS'(s13_err[1]),
-                          {{(ERR_BITS - 33){1'b1}}, 1'b0, s13_ref[0]});
-  assign err_pair  = add3(err_words[0], err_words[1], ERR_BITS'(s13_ref[1]));
+                          {{(ERR_BITS - 33){1'b1}}, 1'b0, ~s13_err[2][31:0]});
+  assign err_pair  = add3(err_words[0], err_words[1], {{(ERR_BITS - 32){1'b0}}, ~s13_err[3][31:0]});
   assign err_sum   = err_base ^ err_pair[0] ^ err_pair[1];
   assign err_carry = ((err_base & err_pair[0]) | (err_base & err_pair[1]) | (err_pair[0] & err_pair[1])) << 1;
 

@@ -487,7 +487,9 @@ module tqm_lane_loops
   // reference pair. Every row is non-negative, each square of the prediction
   // is at most 2^30 and the energy rows sum to below 2^34, so no pair wraps.
   // The reference pair sums to at most 2^31, so 32 bits of each word hold it.
-  // Words 2 and 3 of s13_err stay zero.
+  // Words 2 and 3 of s13_err carry an inverted copy of the reference pair,
+  // which keeps the error sum at S13 apart from the reference sum; the
+  // inversion stops synthesis from merging the copy into s13_ref.
   assign ref_sum = {compress_square(square_rows({1'b0, pred_i[14:0] ^ {15{pred_i[15]}}}, pred_i[15])),
                     compress_square(square_rows({1'b0, pred_q[14:0] ^ {15{pred_q[15]}}}, pred_q[15]))};
 
@@ -526,7 +528,7 @@ module tqm_lane_loops
       tinc_up_13     <= tinc_up;
       aided_13       <= aided;
       scale_13       <= scale;
-      s13_err        <= {68'd0, err_words};
+      s13_err        <= {2'd0, ~ref_word_carry[31:0], 2'd0, ~ref_word[31:0], err_words};
       s13_ref        <= {ref_word_carry[31:0], ref_word[31:0]};
     end
   end
