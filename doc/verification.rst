@@ -437,6 +437,40 @@ items at the top and 16 of 16 at the partition). The partition databases
 routed before the change (runs lane-c4-route-d and the top runs on its views)
 carry the old term.
 
+Error energy and aided product at S12
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of ``tqm_lane_loops`` and ``tqm_lane_accum`` was changed again
+after the freeze, for setup after placement (run record
+runs/lane_c4_place_f.rst). No port, stage or record word changed, but two
+registers between the units hold other words than before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - holds
+   * - ``s13_err`` words 0 and 1
+     - a carry-save pair of the error energy less the reference energy,
+       plus 2^33
+   * - ``s13_err`` words 2 and 3
+     - the reference pair of ``s13_ref``, inverted
+   * - ``aided_13``
+     - the aided product as before, formed from the phase detector's two
+       carry-save words, each shifted alone
+
+Only the sum that ``tqm_lane_accum`` forms at S13 is the error energy, so
+you can judge these registers only through the records. The testbench
+compares every record with the model, and a wrong energy shows in word 1.
+The carry and rounding row of the aided product acts only when ``kip`` is
+above 12, which only the ``idle`` run programs (``LOOP`` with ``kip`` = 14
+and ``AID`` = 0x0600). With that row held at zero, ``idle`` alone failed,
+on the error energy of a record. With the 2^33 correction moved up by one
+bit, every run failed. Both levels' benches pass on the changed RTL (16 of
+16 items at the top, 15 of 15 at the partition). At the partition, coverage
+reads 99.7% of lines (1,232 of 1,236) and 98.9% of branches (273 of 276),
+and its mutants are in the table of section Mutants.
+
 Coverage
 ~~~~~~~~
 
@@ -500,22 +534,27 @@ partition bench, which counts everywhere but at a release.
      - before the timing rework
      - timing rework, previous benches
      - timing rework, S2 root enable (commit 2a92912)
+     - S12 energy rework (commit 234c212)
    * - ``tqm_top``, all
      - 24 of 30
      - not run
      - 25 of 30
+     - not run
    * - ``tqm_top``, control
      - 17 of 20
      - not run
      - 15 of 20
+     - not run
    * - ``tqm_lane``, all
      - 28 of 30 (27 by the top's runs alone)
      - 25 of 30 (25 by the top's runs alone)
      - 26 of 30 (26 by the partition bench alone)
+     - 26 of 30
    * - ``tqm_lane``, control
      - 19 of 20 (16 by the top's runs alone)
      - 19 of 20 (16 by the top's runs alone)
      - 20 of 20 (16 by the partition bench alone)
+     - 20 of 20
 
 The lane rework (registers that load every cycle, a tap cache that is not
 cleared on a disable, clock-gated context registers) moved the top's general
