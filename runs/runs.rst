@@ -509,6 +509,39 @@ routing.
      - 0
      - 0 router violations; routing check of sign-off passes
      - 68,495 cells, 1,053,560 um2 after the tree
+   * - lane-c4-place-f0
+     - 4d87291 (RTL of lane-c4-route-e, placed again, three threads)
+     - tqm_lane
+     - detailed placement
+     - -0.854
+     - -78.4
+     - not run
+     - not run
+     - not run
+     - 64,486 cells, 926,168 um2 after repair
+   * - lane-c4-place-f1
+     - 2f151b4 (S12 error energy and aided product without carry chains,
+       two threads)
+     - tqm_lane
+     - setup repair, stopped
+     - -4.40 after the first setup repair
+     - -753 after the first setup repair
+     - not run
+     - not run
+     - not run
+     - 67,843 cells, 962,554 um2 after the first setup repair
+   * - lane-c4-place-f3
+     - 234c212 (as f1, with the reference pair copied into s13_err, two
+       threads)
+     - tqm_lane
+     - global route
+     - -0.383 placed, -0.64 after the tree, -1.28 at global route
+     - -7.19 placed, -30.6 after the tree, -148 at global route
+     - +0.08 after the tree, -0.51 at global route
+     - 0
+     - not run
+     - 66,741 cells, 945,625 um2 after repair; 71,109 cells,
+       1,079,974 um2 after the tree
 
 Records: Sizing run record (sizing.rst), Four-context partition placement
 (lane_c4_place.rst), Partition timing and size, third placement
@@ -520,4 +553,5 @@ First routed partition (lane_c4_route.rst), Second routed partition
 routed pass of the top (top_c4_route_b.rst), Third routed pass of the top
 (top_c4_route_c.rst), Partition clock tree without delay chains
 (lane_cts_e.rst), Routed top on the views of lane-c4-route-d
-(top_c4_route_d.rst), Fifth routed partition (lane_c4_route_e.rst).
+(top_c4_route_d.rst), Fifth routed partition (lane_c4_route_e.rst),
+Partition placement with the S12 energy rework (lane_c4_place_f.rst).
