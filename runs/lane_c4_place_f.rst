@@ -65,12 +65,17 @@ carry chain.
 
 A first placement of these two changes (run lane-c4-place-f1, RTL of commit
 2f151b4, two threads) read -8.86 ns after the design repair and -4.40 ns
-after the first setup repair, at ``u_accum`` ``err_e_q``: the error sum now
+after the first setup repair, at ``u_accum`` ``err_e_q``. The error sum now
 read the ``s13_ref`` flops that the reference sum reads, and its 53-bit
-carry chain lay on long wires (0.07 to 0.14 pF a stage). Words 2 and 3 of
-``s13_err`` now carry an inverted copy of the reference pair, so the two
-sums at S13 read flops of their own as before (commit 234c212). The run was
-stopped in its repair stage.
+carry chain lay on long wires (0.07 to 0.14 pF a stage). The error energy
+alone (run lane-c4-place-f2, RTL of commit 8c63440, one thread), which
+shares those flops in the same way, read -12.76 ns and -7.11 ns at the same
+points, at ``u_accum`` ``ref_e_q``. Words 2 and 3 of ``s13_err`` now carry
+an inverted copy of the reference pair, so the two sums at S13 read flops
+of their own as before (commit 234c212), and that placement repairs to
+-0.14 ns. Three placements do not prove the cause, since this partition's
+placement also moves between netlists for other reasons. Runs f1 and f2
+were stopped in their repair stage.
 
 The bench and the mutants are in the Verification chapter, section Error
 energy and aided product at S12.

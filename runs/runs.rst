@@ -530,6 +530,16 @@ routing.
      - not run
      - not run
      - 67,843 cells, 962,554 um2 after the first setup repair
+   * - lane-c4-place-f2
+     - 8c63440 (S12 error energy alone, one thread)
+     - tqm_lane
+     - setup repair, stopped
+     - -7.11 after the first setup repair
+     - -1,501 after the first setup repair
+     - not run
+     - not run
+     - not run
+     - 66,097 cells, 950,381 um2 after the first setup repair
    * - lane-c4-place-f3
      - 234c212 (as f1, with the reference pair copied into s13_err, two
        threads)
