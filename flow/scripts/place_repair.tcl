@@ -21,16 +21,28 @@ repair_timing -setup -repair_tns $placement_repair_share
 report_area "after setup repair"
 report_worst_slack -max
 
-# Take out chains of rebuffer cells and repair once more, since one chain of 58
-# set the placed slack of run lane-c4-route-e (-0.92 ns). The list must not be
-# empty: remove_buffers without names strips every buffer.
-set chained [rebuffer_chains]
-puts "[llength $chained] rebuffer cells drive only another rebuffer cell"
-if {[llength $chained]} {
+# Take out chains of rebuffer cells and repair again, since one chain of 58
+# set the placed slack of run lane-c4-route-e (-0.92 ns) and the second repair
+# strung 43 more on another path in run lane-c4-place-f3. A chain still there
+# after three rounds goes too, and repair_design rebuilds the fan-out it
+# served. The list must not be empty: remove_buffers without names strips
+# every buffer.
+for {set round 1} {$round <= 3} {incr round} {
+  set chained [rebuffer_chains]
+  puts "round $round: [llength $chained] rebuffer cells drive only another rebuffer cell"
+  if {![llength $chained]} break
   remove_buffers {*}$chained
   report_worst_slack -max
   repair_timing -setup -repair_tns $placement_repair_share
-  report_area "after second setup repair"
+  report_area "after setup repair round $round"
+  report_worst_slack -max
+}
+set chained [rebuffer_chains]
+puts "[llength $chained] rebuffer cells in chains after the rounds"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  repair_design -slew_margin 10 -cap_margin 10
+  report_area "after the last chains"
   report_worst_slack -max
 }
 
