@@ -68,9 +68,89 @@ Sign-off's routing check passes on 12_routed.odb (``--only routing``,
 build/signoff/r12_routing, 783 s): no open net, no rule broken, 3,988,600 um
 of wire.
 
-Not run
--------
+ECO rounds
+----------
 
-The ECO rounds, fill, GDS, views and sign-off have not run on this database.
-The top has not been placed against its views, whose clock latency is about
-1.3 ns shorter than that of run lane-c4-route-d.
+The slow round stopped twice before it repaired anything. The first time,
+every cell on a clock net was held dont_touch, registers included, and
+repair_design then could not buffer a register's data input::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_accum/g_context\[3\].werr_word_q\[5\]$_DFF_PN0_/D' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net u_accum/g_context\[3\].werr_q\[5\]
+
+The round now holds only the clock buffers, gates, clock inverters and
+diodes, with the data nets into them (the gates' enables), and bars the
+registers' and memories' masters from resizing, which keeps every clock pin
+where its wire ends (``eco.tcl``, commits a992161 and ba318f7). The
+round then ran through (``make lane-eco BUILD=build/pnr``, eight routing
+threads, 3,762 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the round
+     - after the round
+   * - setup, extracted (slow)
+     - -1.032 ns, TNS -119.8 ns, 378 endpoints
+     - -0.802 ns on its own estimate, 109 endpoints
+   * - hold, extracted (slow)
+     - -0.143 ns (scan data pins of ``u_seq``)
+     - +0.031 ns, 56 hold buffers
+   * - cells resized, pins swapped
+     - 
+     - 283, 329
+   * - nets routed again
+     - 
+     - 739, and 565 trunk nets from their guides
+   * - router
+     - 
+     - 0 violations after seven passes, one antenna round (2 nets), 0 after it
+
+The fast round found nothing to repair (setup +2.952 ns, hold +0.011 ns) and
+saved its input. Fill, GDS, the routed views (one session a corner), the
+chain check and the picture followed (``make lane-final lane-final-image``).
+The chain check passes (16 chains of 397 to 398 flops, 6,354 flops). The
+trunk check fails on 523 pieces off Metal4 and Metal5 longer than 2 um
+(2,166 um on Metal3, 1,110 um on Metal2, longest 34.9 um; 703 in run
+lane-c4-route-d).
+
+Sign-off
+--------
+
+``signoff run signoff/tqm_lane.toml -D pnr=build/pnr -j 6 --out
+build/signoff/lane_full`` on the final database of this run (commit 7586b84
+checked out, lock not compared in that worktree):
+
+::
+
+    PASS  drc          3 of 3 items passed, 4460 s
+    PASS  lvs          10 of 10 items passed, 1184 s
+    OPEN  electrical   19 of 28 items passed, 587 s
+    FAIL  slack        62 of 64 items passed, 597 s
+            fail setup/func/slow_1p08V_125C: -0.98753 ns (at least 0),
+            u_gain/pred_i_positive$_DFF_PN0_/Q to u_loops/s13_err[20]$_DFF_PN0_/D;
+            251 of 12913 endpoints miss, by 79.88 ns in all
+    FAIL  clocks       14 of 15 items passed, 1353 s
+            fail port_skew/func/slow_1p08V_125C/clk: 0.53164 ns (at most 0.5),
+            u_config/drops[30]$_DFF_PN0_/CLK at 2.553, mean 3.084; 68 of 6354
+            port registers over
+    SIGNOFF FAIL tqm_lane (not signed off): 24 passed; failed: slack, clocks;
+      open: electrical, record
+
+The 24 checks that pass include DRC, LVS, routing (no open net), antennas,
+equivalence, crossings, gate-level simulation, power, IR drop, coverage and
+mutants. Hold passes at every corner in every mode, so its pending row is
+gone. The second slack item that fails is that row itself, which named
+nothing failing.
+
+Setup misses by 0.988 ns on the S13 phase error, the path that the RTL rework
+of commit 234c212 addresses, so this database is not carried further. The
+memories' own limits fail on four outputs (77.9 fF at ``u_refbuf
+g_sram[0]`` B_DOUT[25]) and one address pin (0.603 ns at A_ADDR[7]), with a
+register data pin at 0.807 ns. These were repaired on estimated wires with
+5% margin, and the routed detours of the memory outputs took more. The
+partition's global route now buffers every memory output whose load lies
+over 100 um away, beside the memory, and repairs slew and load on the routed
+estimates with 10% margin (commit c18cc27: 36 outputs buffered on this run's
+tree, slack unchanged, no overflow, in build/gtest).

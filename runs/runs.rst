@@ -502,13 +502,17 @@ routing.
      - 75d2392 (RTL with the S2 root enable, rebuffer chains taken out,
        tree of lane-cts-e)
      - tqm_lane
-     - detailed route with two antenna rounds
-     - -0.854 placed, -0.89 after the tree, -1.64 at global route
-     - -78.4 placed, -93.1 after the tree, -276 at global route
-     - +0.06 after the tree, -0.16 at global route
+     - ECO rounds, fill, GDS, routed views and whole sign-off
+       (build/signoff/lane_full): 24 checks pass, DRC and LVS among them;
+       fails setup, port skew (0.532 ns), memory loads and slew
+     - -0.854 placed, -0.89 after the tree, -1.64 at global route, -0.988
+       at sign-off after the ECO rounds
+     - -78.4 placed, -93.1 after the tree, -276 at global route, -79.9 at
+       sign-off
+     - +0.06 after the tree, -0.16 at global route, passes at sign-off
      - 0
-     - 0 router violations; routing check of sign-off passes
-     - 68,495 cells, 1,053,560 um2 after the tree
+     - 0 (router and sign-off's deck)
+     - 68,651 cells, 1,056,420 um2 after the slow ECO round
    * - lane-c4-place-f0
      - 4d87291 (RTL of lane-c4-route-e, placed again, three threads)
      - tqm_lane
