@@ -20,7 +20,10 @@ set cts_root_buffer sg13g2_buf_16
 set balance_target mean
 set balance_buffer sg13g2_buf_8
 set balance_tolerance 0.05
-set balance_limit 16
+# The ungated branch (clkbuf_regs_0_clk) stopped at 16 buffers 0.32 ns short of
+# the target in run lane-c4-route-e, and its port registers failed sign-off's
+# port skew at 0.532 ns.
+set balance_limit 24
 set balance_step 0.15
 set balance_passes 3
 set clock_trunk_layers {Metal4 Metal5}
