@@ -556,8 +556,19 @@ routing.
      - not run
      - 66,741 cells, 945,625 um2 after repair; 71,109 cells,
        1,079,974 um2 after the tree
+   * - lane-c4-route-f
+     - e4f1178 (RTL of commit 234c212, chain rounds at placement, 24
+       balance buffers, memory outputs buffered at global route)
+     - tqm_lane
+     - global route; detailed route running at the time of this record
+     - -0.254 placed, -0.64 after the tree, -1.23 at global route
+     - -3.94 placed, -147 at global route
+     - +0.08 after the tree, +0.02 at global route
+     - 0
+     - not run
+     - 71,186 cells, 1,081,225 um2 after global route
 
-Records: Sizing run record (sizing.rst), Four-context partition placement
+Records: Sizing run record (sizing.rst), Sixth routed partition (lane_c4_route_f.rst), Four-context partition placement
 (lane_c4_place.rst), Partition timing and size, third placement
 (lane_c4_place_c.rst), Partition timing, fourth placement (lane_c4_place_d.rst),
 Partition placement with setup repair (lane_c4_place_e.rst), Third routed partition
