@@ -357,10 +357,11 @@ make target        script                       what it does
                                                 trunk rule, setup and hold repair
 ``top-diodes``     ``diodes.tcl``               antenna diodes at the partitions' pins
 ``top-channels``   ``channel_load.tcl``         nets through each channel against its tracks
-``top-groute``     ``global_route.tcl``         global route, repair on its parasitics, nets
-                                                across partitions, antenna repair
+``top-groute``     ``global_route.tcl``         global route, clock balance and repair on its
+                                                parasitics, nets across partitions, antenna
+                                                repair
 ``top-route``      ``detail_route.tcl``         filler cells and detailed route, six threads,
-                                                violations written after every pass, up to two
+                                                violations written after every pass, up to three
                                                 antenna rounds
 ``top-fill``       ``final.tcl`` (generic)      final database, DEF and routed timing
 ``top-gds``        ``stream_gds.py`` (generic)  GDS with the kit's cells and the partition's GDS
@@ -410,17 +411,40 @@ at placement; its buffers now stand at their branch points and are legalized
 into the channels afterwards (2.0 ns).
 
 The tree builder takes each partition's clock pin with the latency of its
-routed view (``max_clock_tree_path``, 3.01 ns at the slow corner), and delays
-the register branches to match it. The stage stops on a view whose latency
+routed view (``max_clock_tree_path``, 3.14 ns at the slow corner for the
+partition of run lane-c4-route-e), and delays the register branches to match
+it. The stage stops on a view whose latency
 exceeds 4 ns, which marks an unbuilt tree (the placed views give 30.5 to
 37.6 ns). Taken as plain sinks instead, the partitions' pins arrived with the
 registers and their flops 3 ns later, and moving them up the tree could not
 win that back (2.7 to 4.8 ns late after eight levels).
 
+The stage estimates clock wires with the resistance and capacitance of Metal4
+and Metal5, where the trunks run. The platform's own clock wire has four
+times their resistance, and a balance made on it moved a clock gate of
+``u_edge2`` eight levels up a delay chain to a net 2 mm away, which came out
+2.6 ns early once routed.
+
+A register that stands more than 150 um from the driver of its leaf gets a
+buffer of its own (sg13g2_buf_8), shared with the registers within 60 um of
+it. The edge registers stand at their pins along the die edges, and a leaf
+that followed them over 1.2 mm broke the clock slew limit at sign-off.
+
 Each clock gate's branch and each partition is then balanced against the
 mean arrival at the registers of the root branch, a partition counting with
 its view's latency: a late one has its gate or pin fed from one level further
-up the tree, an early one gets delay buffers ahead of it.
+up the tree, an early one gets delay cells (sg13g2_dlygate4sd3_1, about
+0.68 ns) and buffers (sg13g2_buf_4, about 0.19 ns) ahead of it, all that its
+delay calls for in one move.
+
+Global route balances the tree once more on its own estimate, which follows
+the detours round the partitions. There the clock of ``u_lane2``, which
+reaches its pin through twelve steering stops, stands about 1.6 ns after the
+registers, and moving its pin up the tree gains little. When a partition is
+that late, the stage first delays the registers of the root branch to it with
+delay cells ahead of the clock port's load that leads to them, and then
+balances the gates and the other partitions to the new mean. The tree's
+latency grows by that much, which the port delays follow.
 
 Every clock net above the leaves is a trunk with the rule ``clock_trunk``
 (Metal4 and Metal5 0.4 um wide at 0.42 um spacing, TopMetal1 3.28 um at
@@ -462,7 +486,17 @@ The top keeps all of Metal2 and 90% of Metal3 for the global router, against
 35% and 50% in the partition, because its wires run in channels between
 blocked areas with few cells. The stage then repairs slew, setup and hold on
 global-route parasitics, because the detours round the partitions are longer
-than placement assumed, and routes the changed nets again. Ahead of that
+than placement assumed, and routes the changed nets again. Slew is repaired
+once more on the routes of the nets that the first repairs made, with 25% of
+the limit in hand and without sg13g2_buf_1. In run top-c4-route-f, repair at
+global route put an sg13g2_buf_1 on 1.4 mm of ``test_mode`` that its own
+estimate held within the limit, and no later step looked at slew again.
+Setup repair keeps every buffer, since removing them took out the steering
+stops between two others and left one driving 3.7 mm. Each partition output
+with a load more than 100 um away gets an sg13g2_buf_8 just outside the
+partition, and a hold miss that repair leaves gets delay cells ahead of its
+pin. Global route keeps all of Metal3, where the floorplan's setting keeps
+90%, because the rows of lane 0's observed pins overflowed there. Ahead of that
 repair, each memory output with a load more than 100 um away gets an
 sg13g2_buf_4 just north of its pin, since the memories allow only 64 fF on an
 output and the router's detours add more wire than the estimate shows. The
@@ -477,8 +511,9 @@ drives one, and beside every top gate that a partition output drives.
 
 Detailed routing breaks the antenna ratio on more nets than global routing
 left (175 against 13 in run top-c4-route-e), because the router takes other
-layers than the guides. The routing stage therefore repairs antennas again
-on the routed wires, up to two rounds at a margin of 15%, each taking the
+layers than the guides. Global route therefore repairs every net within 30%
+of the ratio, and the routing stage repairs antennas again on the routed
+wires, up to three rounds at a margin of 15%, each taking the
 fillers out for the diodes and routing the changed nets again. Note that
 these rounds must run in the routing stage's own session. A detailed route
 started on a saved routed database reads the routed paths of the clock

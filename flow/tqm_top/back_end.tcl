@@ -52,14 +52,29 @@ set clock_trunk_layers {Metal4 Metal5 TopMetal1}
 set clock_trunk_width {Metal4 0.4 Metal5 0.4 TopMetal1 3.28}
 set clock_trunk_spacing {Metal4 0.42 Metal5 0.42 TopMetal1 3.28}
 # The tree balances the partitions' clock pins against the top's registers
-# with the latency that their routed views give (max_clock_tree_path, 3.01 ns
-# at the slow corner). A view over the limit carries an unbuilt tree.
+# with the latency that their routed views give (max_clock_tree_path, 3.14 ns
+# at the slow corner for run lane-c4-route-e). A view over the limit carries
+# an unbuilt tree.
 set partition_latency_from_views 1
 set balance_buffer sg13g2_buf_4
 set balance_tolerance 0.1
 set balance_limit 8
 set partition_latency_limit 4.0
 set hold_margin 0.05
+# Clock wires are estimated on Metal4 and Metal5, where the trunks run.
+set clock_wire_layers {Metal4 Metal5}
+# A register clock pin farther than this from its leaf driver gets a buffer
+# of its own, shared with the pins within reach of it.
+set clock_leaf_span 150.0
+set clock_group_reach 60.0
+set clock_split_buffer sg13g2_buf_8
+# Delay cells that raise the root branch to a late partition, in at most so
+# many moves. A branch early by more than a delay cell gets delay cells too.
+# Their delay and the balance buffer's in the tree at the slow corner:
+set root_delay_cell sg13g2_dlygate4sd3_1
+set root_delay_limit 3
+set root_delay_time 0.68
+set balance_buffer_time 0.19
 
 
 # routing, in a file of its own so that its changes leave the stages before it alone

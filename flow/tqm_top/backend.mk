@@ -27,7 +27,7 @@ top-steer: top-stitch
 
 # clock tree with its trunks, and timing repair against it
 top-clock: top-steer
-	$(call openroad_stage,tqm_top,flow/tqm_top/clock.tcl,$(TOP)/10_steered.odb,$(TOP)/11_clock.odb,$(TOP_SETUP) $(TOP_STEER))
+	$(call openroad_stage,tqm_top,flow/tqm_top/clock.tcl,$(TOP)/10_steered.odb,$(TOP)/11_clock.odb,$(TOP_SETUP) $(TOP_STEER) flow/tqm_top/clock_procs.tcl)
 
 # antenna diodes at the partitions' edges, before global routing
 .PHONY: top-diodes
@@ -45,7 +45,7 @@ TOP_ROUTE := flow/tqm_top/back_end.tcl flow/tqm_top/routing.tcl
 TOP_BACK := $(TOP_SETUP) $(TOP_ROUTE) flow/scripts/post_place.tcl
 
 top-groute: top-diodes
-	$(call openroad_stage,tqm_top,flow/tqm_top/global_route.tcl,$(TOP)/12_diodes.odb,$(TOP)/13_groute.odb,$(TOP_SETUP) $(TOP_ROUTE))
+	$(call openroad_stage,tqm_top,flow/tqm_top/global_route.tcl,$(TOP)/12_diodes.odb,$(TOP)/13_groute.odb,$(TOP_SETUP) $(TOP_ROUTE) flow/tqm_top/clock_procs.tcl)
 
 # Detailed route with its antenna rounds, all in one session (see detail_route.tcl)
 top-route: top-groute

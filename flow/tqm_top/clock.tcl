@@ -6,22 +6,20 @@ source flow/tqm_top/steer_procs.tcl
 load_stage $::env(INPUT)
 set block [ord::get_db_block]
 
-# Read the partition's clock latency from its slow view.
-set view [open [lindex $macro_views(own) 1]/${partition_master}_slow_1p08V_125C.lib]
-set text [read $view]
-close $view
-set latencies [regexp -all -inline {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text]
-if {![llength $latencies]} {
-  error "the partition's slow view gives no max_clock_tree_path on its clock pin"
-}
-set latency [lindex $latencies 1]
-puts "partition clock latency in its slow view: $latency ns"
+source flow/tqm_top/clock_procs.tcl
+
+# Estimate clock wires on the trunk layers. The platform's clock wire has four
+# times their resistance, and with it a clock gate of u_edge2 moved up eight
+# levels to a net 2 mm away looked late, and came out 2.6 ns early once routed
+# (run top-c4-route-f).
+set_wire_rc -clock -layers $clock_wire_layers
+
 set latency_option {}
 if {$partition_latency_from_views} {
-  if {$latency > $partition_latency_limit} {
-    error "the partition's view gives a clock latency of $latency ns, over $partition_latency_limit ns: its tree is not built"
-  }
+  set latency [partition_latency]
+  puts "partition clock latency in its slow view: $latency ns"
 } else {
+  set latency ""
   puts "partition clock pins are taken as sinks with no latency"
   set latency_option -no_insertion_delay
 }
@@ -43,104 +41,18 @@ read_constraints
 estimate_parasitics -placement
 report_clock_skew
 
-# Clock pins below a net, through buffers and inverters, stopping at the gates
-proc clock_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-      set output [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
-      if {[$output getNet] ne "NULL"} { lappend sinks {*}[clock_sinks [$output getNet]] }
-    } else {
-      lappend sinks $iterm
-    }
-  }
-  return $sinks
+# Split the leaves that reach far, then balance on the placement estimate.
+split_long_leaves
+detailed_placement
+estimate_parasitics -placement
+proc clock_estimate {} { estimate_parasitics -placement }
+proc clock_insert {pin cell} {
+  global balance_count
+  incr balance_count
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+    -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count
 }
-
-proc mean_arrival {iterms} {
-  set total 0.0
-  set count 0
-  foreach iterm $iterms {
-    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {$pin eq ""} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} continue
-    set total [expr {$total + $arrival}]
-    incr count
-  }
-  if {!$count} { error "no clock arrival at [llength $iterms] clock pins" }
-  return [expr {$total / $count}]
-}
-
-# Balance each gated branch and each partition against the registers of the
-# root branch. A partition counts with its pin's arrival plus the latency of
-# its view. A late branch has its gate or pin fed from one level further up
-# the tree at a time, and an early one gets delay buffers ahead of it, because
-# the tree builder counts a gate as a sink and leaves the branch below it out
-# of its balance.
-proc balance {clock_pin sinks offset} {
-  global balance_limit balance_tolerance balance_buffer balance_count target clock_leaf_sinks
-  set inst [$clock_pin getInst]
-  set pin_name [$inst getName]/[[$clock_pin getMTerm] getName]
-  set mean [expr {[mean_arrival $sinks] + $offset}]
-  set start $mean
-  set moves 0
-  for {set step 0} {$step < $balance_limit} {incr step} {
-    if {$mean - $target > $balance_tolerance} {
-      set net [$clock_pin getNet]
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} { set driver [$iterm getInst] }
-      }
-      if {$driver eq ""} break
-      set parent [[$driver findITerm A] getNet]
-      if {[llength [$parent getITerms]] > $clock_leaf_sinks} break
-      $clock_pin disconnect
-      $clock_pin connect $parent
-      if {[llength [$net getITerms]] == 1} {
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-      }
-    } elseif {$target - $mean > $balance_tolerance} {
-      incr balance_count
-      insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $pin_name] \
-        -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count
-      [$clock_pin getNet] setSigType CLOCK
-    } else {
-      break
-    }
-    incr moves
-    estimate_parasitics -placement
-    set mean [expr {[mean_arrival $sinks] + $offset}]
-  }
-  puts [format "%s: %d clock pins, mean arrival %.3f ns, %.3f ns after %d moves" $pin_name [llength $sinks] $start $mean $moves]
-}
-
-set root_sinks {}
-set partition_pins {}
-foreach iterm [clock_sinks [[$block findBTerm clk] getNet]] {
-  set master [[$iterm getInst] getMaster]
-  if {[$master getName] eq $partition_master} {
-    lappend partition_pins $iterm
-  } elseif {![string match *slgcp* [$master getName]]} {
-    lappend root_sinks $iterm
-  }
-}
-set target [mean_arrival $root_sinks]
-puts [format "root branch: %d clock pins, mean arrival %.3f ns" [llength $root_sinks] $target]
-set balance_count 0
-foreach gate [$block getInsts] {
-  if {![string match *slgcp* [[$gate getMaster] getName]]} continue
-  balance [$gate findITerm CLK] [clock_sinks [[$gate findITerm GCLK] getNet]] 0.0
-}
-if {$partition_latency_from_views} {
-  foreach pin $partition_pins {
-    balance $pin [list $pin] $latency
-  }
-}
+balance_tree $latency
 
 # Steer the clock nets that cross a partition, since the tree's branch points
 # were taken inside the partitions. They may fill a column to its capacity:
@@ -167,7 +79,7 @@ report_clock_skew
 
 # Repair setup in function mode, then hold with a margin and the test controls
 # free, so that shift paths get hold repair too.
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 foreach port [get_ports -quiet {test_mode scan_en}] {
   catch {unset_case_analysis $port}
 }

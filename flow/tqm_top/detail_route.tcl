@@ -35,6 +35,7 @@ for {set round 1} {$round <= $antenna_rounds_routed && [check_antennas]} {incr r
   check_placement -verbose
   detailed_route -output_drc $build/reports/antenna_route_drc_$round.rpt -drc_report_iter_step 1 \
     -droute_end_iter $route_iterations -verbose 1
+  write_db $build/14_routed_round$round.odb
 }
 check_antennas -report_file $build/reports/antenna.rpt
 

@@ -19,7 +19,7 @@ if {!$trunk_rule_routed} {
 
 # Signals on Metal1 to TopMetal1, clock trunks on theirs
 set_routing_layers -signal [join $routing_layers -] -clock [lindex $clock_trunk_layers 0]-[lindex $clock_trunk_layers end]
-foreach {layer adjustment} $layer_adjustments {
+foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -35,14 +35,36 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 
+# Balance the clock branches again on the routed estimate, which the
+# placement estimate misses most on the long trunks round the partitions.
+# Every change from here on is routed again incrementally.
+# insert_buffer legalizes against the detailed placer's grid, and stopped on
+# a floating-point exception in a session that had not built it yet.
+source flow/tqm_top/clock_procs.tcl
+detailed_placement
+global_route -start_incremental
+proc clock_estimate {} {
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $::build/reports/congestion_repair.rpt
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+# The resizer inserts on the placement estimate only (EST-0104 on the routed one).
+proc clock_insert {pin cell} {
+  global balance_count
+  incr balance_count
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+    -buffer_name clock_route_balance_$balance_count -net_name clock_route_balance_net_$balance_count
+}
+balance_tree [expr {$partition_latency_from_views ? [partition_latency] : ""}]
+
 # Buffer the memory outputs that reach a distant load, just north of the pin,
 # because the router's detours put more wire on them than the estimate shows
 # and the memories' own load limit is low.
-# insert_buffer legalizes against the detailed placer's grid, and stopped on
-# a floating-point exception in a session that had not built it yet.
-detailed_placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
 set memory_buffers 0
 foreach memory [macro_instances] {
   if {![string match $memory_pattern [[$memory getMaster] getName]]} continue
@@ -67,33 +89,106 @@ foreach memory [macro_instances] {
 }
 puts "memory outputs buffered: $memory_buffers"
 
-# Repair slew, setup and hold on the routed estimates, since the detours round
-# the partitions are longer than placement assumed, then route the changed
-# nets again. Slew and hold are repaired with the test controls free: the
-# port buffers of the steering stage left scan_en on one sg13g2_buf_2 with a
-# slew of 4.3 ns, and hold must cover the shift paths.
-foreach port [get_ports -quiet {test_mode scan_en}] {
-  catch {unset_case_analysis $port}
+# Buffer the partition outputs that reach a distant load, just outside the
+# partition, because the partition's own drivers are small. Unbuffered, its
+# scan outputs reached the top's ports with 4.6 ns of slew, which repair
+# does not take on at a macro's pin.
+set output_buffers 0
+foreach partition [$block getInsts] {
+  if {[[$partition getMaster] getName] ne $partition_master} continue
+  set box [$partition getBBox]
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    lassign [$iterm getAvgXY] found x y
+    set loads {}
+    set farthest 0.0
+    foreach other [$net getITerms] {
+      if {$other eq $iterm || ![$other isInputSignal]} continue
+      if {[string match sg13g2_antenna* [[[$other getInst] getMaster] getName]]} continue
+      lassign [$other getAvgXY] found load_x load_y
+      set farthest [expr {max($farthest, (abs($load_x - $x) + abs($load_y - $y)) / double($dbu))}]
+      lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+    }
+    if {![llength $loads] || [llength [$net getBTerms]] || $farthest < $partition_output_reach} continue
+    set reach [expr {($macro_halo + 2) * $dbu}]
+    set sides [list [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $reach}]] \
+      [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $reach}]] \
+      [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $reach}] $y] \
+      [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $reach}] $y]]
+    lassign [lindex [lsort -real -stride 2 -index 0 $sides] 1] out_x out_y
+    incr output_buffers
+    insert_buffer -buffer_cell $partition_output_buffer -load_pins $loads \
+      -location [list [expr {$out_x / double($dbu)}] [expr {$out_y / double($dbu)}]] \
+      -buffer_name partition_out_$output_buffers -net_name partition_out_net_$output_buffers
+  }
 }
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
+puts "partition outputs buffered: $output_buffers"
+
+# Repair slew, setup and hold on the routed estimates, since the detours round
+# the partitions are longer than placement assumed. Slew and hold are
+# repaired with the test controls free: the port buffers of the steering
+# stage left scan_en on one sg13g2_buf_2 with a slew of 4.3 ns, and hold must
+# cover the shift paths. The smallest buffers are kept out, and the steering
+# stops are not removed, because one sg13g2_buf_1 drove 1.4 mm of test_mode
+# and one stop drove 3.7 mm to the next once repair had taken the stops
+# between them out (run top-c4-route-f).
+set_dont_use [get_lib_cells $repair_dont_use]
+proc free_test_controls {} {
+  foreach port [get_ports -quiet {test_mode scan_en}] {
+    catch {unset_case_analysis $port}
+  }
+}
+proc route_changes {} {
+  global build
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
+}
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+free_test_controls
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+route_changes
 read_constraints
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp
-foreach port [get_ports -quiet {test_mode scan_en}] {
-  catch {unset_case_analysis $port}
-}
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
+free_test_controls
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
+
+# Mend the hold misses that repair left, with delay cells ahead of their
+# pins. Repair left u_edge3/obs_beam[0] at -1.02 ns on its scan input.
+set misses {}
+foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0.0] {
+  lappend misses [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+estimate_parasitics -placement
 global_route -start_incremental
+set mended 0
+foreach {name slack} $misses {
+  set cells [expr {int(ceil(($hold_margin - $slack) / $root_delay_time))}]
+  for {set count 0} {$count < $cells} {incr count} {
+    incr mended
+    insert_buffer -buffer_cell $root_delay_cell -load_pins [get_pins $name] \
+      -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
+  }
+  puts [format "hold mended at %s (%.3f ns) with %d delay cells" $name $slack $cells]
+}
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
+
+# Repair slew once more on the routes of the nets that the repair made, which
+# the estimate above could not see yet.
+estimate_parasitics -global_routing
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+route_changes
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
 report_area "after repair at global route"
 
 # Count the nets whose guides run inside a partition, beyond the reach of its pins.
-set block [ord::get_db_block]
 set inner [expr {round(15.0 * [$block getDbUnitsPerMicron])}]
 set partitions {}
 foreach inst [$block getInsts] {
@@ -129,7 +224,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair antennas with diodes, then legalize them.
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin 10 -allow_congestion
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin_global -allow_congestion
 check_placement -verbose
 check_antennas
 
