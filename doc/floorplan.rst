@@ -493,9 +493,10 @@ global route put an sg13g2_buf_1 on 1.4 mm of ``test_mode`` that its own
 estimate held within the limit, and no later step looked at slew again.
 Setup repair keeps every buffer, since removing them took out the steering
 stops between two others and left one driving 3.7 mm. Each partition output
-with a load more than 100 um away gets an sg13g2_buf_8 just outside the
-partition, and a hold miss that repair leaves gets delay cells ahead of its
-pin. Global route keeps all of Metal3, where the floorplan's setting keeps
+with a load more than 100 um away or a port gets an sg13g2_buf_8 just outside
+the partition, a port so driven gets one more beside it, and each
+partition's clock pin (113 fF) is driven by an sg13g2_buf_16 just outside
+it. A hold miss that repair leaves gets delay cells ahead of its pin. Global route keeps all of Metal3, where the floorplan's setting keeps
 90%, because the rows of lane 0's observed pins overflowed there. Ahead of that
 repair, each memory output with a load more than 100 um away gets an
 sg13g2_buf_4 just north of its pin, since the memories allow only 64 fF on an

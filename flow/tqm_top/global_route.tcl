@@ -89,41 +89,76 @@ foreach memory [macro_instances] {
 }
 puts "memory outputs buffered: $memory_buffers"
 
-# Buffer the partition outputs that reach a distant load, just outside the
-# partition, because the partition's own drivers are small. Unbuffered, its
-# scan outputs reached the top's ports with 4.6 ns of slew, which repair
-# does not take on at a macro's pin.
+# Point just outside a partition, in front of one of its pins
+proc outside_point {partition iterm} {
+  global macro_halo dbu
+  set box [$partition getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set reach [expr {($macro_halo + 2) * $dbu}]
+  set sides [list [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $reach}]] \
+    [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $reach}]] \
+    [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $reach}] $y] \
+    [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $reach}] $y]]
+  lassign [lindex [lsort -real -stride 2 -index 0 $sides] 1] out_x out_y
+  return [list [expr {$out_x / double($dbu)}] [expr {$out_y / double($dbu)}]]
+}
+
+# Buffer the partition outputs that reach a distant load or a port, just
+# outside the partition, because the partition's own drivers are small. Its
+# scan outputs run straight to the top's ports, where neither steering nor
+# repair buffers them, and reached them with up to 5.2 ns of slew; a buffer at
+# the partition alone still left 2.8 ns at the ports.
 set output_buffers 0
 foreach partition [$block getInsts] {
   if {[[$partition getMaster] getName] ne $partition_master} continue
-  set box [$partition getBBox]
   foreach iterm [$partition getITerms] {
     set net [$iterm getNet]
     if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     lassign [$iterm getAvgXY] found x y
-    set loads {}
     set farthest 0.0
     foreach other [$net getITerms] {
       if {$other eq $iterm || ![$other isInputSignal]} continue
       if {[string match sg13g2_antenna* [[[$other getInst] getMaster] getName]]} continue
       lassign [$other getAvgXY] found load_x load_y
       set farthest [expr {max($farthest, (abs($load_x - $x) + abs($load_y - $y)) / double($dbu))}]
-      lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
     }
-    if {![llength $loads] || [llength [$net getBTerms]] || $farthest < $partition_output_reach} continue
-    set reach [expr {($macro_halo + 2) * $dbu}]
-    set sides [list [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $reach}]] \
-      [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $reach}]] \
-      [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $reach}] $y] \
-      [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $reach}] $y]]
-    lassign [lindex [lsort -real -stride 2 -index 0 $sides] 1] out_x out_y
+    if {![llength [$net getBTerms]] && $farthest < $partition_output_reach} continue
     incr output_buffers
-    insert_buffer -buffer_cell $partition_output_buffer -load_pins $loads \
-      -location [list [expr {$out_x / double($dbu)}] [expr {$out_y / double($dbu)}]] \
+    set ports [$net getBTerms]
+    insert_buffer -buffer_cell $partition_output_buffer -net [get_nets [$net getName]] \
+      -location [outside_point $partition $iterm] \
       -buffer_name partition_out_$output_buffers -net_name partition_out_net_$output_buffers
+
+    # A port gets a buffer of its own beside it, which repair then reaches.
+    foreach port $ports {
+      set box [$port getBBox]
+      set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set port_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      lassign [box_microns [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+      set port_x [expr {min(max($port_x, $core_x0 + 5), $core_x1 - 5)}]
+      set port_y [expr {min(max($port_y, $core_y0 + 5), $core_y1 - 5)}]
+      incr output_buffers
+      insert_buffer -buffer_cell $partition_output_buffer -net [get_nets [[$port getNet] getName]] \
+        -location [list $port_x $port_y] \
+        -buffer_name partition_out_$output_buffers -net_name partition_out_net_$output_buffers
+    }
   }
 }
 puts "partition outputs buffered: $output_buffers"
+
+# Drive each partition's clock pin from a strong buffer just outside it: the
+# pin takes 113 fF, and behind its last steering stop the pin of u_lane2 had
+# 1.13 ns of slew.
+set clock_pin_buffers 0
+foreach partition [$block getInsts] {
+  if {[[$partition getMaster] getName] ne $partition_master} continue
+  set iterm [$partition findITerm clk]
+  incr clock_pin_buffers
+  insert_buffer -buffer_cell $partition_clock_buffer -load_pins [get_pins [$partition getName]/clk] \
+    -location [outside_point $partition $iterm] \
+    -buffer_name partition_clock_$clock_pin_buffers -net_name partition_clock_net_$clock_pin_buffers
+  [$iterm getNet] setSigType CLOCK
+}
 
 # Repair slew, setup and hold on the routed estimates, since the detours round
 # the partitions are longer than placement assumed. Slew and hold are

@@ -28,6 +28,7 @@ set memory_output_buffer sg13g2_buf_4
 # The same for partition outputs
 set partition_output_reach 100.0
 set partition_output_buffer sg13g2_buf_8
+set partition_clock_buffer sg13g2_buf_16
 # Repair at global route keeps this much slew and load in hand, and may not
 # use the weakest buffer. At a margin of 10%, extraction read up to 0.95 ns
 # against the limit of 0.8 ns on 60 nets of the strip in run top-c4-route-f.
