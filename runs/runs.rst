@@ -498,6 +498,29 @@ routing.
      - 0
      - 0 (router); deck not run
      - no open net; 3 nets over the antenna ratio; sign-off without the deck (build/signoff/top_p4)
+   * - top-c4-groute-g
+     - 8704a0e (views of lane-c4-route-e before its ECO round)
+     - tqm_top
+     - global route with the tree balanced again on its estimate, root
+       branch raised to u_lane2, repair, partition outputs and clock pins
+       buffered
+     - 0.00
+     - 0.00
+     - +0.05
+     - 26 before repair; 7 gcells one track over after it
+     - not run
+     - 0 nets across partitions, 12 antenna nets, 19 slew pins on scan-out
+       paths, 28,417 cells
+   * - top-c4-route-g
+     - 8704a0e (views of lane-c4-route-e before its ECO round)
+     - tqm_top
+     - first detailed route, stopped at the deadline before it ended
+     - not run
+     - not run
+     - not run
+     - as top-c4-groute-g
+     - router 48 violations after pass 11
+     - no routed database; no fill, GDS or sign-off
    * - lane-c4-route-e
      - 75d2392 (RTL with the S2 root enable, rebuffer chains taken out,
        tree of lane-cts-e)
@@ -520,4 +543,5 @@ First routed partition (lane_c4_route.rst), Second routed partition
 routed pass of the top (top_c4_route_b.rst), Third routed pass of the top
 (top_c4_route_c.rst), Partition clock tree without delay chains
 (lane_cts_e.rst), Routed top on the views of lane-c4-route-d
-(top_c4_route_d.rst), Fifth routed partition (lane_c4_route_e.rst).
+(top_c4_route_d.rst), Fifth routed partition (lane_c4_route_e.rst), Routed
+top on the views of lane-c4-route-e (top_c4_route_g.rst).
