@@ -439,7 +439,7 @@ delay calls for in one move.
 
 Global route balances the tree once more on its own estimate, which follows
 the detours round the partitions. There the clock of ``u_lane2``, which
-reaches its pin through twelve steering stops, stands about 1.6 ns after the
+reaches its pin through twelve steering stops, stands about 1.5 ns after the
 registers, and moving its pin up the tree gains little. When a partition is
 that late, the stage first delays the registers of the root branch to it with
 delay cells ahead of the clock port's load that leads to them, and then
