@@ -519,7 +519,7 @@ routing.
      - not run
      - not run
      - as top-c4-groute-g
-     - router 48 violations after pass 11
+     - router 25 violations after pass 12
      - no routed database; no fill, GDS or sign-off
    * - lane-c4-route-e
      - 75d2392 (RTL with the S2 root enable, rebuffer chains taken out,

@@ -199,6 +199,7 @@ pass::
     [INFO DRT-0199]   Number of violations = 153.
     [INFO DRT-0199]   Number of violations = 79.
     [INFO DRT-0199]   Number of violations = 48.
+    [INFO DRT-0199]   Number of violations = 25.
 
 .. list-table::
    :header-rows: 1
@@ -251,6 +252,10 @@ pass::
      - ended
      - 48
      - 5.0 min
+   * - 12
+     - ended
+     - 25
+     - 4.3 min
 
 After the sixth pass, 147 of the 257 violations lay within 200 um of the
 results memory's pins (x = 1,600 to 1,800 um, y = 0 to 200 um, shorts on
@@ -261,7 +266,7 @@ route) and with channel H1 (y = 1,600 to 1,800 um). The 44 memory output
 buffers (32 before) stand just north of the memory's pins.
 
 The route was stopped at 05:45 UTC, at the deadline of this pass, during
-pass 12, with 48 violations after pass 11. It had run 97 minutes, and
+pass 13, with 25 violations after pass 12. It had run 97 minutes (5,842 s), and
 its antenna rounds (62 and 12 minutes in top-c4-route-f) could not have
 ended by then either. Neither ``14_routed_first.odb`` nor ``14_routed.odb``
 was written. The passes came down more slowly than in top-c4-route-f
