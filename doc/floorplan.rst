@@ -302,23 +302,24 @@ Partition back end
 After detailed placement the partition runs these stages, each a make target
 with its script under ``flow/scripts``:
 
-=================  ===========================  ==================================================
-make target        script                       what it does
-=================  ===========================  ==================================================
-``lane-stitch``    ``scan_stitch.tcl``          16 chains stitched by location
-``lane-cts``       ``clock_tree.tcl``           ports buffered, tree below the root and context
-                                                gates, the builder's delay buffers taken out,
-                                                fanout split, each branch balanced at its
-                                                driver to the mean register arrival (memories
-                                                left early), trunk rule, setup, hold and slew
-                                                repair
-``lane-groute``    ``global_route.tcl``         global route and antenna diodes
-``lane-route``     ``detail_route.tcl``         filler cells, detailed route on eight threads,
-                                                up to three antenna rounds
-``lane-eco``       ``extract.tcl``, ``eco.tcl``  repair on the routed database, see below
-``lane-fill``      ``final.tcl``                final database, DEF and routed timing
-``lane-gds``       ``stream_gds.py``            GDS with the kit's cells and memories
-=================  ===========================  ==================================================
+=================  ==============================  ==================================================
+make target        script                          what it does
+=================  ==============================  ==================================================
+``lane-stitch``    ``scan_stitch.tcl``             16 chains stitched by location
+``lane-cts``       ``clock_tree.tcl``              ports buffered, tree below the root and context
+                                                   gates, the builder's delay buffers taken out,
+                                                   fanout split, each branch balanced at its
+                                                   driver to the mean register arrival (memories
+                                                   left early), trunk rule, setup, hold and slew
+                                                   repair
+``lane-groute``    ``global_route.tcl``            global route, memory outputs buffered, slew
+                                                   and load repair, antenna diodes
+``lane-route``     ``detail_route.tcl``            filler cells, detailed route on eight threads,
+                                                   up to three antenna rounds
+``lane-eco``       ``extract.tcl``, ``eco.tcl``    repair on the routed database, see below
+``lane-fill``      ``final.tcl``                   final database, DEF and routed timing
+``lane-gds``       ``stream_gds.py``               GDS with the kit's cells and memories
+=================  ==============================  ==================================================
 
 Routing moves slack by a few tenths of a nanosecond either way from what the
 tree stage saw, so the last misses are repaired on the routed database. The
@@ -328,10 +329,11 @@ flow's rules scaled to the corner (1.11 at the slow corner and 0.89 at the
 fast one, as sign-off takes maximum and minimum RC), repairs with 30 ps to
 spare, legalizes the new and resized cells with every other cell locked,
 routes again every net on a cell that changed, and repeats the antenna
-rounds. The clock network is kept out of the repair: its buffers, gates and
-nets stay as routed, and the flops are only freed for hold buffers in front
-of their data pins, because clock nets routed again by the incremental
-global route came out open. Every trunk net is routed again from its
+rounds. The clock network is kept out of the repair, because clock nets
+routed again by the incremental global route came out open. Its buffers,
+gates and nets stay as routed, with the data nets into the gates, and the
+registers and memories may take buffers in front of their data pins but may
+not be resized, since a resized register's clock pin would leave its wire. Every trunk net is routed again from its
 guides as well, because trunk wires read back from a saved database came out
 of a second detailed route open at their pins. The round stops if any net is
 left without wires. A round that finds nothing to repair saves its input unchanged. Note
