@@ -57,8 +57,29 @@ Global route reads about 0.6 ns worse than the extracted wires did in run
 lane-c4-route-e (-1.64 against -1.03 ns). The worst paths at global route
 were not read in this run.
 
-Not run
--------
+Detailed route
+--------------
 
-Detailed routing started on eight threads at 05:21 UTC. The ECO rounds,
-fill, GDS, views and sign-off have not run on this run.
+Detailed routing on eight threads ended with no violation after five passes
+(29,042, 3,072, 2,255, 35, 0), and three antenna rounds in the same session
+(18 nets, then 3, then 1) each routed clean again, leaving no net over the
+ratio. The stage took 6,796 s.
+
+Extracted at the slow corner (``eco_slow.spef``), the routed database reads
+-0.882 ns setup and -0.062 ns hold, against -1.032 and -0.143 ns in run
+lane-c4-route-e. The worst setup endpoint is ``u_accum`` ``ref_e_q[46]`` of
+context 3, the worst hold endpoint a scan data pin in ``u_seq``.
+
+ECO round, not finished
+-----------------------
+
+The slow ECO round (``make lane-eco``) repaired on the extracted wires before
+this record was written::
+
+    0* | ... | -0.862 | -30.8 | -70.1 | 287 | u_accum/g_context\[3\].ref_e_q\[46\]$_DFF_PN0_/D
+    final | ... | 87 resized | 102 pins swapped | -0.313 | -4.3 | -2.1 | 23 | (same endpoint)
+    [INFO RSZ-0032] Inserted 16 hold buffers.
+
+That is -0.313 ns on the round's own estimate, with hold at +0.032 ns. Its
+detailed route had not ended when the session stopped, so the round wrote no
+database. Fill, GDS, views and sign-off have not run on this run.

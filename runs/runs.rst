@@ -583,12 +583,14 @@ routing.
      - e4f1178 (RTL of commit 234c212, chain rounds at placement, 24
        balance buffers, memory outputs buffered at global route)
      - tqm_lane
-     - global route; detailed route running at the time of this record
-     - -0.254 placed, -0.64 after the tree, -1.23 at global route
-     - -3.94 placed, -147 at global route
-     - +0.08 after the tree, +0.02 at global route
+     - detailed route with three antenna rounds; slow ECO round repaired
+       but not routed
+     - -0.254 placed, -0.64 after the tree, -1.23 at global route, -0.882
+       extracted after routing, -0.313 on the ECO round's estimate
+     - -3.94 placed, -147 at global route, -70.1 extracted
+     - +0.08 after the tree, +0.02 at global route, -0.062 extracted
      - 0
-     - not run
+     - 0 router violations
      - 71,186 cells, 1,081,225 um2 after global route
 
 Records: Sizing run record (sizing.rst), Sixth routed partition (lane_c4_route_f.rst), Four-context partition placement
