@@ -293,12 +293,16 @@ detailed route, 4 threads    about 4,170 s                see above
 Not run
 -------
 
+The detailed route was started again from the same global route on six
+threads at 05:45 UTC (``ROUTE_THREADS=6``). It repeated the first twelve
+passes exactly (25,561 down to 25) and then held at 17 violations in passes
+13 and 14, at 07:26 UTC, when this record was written; it had not ended when
+the session stopped, so the run still has no routed database.
+
 Fill, GDS, the routed picture, ``make top-final-chains`` and ``make
-top-trunks`` were not reached. The partition's GDS of lane-c4-route-e
-(``build/p5/tqm_lane/final.gds``) and its views after the ECO round
-(``views_eco``) did not exist by the end of this pass either, so GDS and LVS
-could not have run. No sign-off run judged this top, and flat timing was not
-run, since the partition's final database after its ECO round is not
-written. The flow reads only the function-mode constraints; hold and slew
+top-trunks`` were not reached. The partition's GDS and views after its ECO
+rounds were copied into ``build/p5/tqm_lane`` (``final.gds``, ``views_eco``)
+during the pass. No sign-off run judged this top, and flat timing was not
+run, since the top has no routed database. The flow reads only the function-mode constraints; hold and slew
 were repaired with the test controls free, and the shift and capture
 constraints were not read.
