@@ -66,7 +66,7 @@ help:
 	@echo "           lane-stitch lane-cts lane-groute lane-trunk-guides lane-route lane-eco lane-fill lane-gds"
 	@echo "           lane-final-views lane-trunks lane-chains lane-final lane-final-image"
 	@echo "top:       top-synth top-floorplan ... top-place top-timing top-image"
-	@echo "checks:    ci (ci-flow and flow-faults), flow-faults-final"
+	@echo "checks:    ci (ci-flow and flow-faults), flow-faults-final, survivor-trace, survivor-trace-caught"
 	@echo "release:   handoff, signoff (both levels to GDS, sign-off and own checks)"
 	@echo "options:   BUILD=build/NAME, RTL_DIR=DIR"
 
@@ -256,6 +256,15 @@ ci-flow: lane-gplace
 # Planted faults that each of those stops must catch.
 flow-faults: lane-place top-stitch
 	BUILD=$(BUILD) scripts/flow_faults.sh
+
+# The top's mutation survivors against the design at every output, in every
+# cycle of every bench run, on three threads; the caught mutant must differ.
+.PHONY: survivor-trace survivor-trace-caught
+survivor-trace:
+	$(PYTHON_EXE) scripts/survivor_trace.py --jobs 3
+
+survivor-trace-caught:
+	$(PYTHON_EXE) scripts/survivor_trace.py --caught --jobs 3
 
 # Planted faults for the checks of the routed partition
 .PHONY: flow-faults-final

@@ -49,6 +49,8 @@ step() {
 # function checks of both levels, beside the flow
 (
   step top-function signoff run signoff/tqm_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/top_function
+  step survivor-trace make survivor-trace
+  step survivor-trace-caught make survivor-trace-caught
   step lane-function signoff run signoff/tqm_lane.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/lane_function
   echo "$passed $failed" > build/ci/function.counts
 ) &
