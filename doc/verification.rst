@@ -572,44 +572,95 @@ five, the same less the observed sample data of lane 3. At two threads the
 top's run takes 1,777 s and the partition's 818 s.
 
 The top's general draw stays one short of 26, and ``signoff/pending`` lists
-it. Each of its five survivors was compared with the design at every top
-output. The sign-off tool's mutated netlist (``mutants/mutated.v`` of a
-mutation run) was built in Verilator with a copy of ``tqm_tb`` that prints
-``res_*``, ``irq`` and ``scan_out`` at each falling edge of ``clk``, and
-``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` at each falling edge of
-``pclk``, whenever one of them changes. All twelve runs were made with each
-survivor switched on and with none. No output differs in any cycle of any
-run, including ``res_data`` while ``res_valid`` is low and ``apb_prdata``
-outside a read. The testbench reacts only to outputs, so the two runs also
-drive the same inputs, and a check of any output in every cycle would have
-nothing to find.
+it. The sign-off tool decided none of the five survivors. The proofs of 17,
+18, 19 and 25 reached their CPU limit without a verdict, and the proof of 21
+cuts the reference SRAM out of the network, so the inverted ``A_CLK`` pin
+counts there as an output that differs.
 
-Inputs beyond the twelve runs were compared in the same way. These cases
-were generated outside the repository for this purpose, are not part of the
-bench, and were compared between the two builds only, not with the model:
+``scripts/survivor_trace.py`` stands in for these proofs with simulation.
+Each survivor is a patch in ``tests/cases/survivors/`` that the script
+applies to a copy of the RTL in ``build/survivor_trace``. The lanes are four
+instances of one module, so a patch that changes a lane also adds a
+parameter ``MUTATE`` that picks out the one instance. The script builds the
+design and each patched copy with Verilator and the testbench, as
+``design.json`` gives them, and makes every run of ``bench.plusargs`` on each
+build twice: from all ones, as the sign-off tool's mutant runs start, and
+from zeros. A module bound into ``tqm_top`` samples every output at both
+edges of ``clk`` and of ``pclk`` and prints each change. That covers
+``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``res_*``, ``irq`` and
+``scan_out``, whatever their valid signals say. The trace of each mutant is
+compared with the design's, sample by sample, and the script prints the
+cycles compared in each run and the first differing cycle, edge and output.
+Its last line reads PASS only when no survivor differs. A failed build, a
+missing patch, a run that does not finish and a trace line that it cannot
+read each fail it. Run it with three threads:
+
+.. code-block:: sh
+
+   make survivor-trace
+   make survivor-trace-caught
+
+Tracing starts at the first sample after both reset pins have been asserted
+(cycle 12 of every run), because before that the outputs follow the
+simulator's start values alone. From all ones, a copy that only adds the
+parameter to lane 1 already differs from the design at ``res_valid`` in
+cycle 6.
+
+.. list-table:: Survivor trace on commit a49de30
+   :header-rows: 1
+
+   * - mutant
+     - patch
+     - result
+   * - 17, tap cache of context 2 of lane 1 never reset
+     - ``17_cache_reset.patch``
+     - no difference in 24 runs
+   * - 18, lane 0 sender ``busy`` with ``|pending`` stuck at 1
+     - ``18_sender_busy.patch``
+     - no difference in 24 runs
+   * - 19, lane 2 root gate enable without ``r1_valid``
+     - ``19_root_enable.patch``
+     - no difference in 24 runs
+   * - 21, gated clock of lane 1 inverted at ``A_CLK`` of reference SRAM 2
+     - ``21_ref_write_clock.patch``
+     - no difference in 24 runs
+   * - 25, read data of the upper capture SRAM never reset
+     - ``25_capture_rdata_reset.patch``
+     - no difference in 24 runs
+   * - 1 (caught by the bench), ``read_valid[0]`` inverted where ``u_cfg``
+       waits for a read response
+     - ``01_cfg_read_valid.patch``
+     - differs in 18 of 24 runs, first at ``apb_pready`` (cycle 104 of
+       ``workload``)
+
+Each survivor is compared over 699,408 cycles, from cycle 12 to the end of
+each of the 24 runs. ``make survivor-trace`` takes 276 s and
+``make survivor-trace-caught`` 132 s, most of it in the Verilator builds.
+The second target passes only when the caught mutant differs. CI runs both
+after the top's function check.
+
+The trace is no proof. It shows only that no run of the bench reaches a
+difference at the ports. It also does not repeat the 370 further cases of
+an earlier comparison on the sign-off tool's mutated netlist, which were
+generated outside the repository and are not kept:
 
 * 80 random cases on all four lanes or on lane 0 or 1 alone, with random
   tags, marks and samples on both links, enables, disables and writes of
   every context register, lane register reads, capture arms, cancels and
-  reads of both capture SRAMs before and after captures, results reads, and
-  up to twelve core resets at random cycles, each run with four of the
-  survivors (20 of them also with the ``r1_valid`` term), and 30 sparse ones
-  on lane 0 with the sender's ``busy`` mutant;
-* 200 cases on lane 0, each of 40 rounds on one context, in which the
-  context is enabled, runs one or two windows and then receives one to four
-  lone samples on either link, with its disable started between 45 cycles
-  before the first lone sample and 5 cycles after it (8,000 disables in
-  all);
-* 60 cases on context 2 of lane 1, each of 14 rounds in which the context
-  is enabled, receives both marks and 100 to 700 samples, and is cut by a
-  core reset at a random cycle of its traffic (840 resets in all), run with
-  the tap cache and reference SRAM survivors.
+  reads of both capture SRAMs, results reads, and up to twelve core resets
+  at random cycles, and 30 sparse ones on lane 0 with the sender's ``busy``
+  mutant;
+* 200 cases on lane 0, each of 40 rounds in which one context receives one
+  to four lone samples around its disable (8,000 disables in all);
+* 60 cases on context 2 of lane 1, each of 14 rounds cut by a core reset at
+  a random cycle of its traffic (840 resets in all), with the tap cache and
+  reference SRAM survivors.
 
-None of them shows a difference. The second set does find a state frozen
-behind a shut gate: on the RTL before commit 2a92912, 4 of 20 of its cases
-differ between that RTL and the same RTL with the sender's ``busy`` held
-high. The table gives, for each survivor, why no input that the
-specification allows can show it at the ports. No test was added for them.
+None of them showed a difference on this RTL. The disable cases did find
+the sample frozen at S2 on the RTL before commit 2a92912, where 4 of 20 of
+them differ with the sender's ``busy`` held high. The table gives, for each
+survivor, why no input that the specification allows can show it at the
+ports. No test was added for them.
 
 .. list-table:: Survivors
    :header-rows: 1
