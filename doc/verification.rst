@@ -542,13 +542,13 @@ partition bench, which counts everywhere but at a release.
      - not run
      - 25 of 30
      - 25 of 30
-     - not run
+     - 25 of 30
    * - ``tqm_top``, control
      - 17 of 20
      - not run
      - 15 of 20
      - 16 of 20
-     - not run
+     - 16 of 20
    * - ``tqm_lane``, all
      - 28 of 30 (27 by the top's runs alone)
      - 25 of 30 (25 by the top's runs alone)
@@ -564,12 +564,15 @@ partition bench, which counts everywhere but at a release.
 
 The third column comes from the CI dry run of commit 2a92912, the fourth
 from ``build/mutants_top`` and ``build/mutants_lane`` on the bench with the
-mid-window ``AID``, and the last from the partition's run on commit 234c212. The
-lane rework (registers that load every cycle, a tap cache that is not
+mid-window ``AID``, and the last from the partition's run on commit 234c212
+and the top's run on commit abcda60 (``build/survivor_trace/mutants_top``,
+with ``-j 3``), which draws the same five general survivors. The lane
+rework (registers that load every cycle, a tap cache that is not
 cleared on a disable, clock-gated context registers) moved the top's general
 draw onto six survivors, and the RTL change of commit 2a92912 redrew it onto
 five, the same less the observed sample data of lane 3. At two threads the
-top's run takes 1,777 s and the partition's 818 s.
+top's run takes 1,777 s and the partition's 818 s, and at three the top's
+mutants step takes 1,214 s.
 
 The top's general draw stays one short of 26, and ``signoff/pending`` lists
 it. The sign-off tool decided none of the five survivors. The proofs of 17,
@@ -656,11 +659,12 @@ generated outside the repository and are not kept:
   a random cycle of its traffic (840 resets in all), with the tap cache and
   reference SRAM survivors.
 
-None of them showed a difference on this RTL. The disable cases did find
-the sample frozen at S2 on the RTL before commit 2a92912, where 4 of 20 of
-them differ with the sender's ``busy`` held high. The table gives, for each
-survivor, why no input that the specification allows can show it at the
-ports. No test was added for them.
+None of them showed a difference on the RTL of commit 2a92912, before the
+S12 energy rework. The disable cases did find the sample frozen at S2 on
+the RTL before commit 2a92912, where 4 of 20 of them differ with the
+sender's ``busy`` held high. The table gives, for each survivor, why no
+input that the specification allows can show it at the ports. No test was
+added for them.
 
 .. list-table:: Survivors
    :header-rows: 1
