@@ -787,8 +787,8 @@ the twelve runs alone.
 Own checks
 ----------
 
-Four scripts check what sign-off does not, and each is run once on a fault
-that it plants itself. CI runs the first three.
+Five scripts check what sign-off does not, and each is run once on a fault
+that it plants itself. CI runs the first three and the survivor trace.
 
 .. list-table::
    :header-rows: 1
@@ -824,6 +824,13 @@ that it plants itself. CI runs the first three.
        top's clock stage
      - a late clock on ``u_lane2``, a placed database without a tree, a
        single feed point
+   * - ``scripts/survivor_trace.py`` (``make survivor-trace``)
+     - every top output in every cycle of the twelve bench runs, from
+       all-ones and zero starts, with each of the top's five mutation
+       survivors against the design (section Mutants)
+     - no difference on the five (commit a49de30, 276 s on three threads)
+     - mutant 1 of the draw, which the bench catches, differs in 18 of 24
+       runs (``make survivor-trace-caught``)
 
 None of them has run yet on a routed top, and the scan shift of the top's 72
 chains waits for its final netlist.
