@@ -52,3 +52,19 @@ set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 # Its tree reaches every flop of the partition, so the partition keeps 70% of the cycle for it.
 set_input_delay {*}$core -max [expr {0.3 * $period}] [get_ports rst_n]
 set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+
+# accumulator sums across contexts
+set contexts {0 1 2 3}
+foreach group {err_e_q ref_e_q werr_q} {
+  foreach capture $contexts {
+    set others {}
+    foreach launch $contexts {
+      if {$launch != $capture} { lappend others "u_accum/g_context\[$launch\].$group*" }
+    }
+    # A context's sums load only with the S13 decodes on that context, or are
+    # cleared, so no other context's sums reach them. The assertion at the end
+    # of tqm_lane_accum checks the decodes in every bench cycle. Function mode
+    # only, since a scan capture loads the decodes with any value.
+    set_false_path -from [get_cells $others] -to [get_cells "u_accum/g_context\[$capture\].$group*"]
+  }
+}

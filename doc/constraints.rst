@@ -241,8 +241,19 @@ Each exception stands in the SDC with its reason right above it.
        clocks, so no path between them is captured. The kit's scan flops
        keep the hold check on ``D`` whatever ``scan_en`` holds.
 
-No clock group or full false path is used, so every crossing keeps a bound.
-The partition's SDCs hold no exception but the case analysis.
+   * - ``set_false_path`` from the ``err_e_q``, ``ref_e_q`` and ``werr_q``
+       sums of each context in ``u_accum`` to the same sums of every other
+       context
+     - partition, func
+     - a context's sums load only when the S13 decodes select that context,
+       or are cleared, so the sums of another context never reach them; the
+       assertion at the end of ``tqm_lane_accum`` checks the decodes in every
+       cycle with a sample at S13, in every bench run. The same cells stay
+       timed in capture mode, where the scan load sets the decodes freely
+
+No clock group is used, and no crossing between clocks has a full false path,
+so every crossing keeps a bound. Besides the case analysis, the partition's
+function-mode SDC holds only the false paths between context sums.
 
 Sign-off configuration
 ----------------------

@@ -362,4 +362,18 @@ module tqm_lane_accum
                       head_q, 11'd0, werr_word_q};
   end
 
+  // Check that the sum decodes select no context but the one at S13. A
+  // context's sums then load from their own old value only, which is the
+  // ground for the false paths between contexts in the function-mode
+  // constraints. Synthesis removes this.
+  always @(posedge gclk) begin
+    if (rst_n && s13_valid) begin
+      assert ($onehot(s13_select))
+        else $error("S13 does not select exactly one context");
+      assert (((err_select | err_middle_select | ~err_high_unselect | ~err_top_unselect
+                | ref_select | ~ref_unselect | werr_select) & ~s13_select) == '0)
+        else $error("a sum decode selects a context other than the one at S13");
+    end
+  end
+
 endmodule

@@ -87,9 +87,17 @@ report_area "before repair"
 # small margin covers the wires that the router changes again.
 set setup_margin 0.03
 set hold_margin 0.03
+# Keep the weakest buffers out of the design and setup repairs. A net that the
+# repair creates has no extracted wire and is timed as if it had none, and in
+# run lane-c4-route-f two sg13g2_buf_1 splitting the fanout of u_track
+# s4_read cost 1.07 ns at sign-off (-0.720 ns into u_farrow), while a repeater
+# left a 1.02 ns transition.
+set weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
 if {"setup" in $repairs} {
+  set_dont_use $weak_buffers
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  unset_dont_use $weak_buffers
   report_area "after setup repair"
 }
 if {"hold" in $repairs} {
