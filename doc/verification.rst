@@ -472,6 +472,27 @@ bit, every run failed. Both levels' benches pass on the changed RTL (16 of
 reads 99.7% of lines (1,232 of 1,236) and 98.9% of branches (273 of 276),
 and its mutants are in the table of section Mutants.
 
+Sums of one context
+~~~~~~~~~~~~~~~~~~~
+
+The function-mode SDC of the partition declares the paths between the
+``err_e_q``, ``ref_e_q`` and ``werr_q`` sums of different contexts false
+(Constraints chapter, section Exceptions). An assertion at the end of
+``tqm_lane_accum`` stands behind it. In every cycle with a sample at S13, it
+requires that ``s13_select`` selects exactly one context and that none of
+the seven S13 sum decodes selects any other context. A context's sums load
+only when S13 selects it or when they are cleared, so no other context's
+sums can then reach them. The assertion was added after the freeze, with
+the sign-off of run lane-c4-route-f as its reason, and synthesis removes it.
+
+Both levels' benches pass with it (``signoff run ... --only design,bench``
+on commit f7d63d3, 16 of 16 items at the top and 15 of 15 at the
+partition). On the bad input ``tests/cases/assertions/accum_decode_next_context.patch``,
+where ``werr_select`` also selects the next context, it stops every run
+with ``a sum decode selects a context other than the one at S13``. To repeat
+that, apply the patch to a copy of the repository and run the partition's
+bench there.
+
 Coverage
 ~~~~~~~~
 
