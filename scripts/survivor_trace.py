@@ -33,8 +33,7 @@ endmodule
 """
 
 # Each run starts from all ones, as sign-off's mutant runs do, and again
-# from zeros. Random start values are not used, because the lane's own
-# assertions then stop the run before the first reset.
+# from zeros. Random start values are not used.
 STARTS = {
     "ones": ["+verilator+seed+1", "+verilator+rand+reset+1"],
     "zeros": ["+verilator+seed+1", "+verilator+rand+reset+0"],
@@ -162,7 +161,9 @@ def build(name, design, folder, patch, support, timeout):
             say(f"{name}: {handle.readline().strip()}")
     sources = scratch_sources(design, folder, patch)
     bench = [need(os.path.join(ROOT, path)) for path in design["bench"]["files"]]
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    # Build without assertions, as sign-off builds its mutants. The RTL's own
+    # assertions judge the state before the first reset from an all-ones start.
+    command = ["verilator", "--binary", "--timing", "--no-assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--x-initial", "unique", "--x-assign", "unique", "-DFUNCTIONAL", "--timescale", "1ns/1ps",
                "--top-module", design["bench"]["top"], "--Mdir", os.path.join(folder, "obj"), "-o", "bench",
                "-j", "1"]
