@@ -368,7 +368,7 @@ module tqm_lane_accum
   // constraints. Synthesis removes this.
   always @(posedge gclk) begin
     if (rst_n && s13_valid) begin
-      assert ($onehot(s13_select))
+      assert (s13_select != '0 && (s13_select & (s13_select - CONTEXTS'(1))) == '0)
         else $error("S13 does not select exactly one context");
       assert (((err_select | err_middle_select | ~err_high_unselect | ~err_top_unselect
                 | ref_select | ~ref_unselect | werr_select) & ~s13_select) == '0)
