@@ -341,6 +341,15 @@ that the detailed router then starts again from its first pass over the whole
 partition, which takes 20 to 60 minutes, and it can move other wires, so
 slack after a round is known only from the next extraction.
 
+The setup repair sizes cells and swaps pins but inserts no buffer, since
+rebuffering needs a wire estimate that the extracted database does not give.
+For the same reason a net that the round changes is timed without a wire
+until it is extracted again, so the round's own figure reads short: -0.047
+ns against -0.301 ns at sign-off in run lane-c4-route-f. The round keeps
+sg13g2_buf_1 and sg13g2_buf_2 out of its design and setup repairs, because
+two sg13g2_buf_1 that an earlier round put on a fanout split cost 1.07 ns
+once routed.
+
 Top back end
 ------------
 

@@ -40,46 +40,125 @@ against 572 s with one round.
 Clock tree and global route
 ---------------------------
 
-=====================================  ==================  ==================
-figure                                 lane-c4-route-e     lane-c4-route-f
-=====================================  ==================  ==================
-placed WNS, TNS                        -0.854, -78.4 ns    -0.254, -3.94 ns
-ungated branch after balancing         2.742 ns, 16 bufs   3.309 ns, 21 bufs
-balance target                         3.058 ns            3.282 ns
-after the tree: setup, hold            -0.89, +0.06 ns     -0.64, +0.08 ns
-global route: setup, TNS, hold         -1.64, -276, -0.16  -1.23, -147, +0.02
-memory outputs buffered                none                48
-overflow                               0                   0
-cells, area after global route         68,495 (tree)       71,186, 1,081,225 um2
-=====================================  ==================  ==================
+===================.. list-table::
+   :header-rows: 1
 
-Global route reads about 0.6 ns worse than the extracted wires did in run
-lane-c4-route-e (-1.64 against -1.03 ns). The worst paths at global route
-were not read in this run.
+   * - check
+     - result
+   * - design, structure, placement, grid, antenna, equiv, macros,
+       crossings, parasitics, corners, coverage, routing, bench, lvs, rtl,
+       sdc, exceptions, constrained
+     - pass
+   * - clocks
+     - pass; port skew met, so its pending row was removed
+   * - electrical
+     - memory loads met (row removed); slew fails at two pins,
+       output30395/A 1.025 ns and wire32642/X 1.021 ns
+   * - slack
+     - hold met everywhere; setup -0.720 ns, 122 endpoints, 18.86 ns in all
+   * - size
+     - fails, 54,856 cells against at most 54,000
 
-Detailed route
---------------
+The worst setup paths, grouped by register (from ``sta.tsv``)::
 
-Detailed routing on eight threads ended with no violation after five passes
-(29,042, 3,072, 2,255, 35, 0), and three antenna rounds in the same session
-(18 nets, then 3, then 1) each routed clean again, leaving no net over the
-ratio. The stage took 6,796 s.
+     6  -0.720  u_track/s4_read -> u_farrow/g_part[*].c2_5[*]
+    54  -0.536  u_accum/g_context[*].ref_e_q[*] -> u_accum/g_context[*].ref_e_q[*]
+     3  -0.267  u_track/s4_read -> u_farrow/g_part[*].dx_5[*]
+     3  -0.248  u_rotator/dir9[*] -> u_rotator/y10[*]
+    13  -0.239  u_accum/g_context[*].err_e_q[*] -> u_accum/g_context[*].err_e_q[*]
 
-Extracted at the slow corner (``eco_slow.spef``), the routed database reads
--0.882 ns setup and -0.062 ns hold, against -1.032 and -0.143 ns in run
-lane-c4-route-e. The worst setup endpoint is ``u_accum`` ``ref_e_q[46]`` of
-context 3, the worst hold endpoint a scan data pin in ``u_seq``.
+The path from ``s4_read`` runs through ``fanout32639`` and ``fanout32638``,
+two sg13g2_buf_1 at fanout 8 that cost 0.45 and 0.62 ns. The round's design
+repair had added them for a fanout miss, and the two slew pins sit on one of
+its repeaters. A net that the repair creates has no extracted wire, so the
+round times it as if it had none. The worst accumulator paths start at one
+context's sums and end at another's, for example context 2 ``ref_e_q[6]``
+to context 3 ``ref_e_q[46]``, where the launch branch is derated late and the
+capture branch early below the context gates. Those paths never carry data,
+since a context's sums load only when the S13 decodes select that context.
+Timed with them false, the same database reads -0.289 ns at ``u_accum``
+``ref_unselect`` and TNS -8.91 ns instead of -18.87 ns (OpenROAD on the
+final database with sign-off's slow parasitics, which gives -0.720 ns and
+-18.87 ns without them, as sign-off does).
 
-ECO round, not finished
------------------------
+Second ECO round
+----------------
 
-The slow ECO round (``make lane-eco``) repaired on the extracted wires before
-this record was written::
+Commit f7d63d3 keeps sg13g2_buf_1 and sg13g2_buf_2 out of the round's design
+and setup repairs and declares the paths between the sums of different
+contexts false in function mode, with an assertion in ``tqm_lane_accum``
+behind them (Verification chapter, section Sums of one context). The round
+ran again from the routed database (``make -o lane-route lane-final``)::
 
-    0* | ... | -0.862 | -30.8 | -70.1 | 287 | u_accum/g_context\[3\].ref_e_q\[46\]$_DFF_PN0_/D
-    final | ... | 87 resized | 102 pins swapped | -0.313 | -4.3 | -2.1 | 23 | (same endpoint)
-    [INFO RSZ-0032] Inserted 16 hold buffers.
+    before repair: setup -0.819 ns, hold -0.062 ns
+    final | ... | 87 resized | 91 pins swapped | -0.047 | -0.2 | -0.0 | 1 | u_accum/g_context\[3\].ref_e_q\[46\]$_DFF_PN0_/D
+    [INFO RSZ-0032] Inserted 15 hold buffers.
 
-That is -0.313 ns on the round's own estimate, with hold at +0.032 ns. Its
-detailed route had not ended when the session stopped, so the round wrote no
-database. Fill, GDS, views and sign-off have not run on this run.
+It routed 230 nets and the 559 trunk nets again with one antenna round and
+no violation left (3,441 s on six threads, shared with other runs). The
+fast round found hold at +0.013 ns. Fill, GDS, views, the chain check (16
+chains of 397, PASS) and the picture followed. The trunk check fails with
+551 pieces. The abstract is the same as after the first round, and the
+clock pin's latency in the slow view moved from 3.205 to 3.207 ns.
+
+Whole sign-off (``signoff run signoff/tqm_lane.toml -D pnr=build/pnr -j 6``,
+``build/signoff/lane_full2`` of the run's build, commit 76a8309, about 80
+minutes) ended ``SIGNOFF FAIL``: 24 checks pass, electrical fails only on the
+stale slew row, and size, slack and record are open::
+
+    SIGNOFF FAIL tqm_lane (not signed off): 24 passed; failed: electrical; open: size, slack, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - electrical
+     - every limit met; the pending row for slew had nothing left under it,
+       which fails the check until the row goes (it is removed)
+   * - slack
+     - setup -0.301 ns, 63 of 12,769 endpoints, 5.82 ns in all; hold met
+       at every corner (+0.040 ns slow, +0.071 ns typical, +0.005 ns fast)
+   * - clocks
+     - pass, port skew included
+   * - size
+     - 54,856 cells against at most 54,000 (pending)
+   * - drc
+     - pass, the deck's three items (4,108 s)
+   * - every other check
+     - pass (design, structure, placement, crossings, grid, equiv, antenna,
+       macros, routing, bench, parasitics, corners, coverage, lvs, power,
+       exceptions, constrained, sdc, rtl, ir, gatesim, mutants)
+
+Worst setup paths by register::
+
+    22  -0.301  u_accum/ref_select[*] -> u_accum/g_context[*].ref_e_q[*]
+     3  -0.248  u_rotator/dir9[*] -> u_rotator/y10[*]
+     3  -0.245  u_track/s4_read -> u_farrow/g_part[*].c2_5[*]
+    13  -0.162  u_rotator/r_q[*] -> u_gain/pred_q[*]
+     4  -0.144  u_seq/angle_unselect[*] -> u_seq/g_context[*].nco_q[*]
+
+The round's own figure (-0.047 ns) was 0.25 ns better than sign-off. The
+stage's own extraction of the result reads -0.29 ns, so extraction is not
+the cause. The round repairs on the extracted parasitics, and a net whose
+driver or loads it changes is then timed without a wire (EST-0027, no
+estimate), so every resized path reads short. Estimating those nets from
+placement first (``estimate_parasitics -placement`` before ``read_spef``) was
+tried in a third round, and repair_design stopped at once on EST-0104
+(inconsistent parasitics state). That change was reverted, and the third
+round did not run. Sizing alone also cannot buffer, since rebuffering fails
+without an estimate (RSZ-0075 on u_seq ``tap_select`` and u_accum nets).
+
+What is left for the next run:
+
+* ``u_accum`` ``ref_select`` drives seven loads at 75 fF from one flop
+  (0.58 ns) ahead of the 52-bit sum, on the root branch, while the sums sit
+  below the context gates;
+* placement and its repair see ideal clocks, while the tree's late and
+  early derates cost the routed paths about 0.45 ns; a trial that holds
+  that much back before the tree (``constraints/grade.tcl``), and hold
+  repair after the tree that keeps setup slack (a 0.74 ns delay cell sat on
+  u_seq ``tap_select[2]`` at the head of the worst paths into ``u_loops``),
+  was started and stopped at placement repair to give its cores to this
+  round; it is not committed;
+* the ECO round needs an estimate for the nets it changes.

@@ -581,17 +581,24 @@ routing.
        1,079,974 um2 after the tree
    * - lane-c4-route-f
      - e4f1178 (RTL of commit 234c212, chain rounds at placement, 24
-       balance buffers, memory outputs buffered at global route)
+       balance buffers, memory outputs buffered at global route); second
+       ECO round on f7d63d3 (false paths between context sums, no weak
+       buffers in the round's repairs)
      - tqm_lane
-     - detailed route with three antenna rounds; slow ECO round repaired
-       but not routed
+     - two ECO rounds, fill, GDS, routed views and whole sign-off after
+       each (build/signoff/lane_full, stopped after 46 minutes, and
+       lane_full2); fails setup and size
      - -0.254 placed, -0.64 after the tree, -1.23 at global route, -0.882
-       extracted after routing, -0.313 on the ECO round's estimate
-     - -3.94 placed, -147 at global route, -70.1 extracted
-     - +0.08 after the tree, +0.02 at global route, -0.062 extracted
+       extracted after routing, -0.720 at sign-off after the first round,
+       -0.301 after the second
+     - -3.94 placed, -147 at global route, -70.1 extracted, -18.86 and
+       -5.82 at sign-off
+     - +0.08 after the tree, +0.02 at global route, -0.062 extracted,
+       passes at sign-off (+0.005 ns at fast)
      - 0
-     - 0 router violations
-     - 71,186 cells, 1,081,225 um2 after global route
+     - 0 router violations; 0 at sign-off's deck after the second round
+     - 71,186 cells, 1,081,225 um2 after global route; 54,856 cells at
+       the size check (at most 54,000)
 
 Records: Sizing run record (sizing.rst), Sixth routed partition (lane_c4_route_f.rst), Four-context partition placement
 (lane_c4_place.rst), Partition timing and size, third placement
