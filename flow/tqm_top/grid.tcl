@@ -74,6 +74,48 @@ foreach {x0 x1} $channel_columns column {0 1 2} {
 }
 puts [format "soft placement blockages: %d in the channels, %.0f um2" [llength [$block getBlockages]] $blocked_area]
 
+# Clear the corner at the east end of the memory row. The results memory's
+# pins face north and its logic stood beside it to the east, and the pin placer
+# packed 149 south pins at 0.96 um from its keep-out onwards, so 160 nets met
+# in the 22 x 12 um above the memory's north-east corner. Global route filled
+# Metal3 to Metal5 there, and the detailed router held at 17 shorts in that spot
+# (run top-c4-route-g). A hard blockage takes the rows beside the memory up to
+# twice its keep-out above the pin edge, and the south pins move east of it,
+# in their order and spread out.
+set memory_x1 0.0
+foreach inst [macro_instances] {
+  if {![string match $memory_pattern [[$inst getMaster] getName]]} continue
+  lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+  if {$x1 > $memory_x1} {
+    set memory_x1 $x1
+    set memory_y1 $y1
+  }
+}
+set core_y0 [lindex [box_microns [$block getCoreArea]] 1]
+set corner_x1 [expr {$memory_x1 + $macro_halo + $memory_corner_keepout}]
+set corner_y1 [expr {$memory_y1 + 2 * $macro_halo}]
+odb::dbBlockage_create $block [expr {round($memory_x1 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+  [expr {round($corner_x1 * $dbu)}] [expr {round($corner_y1 * $dbu)}]
+puts [format "memory row corner kept free: %.2f to %.2f um, up to %.2f um" $memory_x1 $corner_x1 $corner_y1]
+
+set south {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  if {$found && $y / double($dbu) < $die_y0 + 1.0} { lappend south [list [expr {$x / double($dbu)}] [$bterm getName]] }
+}
+set x [expr {ceil($corner_x1 / 0.48) * 0.48 - $south_pin_pitch}]
+foreach pin [lsort -real -index 0 $south] {
+  lassign $pin placed name
+  set x [expr {max(round($placed / 0.48) * 0.48, $x + $south_pin_pitch)}]
+  place_pin -pin_name $name -layer [lindex $pin_layers 1] -location [list $x [expr {$die_y0 + 0.36}]] \
+    -pin_size {0.2 0.72} -force_to_die_boundary
+}
+puts [format "south pins: %d from %.2f to %.2f um" [llength $south] [expr {ceil($corner_x1 / 0.48) * 0.48}] $x]
+if {$x > $die_x1 - 10.0} {
+  error "the south pins reach [format %.1f $x] um, past the die's east end"
+}
+
 # supply nets
 foreach {net kind patterns} $supply_pins {
   foreach pattern $patterns {

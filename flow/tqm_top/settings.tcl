@@ -30,6 +30,10 @@ set macro_rules {
   tqm_lane any R0 any
   RM_IHPSG13_1P_* south MX north
 }
+# Rows beside the east end of the memory row are kept free of cells for this
+# width, up to twice the keep-out above the memories' pin edge, and the south
+# pins start east of them (see grid.tcl).
+set memory_corner_keepout 40.0
 
 # pins
 set pin_edges {
@@ -41,6 +45,8 @@ set pin_layers {Metal3 Metal2}
 # Observed and reference pins sit two Metal3 tracks apart.
 set edge_pin_layer Metal3
 set edge_pin_pitch 0.42
+# South pins stand four Metal2 tracks apart, against two from the pin placer.
+set south_pin_pitch 1.92
 
 # Until the chains are stitched, no flop drives the scan outputs.
 set unstitched {scan_out*}
