@@ -45,7 +45,7 @@ TOP_ROUTE := flow/tqm_top/back_end.tcl flow/tqm_top/routing.tcl
 TOP_BACK := $(TOP_SETUP) $(TOP_ROUTE) flow/scripts/post_place.tcl
 
 top-groute: top-diodes
-	$(call openroad_stage,tqm_top,flow/tqm_top/global_route.tcl,$(TOP)/12_diodes.odb,$(TOP)/13_groute.odb,$(TOP_SETUP) $(TOP_ROUTE) flow/tqm_top/clock_procs.tcl)
+	$(call openroad_stage,tqm_top,flow/tqm_top/global_route.tcl,$(TOP)/12_diodes.odb,$(TOP)/13_groute.odb,$(TOP_SETUP) $(TOP_ROUTE) flow/tqm_top/clock_procs.tcl flow/tqm_top/steer_procs.tcl)
 
 # Detailed route with its antenna rounds, all in one session (see detail_route.tcl)
 top-route: top-groute

@@ -109,6 +109,7 @@ proc outside_point {partition iterm} {
 # repair buffers them, and reached them with up to 5.2 ns of slew; a buffer at
 # the partition alone still left 2.8 ns at the ports.
 set output_buffers 0
+set buffered_ports {}
 foreach partition [$block getInsts] {
   if {[[$partition getMaster] getName] ne $partition_master} continue
   foreach iterm [$partition getITerms] {
@@ -141,10 +142,45 @@ foreach partition [$block getInsts] {
       insert_buffer -buffer_cell $partition_output_buffer -net [get_nets [[$port getNet] getName]] \
         -location [list $port_x $port_y] \
         -buffer_name partition_out_$output_buffers -net_name partition_out_net_$output_buffers
+      lappend buffered_ports $port
     }
   }
 }
 puts "partition outputs buffered: $output_buffers"
+
+# Steer the connections from the partition buffers to the port buffers, which
+# the steering stage never saw, and stop them along the way. Lane 2's scan
+# outputs ran 3.3 mm down channel W and along the strip on one buffer, which
+# left 0.85 to 2.12 ns of slew at 19 port buffers, and repair did not take
+# them on. They may fill a channel to its capacity: held to the signals' share,
+# all 32 of lanes 2 and 3 took channel E, which then overflowed at lane 1's
+# reference pins. A connection that stays in one row of channels gets its
+# stops along an L-shape, since the steering itself only stops connections
+# that pass a partition row.
+source flow/tqm_top/steer_procs.tcl
+steering_grid
+set port_nets [lmap port $buffered_ports { [[[driver_of [$port getNet]] getInst] findITerm A] getNet }]
+set steered [steer $port_nets port_steer $steering_spacing 1.0 $steering_buffer]
+set stopped 0
+foreach net $port_nets {
+  set driver [driver_of $net]
+  set from [pin_point $driver]
+  foreach load [$net getITerms] {
+    if {$load eq $driver || ![$load isInputSignal]} continue
+    set to [pin_point $load]
+    if {[lindex [open_cell {*}$from] 1] != [lindex [open_cell {*}$to] 1]} continue
+    set current $net
+    foreach stop [leg_stops $from $to 1 $steering_spacing] {
+      set current [stop_buffer $current $net port_steer {*}$stop]
+      incr stopped
+    }
+    if {$current ne $net} {
+      $load disconnect
+      $load connect $current
+    }
+  }
+}
+puts "port connections steered: $steered, and $stopped stops along the strip"
 
 # Drive each partition's clock pin from a strong buffer just outside it: the
 # pin takes 113 fF, and behind its last steering stop the pin of u_lane2 had
@@ -218,6 +254,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 # the estimate above could not see yet.
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+route_changes
+
+# Repair hold again after those routes, which left a hold miss of 0.04 ns.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin
 route_changes
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
