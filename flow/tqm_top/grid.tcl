@@ -28,7 +28,7 @@ set channel_h1 [expr {([lindex $lower 3] + [lindex $upper 1]) / 2}]
 set levels [list \
   obs0 [partition_pin_level 0 obs_] obs1 $channel_h0 obs2 [partition_pin_level 2 obs_] obs3 $channel_h1 \
   ref0 $channel_h0 ref1 [partition_pin_level 1 ref_] ref2 $channel_h1 ref3 [partition_pin_level 3 ref_]]
-set pitch [expr {2 * $edge_pin_pitch}]
+set pitch [expr {$edge_pin_tracks * $edge_pin_pitch}]
 foreach {group level} $levels {
   set names [lsort -dictionary [lmap bterm [$block getBTerms] {
     expr {[string match ${group}_* [$bterm getName]] ? [$bterm getName] : [continue]}

@@ -42,9 +42,14 @@ set pin_edges {
   south {*}
 }
 set pin_layers {Metal3 Metal2}
-# Observed and reference pins sit two Metal3 tracks apart.
+# Observed and reference pins sit four Metal3 tracks apart. At two, the 29
+# observed pins of lane 0 took 24 um of the edge, and the upright tracks of
+# the west channel overflowed in the rows beside them (7 gcells in run
+# top-c4-route-g, 27 once lane 2's scan outputs were steered down it, none
+# at four).
 set edge_pin_layer Metal3
 set edge_pin_pitch 0.42
+set edge_pin_tracks 4
 # South pins stand four Metal2 tracks apart, against two from the pin placer.
 set south_pin_pitch 1.92
 
