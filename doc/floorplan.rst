@@ -157,12 +157,12 @@ width, and at least the tallest SRAM and its keep-outs.
    * - gap between the lower partitions and the strip
      - 49.14 um planned
    * - south strip
-     - 272.2 um planned
+     - 268.4 um planned (269.0 um once the partitions snap to rows)
    * - cells of the top after synthesis, without buffers
-     - 18,011 (306,661 um² with scan flops), 2,642 flops
+     - 18,093 (308,746 um² with scan flops), 2,655 flops
    * - die
-     - 4,326.72 x 3,069.36 um (13.3 mm²), around partitions of
-       2,089.92 x 1,319.22 um
+     - 4,376.64 x 3,095.82 um (13.5 mm²), around partitions of
+       2,114.88 x 1,334.34 um (views of run lane-c4-route-f)
 
 The settings ask for a channel of 49.8 um and gaps of 48.48 um, the widest
 that keep every channel and gap within 50 um once the partitions snap to the
@@ -177,7 +177,10 @@ face north into the strip.
 
 The observed lanes enter on the west edge and the reference lanes on the east
 edge. APB, ``res_*``, ``irq``, scan, clocks and resets are on the south edge,
-east of the SRAMs.
+east of the SRAMs. The rows beside the east end of the SRAM row are kept free
+of cells for 40 um past the keep-out (``memory_corner_keepout``), from the
+core's edge up to 20 um above the SRAMs' pin edge, and the south pins start
+east of that stretch, four Metal2 tracks (1.92 um) apart.
 
 Signals route on Metal1 to TopMetal1, and TopMetal2 carries power only. The
 top's grid has Metal1 rails under TopMetal1 straps and TopMetal2 straps east
@@ -370,13 +373,25 @@ make target        script                       what it does
 =================  ===========================  ==================================================
 
 The observed and reference pins are lined up at the grid stage, before global
-placement, beside the partition pins they feed. Lanes 0 and 2 take their
+placement, beside the partition pins they feed, four Metal3 tracks (1.68 um)
+apart. Lanes 0 and 2 take their
 observed pins level with their partition's own (about 992 and 2,383 um up the
 west edge), lanes 1 and 3 take their reference pins level with theirs on the
 east edge, and the other groups sit level with the channel that leads to their
 partition (H0 at 297.5 um, H1 at 1,687.8 um). Left to the pin placer, which
 runs before any cell is placed, these pins spread over the whole edge and
-their wires filled V0 and V2 from end to end.
+their wires filled V0 and V2 from end to end. At two tracks apart, the 29
+observed pins of lane 0 took 24 um of the edge, and the upright tracks of W
+overflowed in the rows beside them at global route.
+
+The grid stage also moves the south pins. The pin placer packs them two
+tracks apart from the results memory's keep-out eastwards, and with its logic
+beside the memory, 160 nets met at global route in the 22 x 12 um above the
+memory's north-east corner, where Metal3 to Metal5 were full and the detailed
+router could not clear its last shorts. The stage therefore keeps the rows
+beside that corner free with a hard placement blockage and places the south
+pins east of it, in the order the pin placer gave them, at least 1.92 um
+apart.
 
 The grid stage also lays soft placement blockages over the three vertical
 channels (W, V1 and E) across both partition rows. Only the global placer
@@ -413,8 +428,8 @@ at placement; its buffers now stand at their branch points and are legalized
 into the channels afterwards (2.0 ns).
 
 The tree builder takes each partition's clock pin with the latency of its
-routed view (``max_clock_tree_path``, 3.14 ns at the slow corner for the
-partition of run lane-c4-route-e), and delays the register branches to match
+routed view (``max_clock_tree_path``, 3.21 ns at the slow corner for the
+partition of run lane-c4-route-f), and delays the register branches to match
 it. The stage stops on a view whose latency
 exceeds 4 ns, which marks an unbuilt tree (the placed views give 30.5 to
 37.6 ns). Taken as plain sinks instead, the partitions' pins arrived with the
@@ -498,7 +513,12 @@ stops between two others and left one driving 3.7 mm. Each partition output
 with a load more than 100 um away or a port gets an sg13g2_buf_8 just outside
 the partition, a port so driven gets one more beside it, and each
 partition's clock pin (113 fF) is driven by an sg13g2_buf_16 just outside
-it. A hold miss that repair leaves gets delay cells ahead of its pin. Global route keeps all of Metal3, where the floorplan's setting keeps
+it. The connection between the two buffers of a port is steered like the
+signals of the steering stage, up to the full capacity of a channel, with a
+stop at least every 600 um, also along the strip. Without the stops, the
+scan outputs of ``u_lane2`` ran 3.3 mm down W and along the strip, and 19 port
+buffers saw 0.85 to 2.12 ns of slew at their inputs. Hold is repaired once
+more after the last slew repair and its routes. A hold miss that repair leaves gets delay cells ahead of its pin. Global route keeps all of Metal3, where the floorplan's setting keeps
 90%, because the rows of lane 0's observed pins overflowed there. Ahead of that
 repair, each memory output with a load more than 100 um away gets an
 sg13g2_buf_4 just north of its pin, since the memories allow only 64 fF on an
