@@ -521,6 +521,45 @@ routing.
      - as top-c4-groute-g
      - router 25 violations after pass 12
      - no routed database; no fill, GDS or sign-off
+   * - top-c4-groute-h0
+     - c401481 (views of lane-c4-route-e before its ECO round, build/p5)
+     - tqm_top
+     - global route with the memory row's corner kept free, south pins
+       east of it, edge pins four tracks apart, port connections steered
+     - -0.02
+     - -0.02
+     - +0.02
+     - 0 gcells over at the end (per layer 4 on Metal4)
+     - not run
+     - no slew or load violation, 9 antenna nets, 145 nets above the
+       results memory's corner (160 in top-c4-groute-g)
+   * - top-c4-groute-h
+     - c401481 (views of lane-c4-route-f after its first ECO round,
+       build/p6)
+     - tqm_top
+     - global route as top-c4-groute-h0
+     - -0.16
+     - -0.16
+     - +0.05
+     - 90 after the first route; 7 gcells one track over at lane 0's
+       observed pins at the end
+     - not run
+     - no slew or load violation, 8 antenna nets, 28,916 cells,
+       468,801 um2
+   * - top-c4-route-h
+     - c401481 (views of lane-c4-route-f after its first ECO round,
+       build/p6)
+     - tqm_top
+     - detailed route (0 violations after 11 passes, 62 min on six
+       threads), three antenna rounds, fill, GDS with the partition after
+       its second ECO round
+     - -0.41 (flow's extraction)
+     - -3.05
+     - -0.12
+     - 7 gcells (as top-c4-groute-h)
+     - 0 (router); deck not run
+     - 1 net over the antenna ratio (flow's check); sign-off in
+       build/signoff/top_p6
    * - lane-c4-route-e
      - 75d2392 (RTL with the S2 root enable, rebuffer chains taken out,
        tree of lane-cts-e)
@@ -605,4 +644,5 @@ routed pass of the top (top_c4_route_b.rst), Third routed pass of the top
 (lane_cts_e.rst), Routed top on the views of lane-c4-route-d
 (top_c4_route_d.rst), Fifth routed partition (lane_c4_route_e.rst),
 Partition placement with the S12 energy rework (lane_c4_place_f.rst), Routed
-top on the views of lane-c4-route-e (top_c4_route_g.rst).
+top on the views of lane-c4-route-e (top_c4_route_g.rst), Routed top on the
+views of lane-c4-route-f (top_c4_route_h.rst).

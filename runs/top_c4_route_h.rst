@@ -292,3 +292,49 @@ started at 10:40 UTC::
      - ended
      -
      -
+
+The router left 207 nets over the antenna ratio after its first route, and
+the routing stage's three antenna rounds brought that to 18 and then 1:
+
+==========  ==================================  ============  =========
+round       router violations, pass by pass     elapsed       nets left
+==========  ==================================  ============  =========
+1           9,261, 931, 823, 134, 14, 13, 13,   38 min        18
+            0
+2           872, 57, 34, 0                      10 min        1
+3           1, 0                                7 min         1
+==========  ==================================  ============  =========
+
+The thirteen violations that held round 1 for three passes were Metal2
+shorts where the steered signals turn from W into H1 (x = 45 um,
+y = 1,655 to 1,662 um, between ``steer_net_112`` and the port connections
+``port_steer_net_49`` and ``port_steer_net_63``) and two Metal5 shorts
+above the results memory's corner (x = 1,666 um, y = 133.9 um). The net
+left over the ratio is ``net16807`` into ``hold16033/A``, with 298 on Metal2
+against 200.
+
+The whole routing stage took 126 minutes (10:40 to 12:46 UTC). Fill and the
+routed database took 93 s and the GDS 27 s, with the partition's GDS after
+its second ECO round, whose abstract is the same as that of the views the top
+was built on.
+
+The flow's own extraction of the routed top reads:
+
+=============================  ============================================
+figure                         value
+=============================  ============================================
+setup WNS, TNS                 -0.41 ns, -3.05 ns
+hold                           -0.12 ns
+slew over the limit            4 pins, worst ``u_results/g_lane[2]``
+                               entry register's scan input (0.96 ns),
+                               ``A_DIN[31]`` of the results memory at
+                               0.64 ns against 0.60
+fanout over 8                  4 nets (``place12214`` drives 11)
+=============================  ============================================
+
+``make top-final-chains`` traces 2,655 of 2,655 flops on 8 chains with no
+problem. ``make top-trunks`` fails with 186 failures: 137 trunk pieces off
+Metal4, Metal5 and TopMetal1 longer than 2 um (longest 14.7 um, 828 um in
+all on Metal2 and Metal3 of 21.9 mm of trunk wire) and the trunks of the
+edge registers' gated branches that carry the default rule (513 failures in
+top-c4-route-f).
