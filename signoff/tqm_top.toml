@@ -83,13 +83,6 @@ modes = ["shift", "capture"]
 reason = "in test mode each raw reset pin bypasses its synchronizer, so that scan shift never resets a chain"
 
 [[crossing]]
-scheme = "other"
-from = ["u_lane*/scan_out"]
-to = ["scan_out"]
-modes = ["capture"]
-reason = "each pin is the last flop of a partition chain on clk, behind an AND with test_mode; the partition's views are written in function mode, where that AND holds it low, so they have no arc to it and the pin shows no clock at the top"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb/req"]
 modes = ["func", "capture"]
