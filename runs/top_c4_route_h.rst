@@ -338,3 +338,76 @@ Metal4, Metal5 and TopMetal1 longer than 2 um (longest 14.7 um, 828 um in
 all on Metal2 and Metal3 of 21.9 mm of trunk wire) and the trunks of the
 edge registers' gated branches that carry the default rule (513 failures in
 top-c4-route-f).
+
+Sign-off without the deck
+-------------------------
+
+``signoff run signoff/tqm_top.toml -j 3 -D pnr=build/p6 -D
+lane_views=views_final --only layout,logic,timing,lvs --out
+build/signoff/top_p6`` ran from 12:52 to 13:24 UTC (32 minutes)::
+
+    SIGNOFF FAIL tqm_top (not signed off): 15 passed; failed: crossings,
+    antenna, lvs, slack, clocks, electrical; not applicable: frozen; ...
+
+It passes size, placement, structure, grid, equivalence, parasitics,
+corners, macros, routing, power, RTL, exceptions, constrained and SDC. The
+failures:
+
+=============  ==============================================================
+check          finding
+=============  ==============================================================
+antenna        ``net16807`` into ``hold16033/A``, Metal2 ratio 297.98 against
+               200, the net the routing stage's third round left
+slack          setup -0.798 ns at the slow corner in function mode (69 of
+               5,982 endpoints, -18.02 ns in all), worst
+               ``u_cfg/cfg_addr[1]`` into ``u_lane2/cfg_addr[1]``; hold
+               -0.205 ns at the slow corner (100 endpoints, -6.06 ns) and
+               -0.033 ns at the fast corner (one endpoint), worst the port
+               ``obs2_beam[2]`` into ``u_edge2/obs_beam[2]``, in every mode
+electrical     slew on 24 pins at the slow corner, worst the scan input of
+               ``u_results/g_lane[2]`` entry register ``entry_data[16]``
+               (1.073 ns against 0.8) and the port buffer ``input15742``
+               (1.063 ns); ``A_DIN[31]`` of the results memory 0.713 ns
+               against 0.595; none on the scan-out paths
+clocks         clock slew at the typical corner on one pin,
+               ``u_edge2/ref_beam[1]`` at 172 ps against 150; the other 21
+               items pass
+crossings      the capture-mode entry for ``u_lane*/scan_out`` matched no
+               crossing, since the views carry the arc from ``clk`` to the
+               scan outputs; the entry was removed (commit ec03430), and
+               ``--only crossings`` then passes 10 of 10
+               (``build/signoff/top_p6_crossings``)
+lvs            12 of 13 items pass; inside ``tqm_lane`` nothing shows the
+               macro clean until the partition has its own passing sign-off
+=============  ==============================================================
+
+Since antenna, slew and LVS fail besides timing, the whole run with the
+deck was not started from this pass. Note that another run named
+``top_p6_whole`` (``-j 4``, whole) was found running on this build from
+12:53 UTC; it was not started by this pass and was left alone.
+
+The top was built and timed on the views written after the partition's first
+ECO round (``views_final``, slow latency 3.205 ns), while
+``build/p6/tqm_lane/final.gds`` and the partition database used for flat
+timing are those after its second ECO round (11:20 UTC), whose abstract is
+the same and whose slow view differs by 1.3 ps in latency.
+
+Stage times
+-----------
+
+===========================  ===========================  ===========================
+stage                        top-c4-route-g (build/p5)    top-c4-route-h (build/p6)
+===========================  ===========================  ===========================
+synthesis                    32 s                         37 s
+floorplan to grid            12 s                         13 s
+global placement             273 s                        261 s
+repair, detailed place       52 s                         45 s
+stitch, steer                22 s                         22 s
+clock tree and repair        189 s                        152 s
+diodes                       34 s                         29 s
+global route                 540 s                        663 s
+detailed route               stopped after 5,842 s        3,716 s on six threads
+antenna rounds               not reached                  about 3,800 s (three)
+fill, GDS                    not reached                  93 s, 27 s
+sign-off without the deck    not run                      32 min
+===========================  ===========================  ===========================
