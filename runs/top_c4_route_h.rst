@@ -59,16 +59,16 @@ Results memory's corner
   and the macro grid's top VDD strap on Metal5 ends at 1,663.9 um, 0.18 um
   below the pin edge. Global route left no overflow there but filled it:
 
-  ==============  ======================  ======================
-  layer           usage of capacity,      usage of capacity,
-                  top-c4-route-g          this pass (build/p5)
-  ==============  ======================  ======================
-  Metal3          15 to 17 of 17          13 to 15 of 17
-  Metal4          15 of 15                9 to 13 of 15
-  Metal5          15 to 17 of 17          13 to 16 of 17
-  ==============  ======================  ======================
+  ==========  =========================  =========================
+  layer       top-c4-route-g: tracks      kept fixes (build/p5):
+              used, gcells full           tracks used, gcells full
+  ==========  =========================  =========================
+  Metal3      144 of 153, 4               134 of 153, 1
+  Metal4      95 of 135, 1                77 of 135, 0
+  Metal5      140 of 153, 3               134 of 153, 1
+  ==========  =========================  =========================
 
-  (gcells at x = 1,670 to 1,685 um, y = 129.6 to 144 um.)
+  (the nine gcells at x = 1,670 to 1,692 um, y = 129.6 to 151.2 um.)
 
 West edge at lane 0
   The seven gcells over at global route lie in channel W at lane 0's
@@ -100,9 +100,9 @@ Fixes
 
 The four-track pins with a wider window for the edge registers (200 um
 against 120) were tried first and dropped: every register then stood in the
-window, and W overflowed on 93 gcells. With the port connections held to the signals' share of a channel,
-all 32 scan outputs of lanes 2 and 3 took channel E, which overflowed on 30
-gcells at lane 1's reference pins.
+window, and W overflowed on 93 gcells. With the port connections held to the
+signals' share of a channel, all 32 scan outputs of lanes 2 and 3 took
+channel E, which overflowed on 30 gcells at lane 1's reference pins.
 
 Global route on the views of lane-c4-route-e (build/p5)
 -------------------------------------------------------
@@ -170,7 +170,7 @@ lane-final-views top-groute BUILD=build/p6`` on commit c401481 started at
 10:18 UTC. The global-route estimate again put ``u_lane2``'s clock late
 (7.260 ns against 5.543 ns at the root branch), and the balance raised the
 root branch with four delay cells and brought every gate and partition
-within 0.16 ns of it.
+within 0.16 ns of ``u_lane2``.
 
 .. list-table::
    :header-rows: 1
@@ -299,10 +299,10 @@ the routing stage's three antenna rounds brought that to 18 and then 1:
 ==========  ==================================  ============  =========
 round       router violations, pass by pass     elapsed       nets left
 ==========  ==================================  ============  =========
-1           9,261, 931, 823, 134, 14, 13, 13,   38 min        18
+1           9,261, 931, 823, 134, 14, 13, 13,   42 min        18
             0
 2           872, 57, 34, 0                      10 min        1
-3           1, 0                                7 min         1
+3           1, 0                                8 min         1
 ==========  ==================================  ============  =========
 
 The thirteen violations that held round 1 for three passes were Metal2
@@ -407,7 +407,7 @@ clock tree and repair        189 s                        152 s
 diodes                       34 s                         29 s
 global route                 540 s                        663 s
 detailed route               stopped after 5,842 s        3,716 s on six threads
-antenna rounds               not reached                  about 3,800 s (three)
+antenna rounds               not reached                  about 3,600 s (three)
 fill, GDS                    not reached                  93 s, 27 s
 sign-off without the deck    not run                      32 min
 ===========================  ===========================  ===========================
