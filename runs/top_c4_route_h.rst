@@ -411,3 +411,57 @@ antenna rounds               not reached                  about 3,600 s (three)
 fill, GDS                    not reached                  93 s, 27 s
 sign-off without the deck    not run                      32 min
 ===========================  ===========================  ===========================
+
+Flat timing
+-----------
+
+``python3 scripts/flat_timing.py --lane
+/var/cache/tiber-tqm/pass6/pnr/tqm_lane/final.odb --top
+build/p6/tqm_top/final.odb --views build/p6/tqm_lane/views_eco --out
+build/flat_timing_p6 --threads 1`` took 43 minutes (log
+``build/flat_timing_p6.log``) and fails::
+
+    flat_timing: FAIL boundary setup -0.712 ns, boundary hold -0.219 ns;
+      flat WNS -0.712 ns, hold -0.219 ns over 6 sessions
+
+======================  =========  =========  ==========================================
+session                 setup WNS  hold WNS   worst path
+======================  =========  =========  ==========================================
+flat, func, slow        -0.712     -0.219     setup: ``u_core_reset/held`` into the reset
+                                              of ``u_lane2/u_track`` obs registers
+                                              (recovery), then ``u_cfg/cfg_addr[1]`` into
+                                              ``u_lane2/u_config/access_addr[1]``
+                                              (-0.662); hold: ``u_lane1/u_sender/
+                                              rsp_data[2]`` into ``u_results/g_lane[1]``
+flat, func, fast        +3.086     -0.046
+flat, shift and         +1.149     -0.219     as func at slow
+capture, slow
+views, func, slow       -0.414     -0.192
+======================  =========  =========  ==========================================
+
+Mean clock arrival at the registers at the slow corner is 7.151 ns in the
+top and 7.369, 7.165, 7.144 and 7.171 ns in ``u_lane0`` to ``u_lane3``, so
+the tree that global route balanced leaves the partitions within 0.22 ns of
+the top's registers once routed. The boundary paths into ``u_lane2`` read
+0.3 ns worse flat than against the views.
+
+Open
+----
+
+* Setup (-0.798 ns at sign-off, -0.712 ns flat), hold at the slow corner on
+  port inputs and partition outputs (-0.205 and -0.219 ns), slew on 24 pins,
+  one net over the antenna ratio and one clock pin over the clock slew limit
+  have no repair on the routed top yet. The flow's estimate at global route
+  read -0.16 ns and +0.05 ns.
+* The seven gcells at lane 0's observed pins came back on the new views, so
+  W at that row stays at about its capacity. The router cleared them, but the
+  junction where the steered scan outputs of ``u_lane2`` turn from W into H1
+  held the first antenna round for three passes.
+* LVS needs the partition's own passing sign-off, and the DRC deck has not
+  been run on this top.
+* Why repair at global route did not take the slew of the 19 port
+  connections of top-c4-route-g on was not traced; the steering made it
+  moot.
+* The pending row ``top_scan_views`` was removed: build/signoff/top_p6
+  finds no scan-out pin over the slew limit, and crossings passes without the
+  scan-out entry (build/signoff/top_p6_crossings).
