@@ -553,13 +553,14 @@ routing.
      - detailed route (0 violations after 11 passes, 62 min on six
        threads), three antenna rounds, fill, GDS with the partition after
        its second ECO round
-     - -0.41 (flow's extraction)
-     - -3.05
-     - -0.12
+     - -0.798 at sign-off (-0.41 on the flow's extraction), -0.712 flat
+     - -18.0 at sign-off
+     - -0.205 at slow and -0.033 at fast (sign-off), -0.219 flat
      - 7 gcells (as top-c4-groute-h)
      - 0 (router); deck not run
-     - 1 net over the antenna ratio (flow's check); sign-off in
-       build/signoff/top_p6
+     - sign-off without the deck (build/signoff/top_p6): 15 checks pass;
+       antenna 1 net, slew 24 pins, clock slew 1 pin, LVS inside the
+       partition; flat timing in build/flat_timing_p6
    * - lane-c4-route-e
      - 75d2392 (RTL with the S2 root enable, rebuffer chains taken out,
        tree of lane-cts-e)
