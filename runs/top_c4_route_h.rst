@@ -59,16 +59,16 @@ Results memory's corner
   and the macro grid's top VDD strap on Metal5 ends at 1,663.9 um, 0.18 um
   below the pin edge. Global route left no overflow there but filled it:
 
-  ==============  ======================  ======================
-  layer           usage of capacity,      usage of capacity,
-                  top-c4-route-g          this pass (build/p5)
-  ==============  ======================  ======================
-  Metal3          15 to 17 of 17          13 to 15 of 17
-  Metal4          15 of 15                9 to 13 of 15
-  Metal5          15 to 17 of 17          13 to 16 of 17
-  ==============  ======================  ======================
+  ==========  =========================  =========================
+  layer       top-c4-route-g: tracks      kept fixes (build/p5):
+              used, gcells full           tracks used, gcells full
+  ==========  =========================  =========================
+  Metal3      144 of 153, 4               134 of 153, 1
+  Metal4      95 of 135, 1                77 of 135, 0
+  Metal5      140 of 153, 3               134 of 153, 1
+  ==========  =========================  =========================
 
-  (gcells at x = 1,670 to 1,685 um, y = 129.6 to 144 um.)
+  (the nine gcells at x = 1,670 to 1,692 um, y = 129.6 to 151.2 um.)
 
 West edge at lane 0
   The seven gcells over at global route lie in channel W at lane 0's
@@ -100,9 +100,9 @@ Fixes
 
 The four-track pins with a wider window for the edge registers (200 um
 against 120) were tried first and dropped: every register then stood in the
-window, and W overflowed on 93 gcells. With the port connections held to the signals' share of a channel,
-all 32 scan outputs of lanes 2 and 3 took channel E, which overflowed on 30
-gcells at lane 1's reference pins.
+window, and W overflowed on 93 gcells. With the port connections held to the
+signals' share of a channel, all 32 scan outputs of lanes 2 and 3 took
+channel E, which overflowed on 30 gcells at lane 1's reference pins.
 
 Global route on the views of lane-c4-route-e (build/p5)
 -------------------------------------------------------
@@ -170,7 +170,7 @@ lane-final-views top-groute BUILD=build/p6`` on commit c401481 started at
 10:18 UTC. The global-route estimate again put ``u_lane2``'s clock late
 (7.260 ns against 5.543 ns at the root branch), and the balance raised the
 root branch with four delay cells and brought every gate and partition
-within 0.16 ns of it.
+within 0.16 ns of ``u_lane2``.
 
 .. list-table::
    :header-rows: 1
@@ -299,10 +299,10 @@ the routing stage's three antenna rounds brought that to 18 and then 1:
 ==========  ==================================  ============  =========
 round       router violations, pass by pass     elapsed       nets left
 ==========  ==================================  ============  =========
-1           9,261, 931, 823, 134, 14, 13, 13,   38 min        18
+1           9,261, 931, 823, 134, 14, 13, 13,   42 min        18
             0
 2           872, 57, 34, 0                      10 min        1
-3           1, 0                                7 min         1
+3           1, 0                                8 min         1
 ==========  ==================================  ============  =========
 
 The thirteen violations that held round 1 for three passes were Metal2
@@ -338,3 +338,130 @@ Metal4, Metal5 and TopMetal1 longer than 2 um (longest 14.7 um, 828 um in
 all on Metal2 and Metal3 of 21.9 mm of trunk wire) and the trunks of the
 edge registers' gated branches that carry the default rule (513 failures in
 top-c4-route-f).
+
+Sign-off without the deck
+-------------------------
+
+``signoff run signoff/tqm_top.toml -j 3 -D pnr=build/p6 -D
+lane_views=views_final --only layout,logic,timing,lvs --out
+build/signoff/top_p6`` ran from 12:52 to 13:24 UTC (32 minutes)::
+
+    SIGNOFF FAIL tqm_top (not signed off): 15 passed; failed: crossings,
+    antenna, lvs, slack, clocks, electrical; not applicable: frozen; ...
+
+It passes size, placement, structure, grid, equivalence, parasitics,
+corners, macros, routing, power, RTL, exceptions, constrained and SDC. The
+failures:
+
+=============  ==============================================================
+check          finding
+=============  ==============================================================
+antenna        ``net16807`` into ``hold16033/A``, Metal2 ratio 297.98 against
+               200, the net the routing stage's third round left
+slack          setup -0.798 ns at the slow corner in function mode (69 of
+               5,982 endpoints, -18.02 ns in all), worst
+               ``u_cfg/cfg_addr[1]`` into ``u_lane2/cfg_addr[1]``; hold
+               -0.205 ns at the slow corner (100 endpoints, -6.06 ns) and
+               -0.033 ns at the fast corner (one endpoint), worst the port
+               ``obs2_beam[2]`` into ``u_edge2/obs_beam[2]``, in every mode
+electrical     slew on 24 pins at the slow corner, worst the scan input of
+               ``u_results/g_lane[2]`` entry register ``entry_data[16]``
+               (1.073 ns against 0.8) and the port buffer ``input15742``
+               (1.063 ns); ``A_DIN[31]`` of the results memory 0.713 ns
+               against 0.595; none on the scan-out paths
+clocks         clock slew at the typical corner on one pin,
+               ``u_edge2/ref_beam[1]`` at 172 ps against 150; the other 21
+               items pass
+crossings      the capture-mode entry for ``u_lane*/scan_out`` matched no
+               crossing, since the views carry the arc from ``clk`` to the
+               scan outputs; the entry was removed (commit ec03430), and
+               ``--only crossings`` then passes 10 of 10
+               (``build/signoff/top_p6_crossings``)
+lvs            12 of 13 items pass; inside ``tqm_lane`` nothing shows the
+               macro clean until the partition has its own passing sign-off
+=============  ==============================================================
+
+Since antenna, slew and LVS fail besides timing, the whole run with the
+deck was not started from this pass. Note that another run named
+``top_p6_whole`` (``-j 4``, whole) was found running on this build from
+12:53 UTC; it was not started by this pass and was left alone.
+
+The top was built and timed on the views written after the partition's first
+ECO round (``views_final``, slow latency 3.205 ns), while
+``build/p6/tqm_lane/final.gds`` and the partition database used for flat
+timing are those after its second ECO round (11:20 UTC), whose abstract is
+the same and whose slow view differs by 1.3 ps in latency.
+
+Stage times
+-----------
+
+===========================  ===========================  ===========================
+stage                        top-c4-route-g (build/p5)    top-c4-route-h (build/p6)
+===========================  ===========================  ===========================
+synthesis                    32 s                         37 s
+floorplan to grid            12 s                         13 s
+global placement             273 s                        261 s
+repair, detailed place       52 s                         45 s
+stitch, steer                22 s                         22 s
+clock tree and repair        189 s                        152 s
+diodes                       34 s                         29 s
+global route                 540 s                        663 s
+detailed route               stopped after 5,842 s        3,716 s on six threads
+antenna rounds               not reached                  about 3,600 s (three)
+fill, GDS                    not reached                  93 s, 27 s
+sign-off without the deck    not run                      32 min
+===========================  ===========================  ===========================
+
+Flat timing
+-----------
+
+``python3 scripts/flat_timing.py --lane
+/var/cache/tiber-tqm/pass6/pnr/tqm_lane/final.odb --top
+build/p6/tqm_top/final.odb --views build/p6/tqm_lane/views_eco --out
+build/flat_timing_p6 --threads 1`` took 43 minutes (log
+``build/flat_timing_p6.log``) and fails::
+
+    flat_timing: FAIL boundary setup -0.712 ns, boundary hold -0.219 ns;
+      flat WNS -0.712 ns, hold -0.219 ns over 6 sessions
+
+======================  =========  =========  ==========================================
+session                 setup WNS  hold WNS   worst path
+======================  =========  =========  ==========================================
+flat, func, slow        -0.712     -0.219     setup: ``u_core_reset/held`` into the reset
+                                              of ``u_lane2/u_track`` obs registers
+                                              (recovery), then ``u_cfg/cfg_addr[1]`` into
+                                              ``u_lane2/u_config/access_addr[1]``
+                                              (-0.662); hold: ``u_lane1/u_sender/
+                                              rsp_data[2]`` into ``u_results/g_lane[1]``
+flat, func, fast        +3.086     -0.046
+flat, shift and         +1.149     -0.219     as func at slow
+capture, slow
+views, func, slow       -0.414     -0.192
+======================  =========  =========  ==========================================
+
+Mean clock arrival at the registers at the slow corner is 7.151 ns in the
+top and 7.369, 7.165, 7.144 and 7.171 ns in ``u_lane0`` to ``u_lane3``, so
+the tree that global route balanced leaves the partitions within 0.22 ns of
+the top's registers once routed. The boundary paths into ``u_lane2`` read
+0.3 ns worse flat than against the views.
+
+Open
+----
+
+* Setup (-0.798 ns at sign-off, -0.712 ns flat), hold at the slow corner on
+  port inputs and partition outputs (-0.205 and -0.219 ns), slew on 24 pins,
+  one net over the antenna ratio and one clock pin over the clock slew limit
+  have no repair on the routed top yet. The flow's estimate at global route
+  read -0.16 ns and +0.05 ns.
+* The seven gcells at lane 0's observed pins came back on the new views, so
+  W at that row stays at about its capacity. The router cleared them, but the
+  junction where the steered scan outputs of ``u_lane2`` turn from W into H1
+  held the first antenna round for three passes.
+* LVS needs the partition's own passing sign-off, and the DRC deck has not
+  been run on this top.
+* Why repair at global route did not take the slew of the 19 port
+  connections of top-c4-route-g on was not traced; the steering made it
+  moot.
+* The pending row ``top_scan_views`` was removed: build/signoff/top_p6
+  finds no scan-out pin over the slew limit, and crossings passes without the
+  scan-out entry (build/signoff/top_p6_crossings).
