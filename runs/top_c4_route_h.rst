@@ -458,10 +458,33 @@ Open
   junction where the steered scan outputs of ``u_lane2`` turn from W into H1
   held the first antenna round for three passes.
 * LVS needs the partition's own passing sign-off, and the DRC deck has not
-  been run on this top.
+  finished on this top (see below).
 * Why repair at global route did not take the slew of the 19 port
   connections of top-c4-route-g on was not traced; the steering made it
   moot.
 * The pending row ``top_scan_views`` was removed: build/signoff/top_p6
   finds no scan-out pin over the slew limit, and crossings passes without the
   scan-out entry (build/signoff/top_p6_crossings).
+
+Whole run, stopped
+------------------
+
+A whole sign-off run with the deck (``signoff run signoff/tqm_top.toml -j 4
+-D pnr=build/p6 -D lane_views=views_eco``, ``build/signoff/top_p6_whole``,
+started at 12:53 UTC on the views of the partition's second ECO round, with
+the scan-out crossing still in the configuration) was stopped at the end of
+the session while DRC, LVS, IR drop, rtl and mutants were still running. Of
+the checks that ended, it read the same misses as ``top_p6`` (antenna,
+slew, setup, hold, clock slew, and crossings, whose stale entry was removed
+since), and one more: gate-level simulation failed all 24 runs. On the
+synthesized top, from the random starts (seeds 2 and 3), the partitions are
+simulated from their RTL, and the latency assertion in ``tqm_lane_track``
+stops each run before the first reset::
+
+    fail synth/test=workload: fails from seed2, seed3: %Error: tqm_lane_track.sv:144:
+      Assertion failed in tqm_tb.dut.u_u_lane0.u_track: S13 does not hold the sample
+      registered 13 cycles earlier
+
+The partition's own gate-level simulation passes, since its netlists carry
+no assertion. The RTL assertions need to wait for the first reset.
+
