@@ -155,10 +155,34 @@ What is left for the next run:
   (0.58 ns) ahead of the 52-bit sum, on the root branch, while the sums sit
   below the context gates;
 * placement and its repair see ideal clocks, while the tree's late and
-  early derates cost the routed paths about 0.45 ns; a trial that holds
-  that much back before the tree (``constraints/grade.tcl``), and hold
-  repair after the tree that keeps setup slack (a 0.74 ns delay cell sat on
-  u_seq ``tap_select[2]`` at the head of the worst paths into ``u_loops``),
-  was started and stopped at placement repair to give its cores to this
-  round; it is not committed;
+  early derates cost the routed paths about 0.45 ns, and hold repair after
+  the tree may spend setup slack (``-allow_setup_violations``): a 0.74 ns
+  delay cell sat on u_seq ``tap_select[2]`` at the head of the worst paths
+  into ``u_loops`` in the routed database;
 * the ECO round needs an estimate for the nets it changes.
+
+Trial for the next run
+----------------------
+
+A trial in a scratch build, not committed, ran the flow from synthesis to
+global route on commit 200ee18 (the false paths between context sums
+included) with two changes: a setup uncertainty of 0.70 ns instead of 0.25
+ns on ``clk`` until the tree is built (a condition on ``::clock_tree_built``
+in ``constraints/grade.tcl``), and hold repair after the tree without
+``-allow_setup_violations`` (``flow/scripts/clock_tree.tcl``). A lower
+``ABC_CLOCK_PERIOD_IN_PS`` (6,980) was tried first and mapped the same
+netlist (58,733 cells), so it was dropped.
+
+=====================================  ==================  ==================
+figure                                 lane-c4-route-f     trial
+=====================================  ==================  ==================
+placed WNS at the uncertainty in use   -0.254 ns (0.25)    -0.811 ns (0.70)
+after the tree: setup, hold            -0.64, +0.08 ns     -0.28, +0.07 ns
+global route: setup, TNS, hold         -1.23, -147, +0.02  -0.71, -64, +0.13
+overflow                               0                   0
+cells, area after global route         71,186, 1,081,225   74,000, 1,113,245
+=====================================  ==================  ==================
+
+The trial's figures mix both changes with the false paths, which the
+route-f figures do not have, so only a routed run can tell what each gives.
+
