@@ -473,8 +473,9 @@ A whole sign-off run with the deck (``signoff run signoff/tqm_top.toml -j 4
 -D pnr=build/p6 -D lane_views=views_eco``, ``build/signoff/top_p6_whole``,
 started at 12:53 UTC on the views of the partition's second ECO round, with
 the scan-out crossing still in the configuration) was stopped at the end of
-the session while DRC, LVS, IR drop, rtl and mutants were still running. Of
-the checks that ended, it read the same misses as ``top_p6`` (antenna,
+the session while DRC, LVS, rtl and mutants were still running. IR drop,
+power, coverage and sdc passed. Of the other checks that ended, it read the
+same misses as ``top_p6`` (antenna,
 slew, setup, hold, clock slew, and crossings, whose stale entry was removed
 since), and one more: gate-level simulation failed all 24 runs. On the
 synthesized top, from the random starts (seeds 2 and 3), the partitions are
