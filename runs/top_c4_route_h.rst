@@ -416,10 +416,11 @@ Flat timing
 -----------
 
 ``python3 scripts/flat_timing.py --lane
-/var/cache/tiber-tqm/pass6/pnr/tqm_lane/final.odb --top
+LANE_BUILD/tqm_lane/final.odb --top
 build/p6/tqm_top/final.odb --views build/p6/tqm_lane/views_eco --out
 build/flat_timing_p6 --threads 1`` took 43 minutes (log
-``build/flat_timing_p6.log``) and fails::
+``build/flat_timing_p6.log``; ``LANE_BUILD`` is the build of run
+lane-c4-route-f after its second ECO round) and fails::
 
     flat_timing: FAIL boundary setup -0.712 ns, boundary hold -0.219 ns;
       flat WNS -0.712 ns, hold -0.219 ns over 6 sessions
