@@ -493,6 +493,21 @@ with ``a sum decode selects a context other than the one at S13``. To repeat
 that, apply the patch to a copy of the repository and run the partition's
 bench there.
 
+Both benches hold the design's assertions off (``$assertoff``) from time
+zero until their first reset is released, and turn them on then. The top's
+bench starts its reset pins high so that the synchronizers see an edge, and
+for the first 100 ns a run from a random start clocks arbitrary state, which
+no assertion can judge. Before this change, gate-level simulation of the top
+failed in every run from a random start (seeds 2 and 3), since it simulates
+the partitions from their RTL and the latency assertion in
+``tqm_lane_track`` fired at the first clock edge. With it, sign-off's
+gate-level simulation of run top-c4-route-h passes all 24 runs
+(``signoff run signoff/tqm_top.toml --only gatesim``). The same build of
+the top's RTL bench as that check makes, run from random starts with
+``test=apb``, fails on seeds 1 to 3 without the change and passes with it,
+and the patched decode of ``tests/cases/assertions`` still stops every run
+of the partition's bench.
+
 Coverage
 ~~~~~~~~
 

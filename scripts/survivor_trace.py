@@ -161,8 +161,7 @@ def build(name, design, folder, patch, support, timeout):
             say(f"{name}: {handle.readline().strip()}")
     sources = scratch_sources(design, folder, patch)
     bench = [need(os.path.join(ROOT, path)) for path in design["bench"]["files"]]
-    # Build without assertions, as sign-off builds its mutants. The RTL's own
-    # assertions judge the state before the first reset from an all-ones start.
+    # Build without assertions, as sign-off builds its mutants.
     command = ["verilator", "--binary", "--timing", "--no-assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--x-initial", "unique", "--x-assign", "unique", "-DFUNCTIONAL", "--timescale", "1ns/1ps",
                "--top-module", design["bench"]["top"], "--Mdir", os.path.join(folder, "obj"), "-o", "bench",

@@ -329,11 +329,15 @@ module tqm_lane_tb;
     idle_cycles = 0;
     $display("run busy, clk period %0.3f ns", period_ns);
 
-    // reset, with an edge on the pin so that every flop sees it
+    // reset, with an edge on the pin so that every flop sees it; the design's
+    // assertions judge a state that a reset has set up, so they stay off
+    // until the release (before it, a random start holds arbitrary state)
+    $assertoff(0, dut);
     #(50.0);
     rst_n = 1'b0;
     #(200.0);
     rst_n = 1'b1;
+    $asserton(0, dut);
     repeat (4) @(posedge clk);
     last_activity = cycle;
     judging = 1'b1;

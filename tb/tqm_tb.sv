@@ -818,6 +818,10 @@ module tqm_tb;
     // Power-on reset of both domains. The pins start high so that the
     // synchronizers rise first: a reset pin low from time zero gives no edge,
     // and the flops behind the synchronizers would never be reset.
+    // The design's assertions judge a state that a reset has set up, so they
+    // stay off until this first reset is released: from a random start, as in
+    // gate-level simulation, the cycles before it hold arbitrary state.
+    $assertoff(0, dut);
     #(100.0);
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -828,6 +832,7 @@ module tqm_tb;
     rst_n = 1'b1;
     core_reset_pin = 1'b0;
     rst_release_cycle = cycle;
+    $asserton(0, dut);
 
     // the resets runs cover an access right after the release; the others start later
     #(200.0);
