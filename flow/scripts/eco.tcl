@@ -8,7 +8,21 @@ free_test_controls
 set block [ord::get_db_block]
 
 # Time the routed wires as the extraction stage gave them at this corner.
-read_spef $::env(ECO_SPEF)
+# A setup round estimates every wire from placement instead. With extracted
+# wires, each net that the repair changed was then timed with no wire at all
+# (EST-0027) and no net could be rebuffered (RSZ-0075), so the second round of
+# run lane-c4-route-f read -0.047 ns on its own figures and -0.301 ns at
+# sign-off. On that round's database the placement estimate read -0.165 ns at
+# ref_e_q against -0.301 ns extracted, and -0.526 ns in u_farrow against
+# -0.245 ns, so the setup margin below covers the optimistic side.
+set repairs $::env(ECO_REPAIR)
+if {"setup" in $repairs} {
+  estimate_parasitics -placement
+  set setup_margin 0.15
+} else {
+  read_spef $::env(ECO_SPEF)
+  set setup_margin 0.03
+}
 report_tns
 report_wns
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
@@ -16,7 +30,6 @@ set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
 puts [format "before repair: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
 
 # Leave a database that meets the corner as it is.
-set repairs $::env(ECO_REPAIR)
 if {($setup_slack >= 0 || "setup" ni $repairs) && ($hold_slack >= 0 || "hold" ni $repairs)} {
   puts "nothing to repair at $::SIGNOFF_CORNER"
   save_stage $::env(OUTPUT)
@@ -85,14 +98,13 @@ global_route -start_incremental
 report_area "before repair"
 # Extracted slack came within 15 ps of sign-off's in run lane-c4-route-c, so a
 # small margin covers the wires that the router changes again.
-set setup_margin 0.03
 set hold_margin 0.03
-# Keep the weakest buffers out of the design and setup repairs. A net that the
-# repair creates has no extracted wire and is timed as if it had none, and in
-# run lane-c4-route-f two sg13g2_buf_1 splitting the fanout of u_track
-# s4_read cost 1.07 ns at sign-off (-0.720 ns into u_farrow), while a repeater
-# left a 1.02 ns transition.
-set weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
+# Keep the weakest buffers and the delay cells out of the design and setup
+# repairs. In run lane-c4-route-f two sg13g2_buf_1 splitting the fanout of
+# u_track s4_read cost 1.07 ns at sign-off (-0.720 ns into u_farrow), and
+# with those barred the second round split it with an sg13g2_dlygate4sd2_1
+# (0.75 ns, -0.245 ns at sign-off).
+set weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 if {"setup" in $repairs} {
   set_dont_use $weak_buffers
   repair_design -slew_margin 5 -cap_margin 5
