@@ -106,6 +106,9 @@ set hold_margin 0.03
 # (0.75 ns, -0.245 ns at sign-off).
 set weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 if {"setup" in $repairs} {
+  # Estimate again, since removing the fillers left the estimate stale
+  # (EST-0104 at repair_design).
+  estimate_parasitics -placement
   set_dont_use $weak_buffers
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
