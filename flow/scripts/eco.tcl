@@ -38,8 +38,18 @@ if {($setup_slack >= 0 || "setup" ni $repairs) && ($hold_slack >= 0 || "hold" ni
 
 # Remember each cell's master and place, to find what the repair touched.
 set before [dict create]
+set buffer_nets [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  set master [[$inst getMaster] getName]
+  dict set before [$inst getName] [list $master [$inst getLocation]]
+  if {[regexp {_(buf|inv)_[0-9]+$|dlygate} $master]} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets [$net getName] }
+    }
+    dict set buffer_nets [$inst getName] $nets
+  }
 }
 
 # Keep the clock network out of the repair. The incremental global route leaves
@@ -155,6 +165,19 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+
+# Route again the nets of removed buffers too: the net that remains takes
+# over the other's loads, which are unchanged cells.
+set removed 0
+dict for {name nets} $buffer_nets {
+  if {[$block findInst $name] ne "NULL"} continue
+  incr removed
+  foreach net_name $nets {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} { dict set touched $net_name $net }
+  }
+}
+puts "$removed buffers removed"
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
