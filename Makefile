@@ -138,22 +138,24 @@ lane-groute: lane-cts
 lane-route: lane-groute
 	$(call openroad_stage,tqm_lane,flow/scripts/detail_route.tcl,$(LANE)/11_groute.odb,$(LANE)/12_routed.odb,$(LANE_BACK))
 
-# $(call eco_stage,CORNER,ROLE,REPAIR,INPUT,SPEF,OUTPUT)
+# $(call eco_stage,CORNER,ROLE,REPAIR,INPUT,SPEF,OUTPUT,WIRES)
 define eco_stage
 	@SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(2) LEVEL=tqm_lane BUILD=$(LANE) INPUT=$(4) OUTPUT=$(5) \
 	  $(STAGE) $(5) $(LANE)/logs/$(notdir $(5)).log flow/scripts/extract.tcl $(4) $(LANE_BACK) \
 	  -- $(OPENROAD) flow/scripts/extract.tcl
-	@SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(2) ECO_REPAIR="$(3)" ECO_SPEF=$(5) LEVEL=tqm_lane BUILD=$(LANE) \
+	@SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(2) ECO_REPAIR="$(3)" ECO_WIRES=$(7) ECO_SPEF=$(5) LEVEL=tqm_lane BUILD=$(LANE) \
 	  INPUT=$(4) OUTPUT=$(6) $(STAGE) $(6) $(LANE)/logs/$(notdir $(6)).log flow/scripts/eco.tcl $(4) $(5) \
 	  $(LANE_BACK) -- $(OPENROAD) flow/scripts/eco.tcl
 endef
 
 # Repair the last misses on the routed database: setup and hold at the slow
-# corner, then hold at the fast one. A stage that finds nothing to repair saves
-# its input as it is.
+# corner, first on estimated wires, which lets the repair buffer, then by
+# sizing on the extracted wires of that result, and last hold at the fast
+# corner. A stage that finds nothing to repair saves its input as it is.
 lane-eco: lane-route
-	$(call eco_stage,slow_1p08V_125C,slow,setup hold,$(LANE)/12_routed.odb,$(LANE)/eco_slow.spef,$(LANE)/13_eco_slow.odb)
-	$(call eco_stage,fast_1p32V_m40C,fast,hold,$(LANE)/13_eco_slow.odb,$(LANE)/eco_fast.spef,$(LANE)/14_eco_fast.odb)
+	$(call eco_stage,slow_1p08V_125C,slow,setup hold,$(LANE)/12_routed.odb,$(LANE)/eco_slow.spef,$(LANE)/13_eco_slow.odb,estimated)
+	$(call eco_stage,slow_1p08V_125C,slow,setup hold,$(LANE)/13_eco_slow.odb,$(LANE)/eco_sized.spef,$(LANE)/13_eco_sized.odb,extracted)
+	$(call eco_stage,fast_1p32V_m40C,fast,hold,$(LANE)/13_eco_sized.odb,$(LANE)/eco_fast.spef,$(LANE)/14_eco_fast.odb,extracted)
 
 lane-fill: lane-eco
 	$(call openroad_stage,tqm_lane,flow/scripts/final.tcl,$(LANE)/14_eco_fast.odb,$(LANE)/final.odb,$(LANE_BACK))

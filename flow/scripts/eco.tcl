@@ -16,9 +16,19 @@ set block [ord::get_db_block]
 # ref_e_q against -0.301 ns extracted, and -0.526 ns in u_farrow against
 # -0.245 ns, so the setup margin below covers the optimistic side.
 set repairs $::env(ECO_REPAIR)
-if {"setup" in $repairs} {
+set wires estimated
+if {[info exists ::env(ECO_WIRES)]} { set wires $::env(ECO_WIRES) }
+if {"setup" in $repairs && $wires eq "estimated"} {
   estimate_parasitics -placement
   set setup_margin 0.15
+} elseif {"setup" in $repairs} {
+  # A sizing round on extracted wires follows the estimated one, since the
+  # placement estimate was optimistic in u_accum: after the estimated round
+  # of run lane-c4-route-f its ref_e_q sums read -0.54 ns extracted. The
+  # margin stands for the wires of resized cells' nets, which this round
+  # times as if they had none (0.25 ns at sign-off after the second round).
+  read_spef $::env(ECO_SPEF)
+  set setup_margin 0.25
 } else {
   read_spef $::env(ECO_SPEF)
   set setup_margin 0.03
@@ -118,7 +128,9 @@ set weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4
 if {"setup" in $repairs} {
   # Estimate again, since removing the fillers left the estimate stale
   # (EST-0104 at repair_design).
-  estimate_parasitics -placement
+  if {$wires eq "estimated"} {
+    estimate_parasitics -placement
+  }
   set_dont_use $weak_buffers
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
