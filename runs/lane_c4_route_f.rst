@@ -161,6 +161,80 @@ What is left for the next run:
   into ``u_loops`` in the routed database;
 * the ECO round needs an estimate for the nets it changes.
 
+Third ECO round
+---------------
+
+The third round (commits 6af206c to 3b12436 on the same routed database,
+``make -o lane-route lane-final``, six routing threads) changes how the
+repair sees the wires and splits the slow corner in two:
+
+* an estimated round repairs setup and hold on placement estimates of every
+  wire, so that a net it changes keeps a wire and can be buffered, with a
+  setup margin of 0.15 ns;
+* a sizing round follows on the extracted wires of that result, with a
+  0.25 ns margin for the wires of resized cells' nets;
+* delay cells are kept out of design and setup repair as the weakest
+  buffers are, and the nets of a buffer that the repair removes are routed
+  again.
+
+On the second round's database the placement estimate read the groups of
+endpoints within 0.15 ns of the extracted wires in most modules, but 0.14
+ns optimistic at ``ref_e_q`` and 0.28 ns pessimistic in ``u_farrow``. Read
+back on the extracted wires after the estimated round (the flow's own
+extraction, scratch, not a stage), the other modules had improved and the
+accumulator had not::
+
+    group          second round (sign-off)   estimated round (extracted)
+    ref_e_q        -0.301                    -0.541
+    err_e_q        -0.063                    -0.437
+    werr_q         +0.002                    -0.523
+    u_rotator      -0.248                    -0.120
+    u_farrow       -0.245                    +0.139
+    u_gain         -0.162                    -0.008
+    u_seq          -0.144                    -0.141
+    u_loops        -0.087                    +0.090
+
+The sizing round was added for that. Its log and the first round's::
+
+    estimated:  final | 1 removed | 241 resized | 57 inserted | 178 pins | -0.157 (estimate) | u_rotator r_q[19]
+                [INFO RSZ-0032] Inserted 7 hold buffers.   642 nets to route again
+    sizing:     before repair: setup -0.541 ns, hold -0.007 ns
+                final | 154 resized | 235 pins | -0.082 (own figure) | u_accum ref_e_q[46]
+                [INFO RSZ-0032] Inserted 9 hold buffers.   382 nets to route again
+
+Each slow round took about 54 minutes, most of it routing the 559 trunk nets
+again. The fast round found hold at +0.023 ns and saved its input. The
+stamp of the estimated round was written by hand after the sizing round was
+added to the script, since the estimated round's branch did not change; a
+rebuild runs it again.
+
+Whole sign-off (``build/signoff/lane_full3`` of the run's build)::
+
+    SIGNOFF_LINE
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup -0.282 ns, 41 of 12,769 endpoints, 4.24 ns in all, worst
+       ``u_accum`` ``ref_select[1]`` into context 3 ``ref_e_q[46]``; hold
+       met
+   * - electrical
+     - fails on slew at four pins in ``u_accum``, worst ``_6839_/B2`` at
+       0.8087 ns and context 2 ``err_word_q[46]`` D at 0.8083 ns (at most
+       0.8), which the sizing round left
+   * - size
+     - 54,856 cells (unchanged netlist)
+   * - OTHER_CHECKS
+
+The round gained little where it was needed: the accumulator's sums start
+at ``ref_select``, ``ref_unselect`` and ``werr_select`` and cross the
+accumulator through chains of repeaters that placement put there, and
+sizing cannot shorten them. The trunk check reads 554 failures and the
+chain check passes (16 chains of 397).
+
 Trial for the next run
 ----------------------
 
