@@ -50,13 +50,13 @@ define view_stage
 	  flow/scripts/views.tcl $(LANE)/8_placed.odb $(LANE_SETUP) constraints/tqm_lane.func.sdc -- $(OPENROAD) flow/scripts/views.tcl
 endef
 
-# $(call synth_stage,LEVEL,RTL,MORE_INPUTS)
+# $(call synth_stage,LEVEL,RTL,MORE_INPUTS[,NETLIST])
 define synth_stage
-	@$(STAGE) $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/logs/synth.log flow/$(1)/config.mk $(2) $(3) -- \
+	@$(STAGE) $(or $(4),$(BUILD)/$(1)/synth.v) $(BUILD)/$(1)/logs/synth.log flow/$(1)/config.mk $(2) $(3) -- \
 	  bash -c 'rm -rf $(ORFS_WORK)/{results,logs,reports,objects}/ihp-sg13g2/$(1) && \
 	    $(MAKE) -f $$FLOW_HOME/Makefile DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(ORFS_WORK) \
 	      VERILOG_FILES="$(2)" NUM_CORES=4 $(ORFS_WORK)/results/ihp-sg13g2/$(1)/base/1_2_yosys.v && \
-	    cp $(ORFS_WORK)/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $(BUILD)/$(1)/synth.v'
+	    cp $(ORFS_WORK)/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $(or $(4),$(BUILD)/$(1)/synth.v)'
 endef
 
 .PHONY: help ci ci-flow flow-faults
@@ -74,8 +74,14 @@ help:
 .PHONY: lane-synth lane-floorplan lane-macros lane-pins lane-scan lane-grid lane-gplace lane-repair \
   lane-place lane-timing lane-check lane-views lane-image
 
+# The partition's netlist has its inverters folded into the gates and flops that drive them
+# (flow/scripts/fold_inverters.tcl), which keeps it under the size bar.
 lane-synth:
-	$(call synth_stage,tqm_lane,$(LANE_RTL))
+	$(call synth_stage,tqm_lane,$(LANE_RTL),,$(LANE)/synth_mapped.v)
+	@$(STAGE) $(LANE)/synth.v $(LANE)/logs/fold_inverters.log $(LANE)/synth_mapped.v \
+	  flow/scripts/fold_inverters.tcl flow/scripts/fold_inverters.py -- \
+	  env INPUT=$(LANE)/synth_mapped.v OUTPUT=$(LANE)/synth.v DESIGN_NAME=tqm_lane TMPDIR=/tmp TERM=xterm \
+	  yosys -q -c flow/scripts/fold_inverters.tcl
 
 lane-floorplan: lane-synth
 	$(call openroad_stage,tqm_lane,flow/tqm_lane/floorplan.tcl,$(LANE)/synth.v,$(LANE)/1_floorplan.odb,$(LANE_SETUP))
