@@ -74,14 +74,17 @@ help:
 .PHONY: lane-synth lane-floorplan lane-macros lane-pins lane-scan lane-grid lane-gplace lane-repair \
   lane-place lane-timing lane-check lane-views lane-image
 
-# The partition's netlist has its inverters folded into the gates and flops that drive them
-# (flow/scripts/fold_inverters.tcl), which keeps it under the size bar.
+# The partition's netlist has its inverters folded into the gates and flops that drive them,
+# which keeps it under the size bar, and the folded netlist is proved against the mapped one.
+FOLD_ENV := env INPUT=$(LANE)/synth_mapped.v OUTPUT=$(LANE)/synth.v DESIGN_NAME=tqm_lane TMPDIR=/tmp TERM=xterm
 lane-synth:
 	$(call synth_stage,tqm_lane,$(LANE_RTL),,$(LANE)/synth_mapped.v)
 	@$(STAGE) $(LANE)/synth.v $(LANE)/logs/fold_inverters.log $(LANE)/synth_mapped.v \
 	  flow/scripts/fold_inverters.tcl flow/scripts/fold_inverters.py -- \
-	  env INPUT=$(LANE)/synth_mapped.v OUTPUT=$(LANE)/synth.v DESIGN_NAME=tqm_lane TMPDIR=/tmp TERM=xterm \
-	  yosys -q -c flow/scripts/fold_inverters.tcl
+	  $(FOLD_ENV) yosys -q -c flow/scripts/fold_inverters.tcl
+	@$(STAGE) $(LANE)/reports/fold_check.rpt $(LANE)/logs/fold_check.log $(LANE)/synth_mapped.v $(LANE)/synth.v \
+	  flow/scripts/fold_check.tcl flow/scripts/fold_check_flops.v -- \
+	  $(FOLD_ENV) CHECK_REPORT=$(LANE)/reports/fold_check.rpt yosys -q -c flow/scripts/fold_check.tcl
 
 lane-floorplan: lane-synth
 	$(call openroad_stage,tqm_lane,flow/tqm_lane/floorplan.tcl,$(LANE)/synth.v,$(LANE)/1_floorplan.odb,$(LANE_SETUP))
