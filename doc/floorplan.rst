@@ -15,13 +15,28 @@ Synthesis runs ORFS up to its netlist, with the SRAM views taken from the kit
 slow-corner Liberty, ``ABC_AREA = 1`` (its script maps for delay, and gave
 faster logic on this kit than the speed script) and ``SYNTH_HIERARCHICAL = 1``,
 so that cells keep their module names. The top reads the partition as its port
-list alone, a black box. Every later stage is one OpenROAD script that reads
+list alone, a black box.
+
+The mapper leaves an inverter behind many gates whose complement the kit has
+(nand2 for and2, xnor2 for xor2), and every flop is an sg13g2_dfrbpq_1, which
+has no Q_N. The partition's mapped netlist (``synth_mapped.v``) therefore has
+each sg13g2_inv_1 folded into its driver where that is possible: a gate whose
+only load is the inverter becomes its complement, and a flop becomes
+sg13g2_dfrbp_1 with Q_N driving the inverter's loads. This takes about 2,000
+cells off the size check and moves no group's worst slack at synthesis by
+more than 0.01 ns (runs/lane_size.rst). A miter
+of the two netlists, with flops and memories cut into ports, is then proved
+constant by ABC, and ``reports/fold_check.rpt`` holds the verdict.
+
+Every later stage is one OpenROAD script that reads
 the database of the stage before it and writes its own:
 
 =================  ================================  ==============================================
 make target        script                            what it does
 =================  ================================  ==============================================
-``*-synth``        ORFS                              netlist ``synth.v``
+``*-synth``        ORFS, then for the partition      netlist ``synth.v``, the partition's inverters
+                   ``fold_inverters.tcl`` and        folded into the cells that drive them and the
+                   ``fold_check.tcl``                result proved against the mapped netlist
 ``*-floorplan``    ``floorplan.tcl`` of the level    tie cells per load, the mapper's buffers
                                                      removed, the core sized, tracks and layers
 ``*-macros``       ``macros.tcl`` of the level       macros placed and checked, rows cut
@@ -55,7 +70,8 @@ reads that run with ``-D pnr=build/NAME``.
 
 Scan flops replace the flops by an odb script before the power grid is built,
 because the kit's ``scan_replace`` crashes once the grid exists. Each flop
-becomes its twin (sg13g2_dfrbpq_1 becomes sg13g2_sdfrbpq_1, and so on) under
+becomes its twin (sg13g2_dfrbpq_1 becomes sg13g2_sdfrbpq_1, sg13g2_dfrbp_1
+becomes sg13g2_sdfrbp_1) under
 its own name. The scan enable is joined to ``scan_en`` and the scan input to
 the flop's own output, so that no input floats until the chains are
 stitched.

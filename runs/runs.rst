@@ -639,8 +639,30 @@ routing.
      - 0 router violations; 0 at sign-off's deck after the second round
      - 71,186 cells, 1,081,225 um2 after global route; 54,856 cells at
        the size check (at most 54,000)
+   * - lane-size-base
+     - a236a9f (main, Kogge-Stone adders, no folding)
+     - tqm_lane
+     - detailed placement
+     - -0.111
+     - -1.19
+     - not run
+     - not run
+     - not run
+     - 66,674 cells, 945,821 um2 after repair; 54,856 cells at the size
+       check
+   * - lane-size-fold
+     - ee2a0c7 (inverters folded into their drivers after synthesis)
+     - tqm_lane
+     - detailed placement, scan stitching
+     - -0.151
+     - -0.53
+     - not run
+     - not run
+     - not run
+     - 64,320 cells, 933,852 um2 after repair; 52,851 cells at the size
+       check
 
-Records: Sizing run record (sizing.rst), Sixth routed partition (lane_c4_route_f.rst), Four-context partition placement
+Records: Sizing run record (sizing.rst), Partition size with folded inverters (lane_size.rst), Sixth routed partition (lane_c4_route_f.rst), Four-context partition placement
 (lane_c4_place.rst), Partition timing and size, third placement
 (lane_c4_place_c.rst), Partition timing, fourth placement (lane_c4_place_d.rst),
 Partition placement with setup repair (lane_c4_place_e.rst), Third routed partition
