@@ -151,11 +151,47 @@ The folded partition is better in TNS and in eight of the eleven groups and
 builds. Each build was placed once, so differences of that order are within
 what another placement of the same netlist can move.
 
+Clock tree and global route
+---------------------------
+
+Both builds were taken through scan stitching and the clock tree stage
+(``make lane-cts``, with ``-o lane-synth`` for the baseline), where setup and
+hold are repaired on propagated clocks:
+
+======================================  ==================  ==================
+figure after the tree                   baseline            folded
+======================================  ==================  ==================
+setup before repair (ns)                -1.89               -0.82
+hold before repair (ns)                 -0.58               -0.38
+setup, TNS after the stage (ns)         -0.67, -38.82       -0.14, -0.42
+hold after the stage (ns)               +0.02               +0.16
+hold buffers                            1,467               1,457
+cells and area                          71,239, 1,081,698   68,788, 1,065,249
+                                        um2                 um2
+stage time                              593 s               248 s
+======================================  ==================  ==================
+
+Global route (``make lane-groute``), with its own repair, then reads:
+
+======================================  ==================  ==================
+figure at global route                  baseline            folded
+======================================  ==================  ==================
+setup, TNS (ns)                         -1.06, -161.30      -0.81, -48.75
+hold (ns)                               +0.07               +0.06
+overflow                                0                   0
+cells and area                          71,285, 1,082,368   68,808, 1,065,539
+                                        um2                 um2
+======================================  ==================  ==================
+
+Run lane-c4-route-f read -0.64 ns setup and +0.08 ns hold after its tree and
+-1.23 ns and TNS -147 ns at global route.
+
 Not done
 --------
 
-* No clock tree, routing or whole sign-off ran on the folded partition, so
-  hold, equivalence to the RTL and the routed setup figure are not known.
+* No detailed routing or whole sign-off ran on the folded partition, so
+  equivalence to the RTL, hold at every corner and the routed setup figure
+  are not known.
 * The pending row for size is unchanged, since ``signoff/`` was left alone.
 * A different adder for each module needs a hook between ``alumacc`` and the
   adder techmap, which ORFS does not offer (SYNTH_CANONICALIZE_TCL runs before

@@ -642,25 +642,25 @@ routing.
    * - lane-size-base
      - a236a9f (main, Kogge-Stone adders, no folding)
      - tqm_lane
-     - detailed placement
-     - -0.111
-     - -1.19
+     - global route
+     - -0.111 placed, -0.67 after the tree, -1.06 at global route
+     - -1.19 placed, -38.8 after the tree, -161 at global route
+     - +0.02 after the tree, +0.07 at global route
+     - 0
      - not run
-     - not run
-     - not run
-     - 66,674 cells, 945,821 um2 after repair; 54,856 cells at the size
-       check
+     - 71,285 cells, 1,082,368 um2 after global route; 54,856 cells at
+       the size check
    * - lane-size-fold
      - ee2a0c7 (inverters folded into their drivers after synthesis)
      - tqm_lane
-     - detailed placement, scan stitching
-     - -0.151
-     - -0.53
+     - global route
+     - -0.151 placed, -0.14 after the tree, -0.81 at global route
+     - -0.53 placed, -0.42 after the tree, -48.8 at global route
+     - +0.16 after the tree, +0.06 at global route
+     - 0
      - not run
-     - not run
-     - not run
-     - 64,320 cells, 933,852 um2 after repair; 52,851 cells at the size
-       check
+     - 68,808 cells, 1,065,539 um2 after global route; 52,851 cells at
+       the size check
 
 Records: Sizing run record (sizing.rst), Partition size with folded inverters (lane_size.rst), Sixth routed partition (lane_c4_route_f.rst), Four-context partition placement
 (lane_c4_place.rst), Partition timing and size, third placement
