@@ -41,7 +41,7 @@ constant. It writes ``reports/fold_check.rpt`` and fails the stage otherwise.
 It was seen to fail on two planted faults, three nor3 gates folded into and3
 instead of or3, and the inverters of 276 flops dropped with their loads moved
 to Q. The whole stage takes about 5 minutes (119 s synthesis, 20 s folding,
-155 s check)::
+170 s check)::
 
    fold_inverters:   2005 inverters removed
    fold_inverters:    276 sg13g2_dfrbpq_1 to sg13g2_dfrbp_1

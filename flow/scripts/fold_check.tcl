@@ -22,6 +22,8 @@ foreach {side netlist} [list gold $::env(INPUT) gate $::env(OUTPUT)] {
   opt_clean
   expose -evert-dff t:\$dff
   expose -evert t:sg13g2_* t:RM_*
+  opt_clean
+  select -assert-none t:\$*dff* t:\$_DFF* t:\$*dlatch* t:\$_DLATCH* t:\$_SR*
   yosys rename $::env(DESIGN_NAME) $side
   design -stash $side
 }
