@@ -40,7 +40,41 @@ against 572 s with one round.
 Clock tree and global route
 ---------------------------
 
-===================.. list-table::
+=====================================  ==================  ==================
+figure                                 lane-c4-route-e     lane-c4-route-f
+=====================================  ==================  ==================
+placed WNS, TNS                        -0.854, -78.4 ns    -0.254, -3.94 ns
+ungated branch after balancing         2.742 ns, 16 bufs   3.309 ns, 21 bufs
+balance target                         3.058 ns            3.282 ns
+after the tree: setup, hold            -0.89, +0.06 ns     -0.64, +0.08 ns
+global route: setup, TNS, hold         -1.64, -276, -0.16  -1.23, -147, +0.02
+memory outputs buffered                none                48
+overflow                               0                   0
+cells, area after global route         68,495 (tree)       71,186, 1,081,225 um2
+=====================================  ==================  ==================
+
+Global route reads about 0.6 ns worse than the extracted wires did in run
+lane-c4-route-e (-1.64 against -1.03 ns).
+
+Detailed route and first ECO round
+----------------------------------
+
+Detailed routing on eight threads ended with no violation after five passes
+(29,042, 3,072, 2,255, 35, 0), and three antenna rounds in the same session
+(18 nets, then 3, then 1) each routed clean again. The stage took 6,796 s.
+Extracted at the slow corner, the routed database reads -0.882 ns setup and
+-0.062 ns hold, against -1.032 and -0.143 ns in run lane-c4-route-e.
+
+The first ECO round (``make lane-eco``, 2,451 s) repaired on the extracted
+wires to -0.313 ns on its own estimate, with hold at +0.032 ns::
+
+    final | ... | 87 resized | 102 pins swapped | -0.313 | -4.3 | -2.1 | 23 | u_accum/g_context\[3\].ref_e_q\[46\]$_DFF_PN0_/D
+    [INFO RSZ-0032] Inserted 16 hold buffers.
+
+Fill, GDS and views followed. A whole sign-off was stopped after 46 minutes,
+once these checks were in:
+
+.. list-table::
    :header-rows: 1
 
    * - check
@@ -208,9 +242,11 @@ stamp of the estimated round was written by hand after the sizing round was
 added to the script, since the estimated round's branch did not change; a
 rebuild runs it again.
 
-Whole sign-off (``build/signoff/lane_full3`` of the run's build)::
+Whole sign-off (``signoff run signoff/tqm_lane.toml -D pnr=build/pnr -j 6``,
+``build/signoff/lane_full3`` of the run's build, on commit b143ee2, 82
+minutes)::
 
-    SIGNOFF_LINE
+    SIGNOFF FAIL tqm_lane (not signed off): 24 passed; failed: electrical; open: size, slack, record
 
 .. list-table::
    :header-rows: 1
@@ -227,8 +263,13 @@ Whole sign-off (``build/signoff/lane_full3`` of the run's build)::
        0.8), which the sizing round left
    * - size
      - 54,856 cells (unchanged netlist)
-   * - OTHER_CHECKS
+   * - drc
+     - pass (4,890 s)
+   * - every other check
+     - pass, as after the second round (LVS, routing, antenna, equiv, rtl,
+       gatesim, clocks, power, ir, mutants, coverage and the rest)
 
+The slew row is new in signoff/pending, so the check reads open from here on.
 The round gained little where it was needed: the accumulator's sums start
 at ``ref_select``, ``ref_unselect`` and ``werr_select`` and cross the
 accumulator through chains of repeaters that placement put there, and

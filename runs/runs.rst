@@ -623,16 +623,18 @@ routing.
      - e4f1178 (RTL of commit 234c212, chain rounds at placement, 24
        balance buffers, memory outputs buffered at global route); second
        ECO round on f7d63d3 (false paths between context sums, no weak
-       buffers in the round's repairs)
+       buffers in the round's repairs); third ECO round on 3b12436
+       (estimated round, then sizing on extracted wires)
      - tqm_lane
-     - two ECO rounds, fill, GDS, routed views and whole sign-off after
-       each (build/signoff/lane_full, stopped after 46 minutes, and
-       lane_full2); fails setup and size
+     - three ECO rounds, fill, GDS, routed views and whole sign-off after
+       each (build/signoff/lane_full, stopped after 46 minutes, lane_full2
+       and lane_full3); fails setup, size and, after the third, slew at 4
+       pins
      - -0.254 placed, -0.64 after the tree, -1.23 at global route, -0.882
        extracted after routing, -0.720 at sign-off after the first round,
-       -0.301 after the second
-     - -3.94 placed, -147 at global route, -70.1 extracted, -18.86 and
-       -5.82 at sign-off
+       -0.301 after the second, -0.282 after the third
+     - -3.94 placed, -147 at global route, -70.1 extracted, -18.86, -5.82
+       and -4.24 at sign-off
      - +0.08 after the tree, +0.02 at global route, -0.062 extracted,
        passes at sign-off (+0.005 ns at fast)
      - 0
@@ -661,6 +663,17 @@ routing.
      - not run
      - 68,808 cells, 1,065,539 um2 after global route; 52,851 cells at
        the size check
+   * - lane-c4-route-g
+     - b91b2f7 (the build of lane-size-fold, detailed routing on eight
+       threads from its global route)
+     - tqm_lane
+     - detailed routing, running at the end of the session
+     - -0.81 at global route
+     - -48.8 at global route
+     - +0.06 at global route
+     - 0
+     - not finished
+     - 68,808 cells after global route; 52,851 cells at the size check
 
 Records: Sizing run record (sizing.rst), Partition size with folded inverters (lane_size.rst), Sixth routed partition (lane_c4_route_f.rst), Four-context partition placement
 (lane_c4_place.rst), Partition timing and size, third placement
