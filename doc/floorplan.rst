@@ -377,6 +377,8 @@ make target        script                       what it does
 ``top-route``      ``detail_route.tcl``         filler cells and detailed route, six threads,
                                                 violations written after every pass, up to three
                                                 antenna rounds
+``top-eco``        ``extract.tcl`` (generic),   repair on the routed database, see below
+                   ``eco.tcl``
 ``top-fill``       ``final.tcl`` (generic)      final database, DEF and routed timing
 ``top-gds``        ``stream_gds.py`` (generic)  GDS with the kit's cells and the partition's GDS
 =================  ===========================  ==================================================
@@ -553,3 +555,40 @@ trunks, which carry rule ``clock_trunk``, at the layer's own width, and in
 run top-c4-route-e such a run left 42 trunks open with no violation reported.
 If you repair the routed top later and route again in a new session, expect
 the same fault and check the result for open nets.
+
+Repair after routing
+~~~~~~~~~~~~~~~~~~~~
+
+The routed wires of the top come out 20 to 50% longer than the placement
+estimate on the nets between the strip and the upper partitions, since they
+follow the channels, so ``top-eco`` repairs the last misses on the routed
+database, as ``lane-eco`` does for the partition. It runs two rounds: slew,
+load, setup and hold at the slow corner, then hold at the fast one. Each
+round extracts the top with the partition's ``extract.tcl`` at the corner's
+RC and reads those wires before the constraints, because the port budgets
+follow the mean clock arrival at the registers, and taken from the estimate
+they move the reference pin of a port group by some 0.05 ns.
+
+The slow round repairs slew, load and setup by sizing alone: each driver over
+a limit is sized two steps up within its family, ``repair_timing`` sizes the
+setup paths with 50 ps to spare, and after each pass the extracted wires are
+read again, up to four passes. Sizing keeps every net's name and pins, so a
+resized net is timed on its own wire again in the next pass, where the
+resizer alone would time it without wire and take the repair for done. A net
+still over a limit after that, driven by a register or by a gate with no
+stronger size, gets an sg13g2_buf_8 right at its driver, so that the net keeps
+its route. Hold is then repaired with 50 ps to spare, port inputs included.
+Note that ``repair_design`` is not used: it places its repeaters on each net's
+straight tree, which crosses the partitions, and the router cannot take such
+a wire off a partition.
+
+Registers, memories and partitions keep their size, and the clock network
+stays as routed, apart from the changes that ``eco_settings.tcl`` names with
+their reason: a clock pin moved onto a nearby leaf, and a buffer beside the
+clock port that takes both of its loads. The round then legalizes the new and
+resized cells with every other cell locked, routes again every net that
+changed and every trunk from its guides (see Channels and antennas), and
+repeats the antenna rounds, which here may also use jumpers. A net that an
+earlier antenna round could not mend can be named for a new route. The round
+stops if any net is left without wires, and a round that finds nothing to
+repair saves its input unchanged.

@@ -40,7 +40,7 @@ top-channels: top-diodes
 	$(call openroad_stage,tqm_top,scripts/channel_load.tcl,$(TOP)/12_diodes.odb,$(TOP)/reports/channels.rpt,$(TOP_SETUP) $(TOP_STEER))
 
 # global and detailed route, fill, GDS, with the partition's generic stages
-.PHONY: top-groute top-route top-fill top-gds top-trunks top-final-chains top-final-image top-final
+.PHONY: top-groute top-route top-eco top-fill top-gds top-trunks top-final-chains top-final-image top-final
 TOP_ROUTE := flow/tqm_top/back_end.tcl flow/tqm_top/routing.tcl
 TOP_BACK := $(TOP_SETUP) $(TOP_ROUTE) flow/scripts/post_place.tcl
 
@@ -51,8 +51,26 @@ top-groute: top-diodes
 top-route: top-groute
 	$(call openroad_stage,tqm_top,flow/tqm_top/detail_route.tcl,$(TOP)/13_groute.odb,$(TOP)/14_routed.odb,$(TOP_SETUP) $(TOP_ROUTE))
 
-top-fill: top-route
-	$(call openroad_stage,tqm_top,flow/scripts/final.tcl,$(TOP)/14_routed.odb,$(TOP)/final.odb,$(TOP_BACK))
+# $(call top_eco_stage,CORNER,ROLE,REPAIR,INPUT,SPEF,OUTPUT)
+define top_eco_stage
+	@SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(2) LEVEL=tqm_top BUILD=$(TOP) INPUT=$(4) OUTPUT=$(5) \
+	  $(STAGE) $(5) $(TOP)/logs/$(notdir $(5)).log flow/scripts/extract.tcl $(4) $(TOP_BACK) \
+	  -- $(OPENROAD) flow/scripts/extract.tcl
+	@SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(2) ECO_REPAIR="$(3)" ECO_SPEF=$(5) LEVEL=tqm_top BUILD=$(TOP) \
+	  INPUT=$(4) OUTPUT=$(6) $(STAGE) $(6) $(TOP)/logs/$(notdir $(6)).log flow/tqm_top/eco.tcl $(4) $(5) \
+	  $(TOP_BACK) $(TOP_ECO) -- $(OPENROAD) flow/tqm_top/eco.tcl
+endef
+
+# Repair the routed top on its extracted wires: slew, load and setup by
+# sizing, hold at the slow corner, port inputs included, then hold at the
+# fast one. A stage that finds nothing to repair saves its input as it is.
+TOP_ECO := flow/tqm_top/eco_settings.tcl
+top-eco: top-route
+	$(call top_eco_stage,slow_1p08V_125C,slow,design setup hold,$(TOP)/14_routed.odb,$(TOP)/eco_slow.spef,$(TOP)/15_eco_slow.odb)
+	$(call top_eco_stage,fast_1p32V_m40C,fast,hold,$(TOP)/15_eco_slow.odb,$(TOP)/eco_fast.spef,$(TOP)/16_eco_fast.odb)
+
+top-fill: top-eco
+	$(call openroad_stage,tqm_top,flow/scripts/final.tcl,$(TOP)/16_eco_fast.odb,$(TOP)/final.odb,$(TOP_BACK))
 
 TOP_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
