@@ -561,6 +561,21 @@ routing.
      - sign-off without the deck (build/signoff/top_p6): 15 checks pass;
        antenna 1 net, slew 24 pins, clock slew 1 pin, LVS inside the
        partition; flat timing in build/flat_timing_p6
+   * - top-c4-route-h-eco
+     - 11dad01 and the antenna split after it (repair after routing of
+       top-c4-route-h, build/p7)
+     - tqm_top
+     - repair rounds at slow and fast on the routed database, fill, GDS,
+       routed views; sign-off without the deck (build/signoff/top_p7) and a
+       whole run (build/signoff/top_p7_whole)
+     - +0.084 at sign-off (+0.052 on the round's own extraction)
+     - 0.00 at sign-off
+     - -0.019 at slow (2 endpoints), +0.043 at fast (sign-off)
+     - as top-c4-route-h
+     - 0 router violations, 0 antenna nets; deck in the whole run
+     - 16 checks pass without the deck; slew 4 pins (0.833 ns), port skew
+       0.538 ns, LVS inside the partition; 29,422 cells, 473,636 um2
+       before the last antenna round
    * - lane-c4-route-e
      - 75d2392 (RTL with the S2 root enable, rebuffer chains taken out,
        tree of lane-cts-e)
@@ -653,4 +668,5 @@ routed pass of the top (top_c4_route_b.rst), Third routed pass of the top
 (top_c4_route_d.rst), Fifth routed partition (lane_c4_route_e.rst),
 Partition placement with the S12 energy rework (lane_c4_place_f.rst), Routed
 top on the views of lane-c4-route-e (top_c4_route_g.rst), Routed top on the
-views of lane-c4-route-f (top_c4_route_h.rst).
+views of lane-c4-route-f (top_c4_route_h.rst), Repair after routing of run
+top-c4-route-h (top_c4_route_h_eco.rst).
