@@ -562,8 +562,8 @@ routing.
        antenna 1 net, slew 24 pins, clock slew 1 pin, LVS inside the
        partition; flat timing in build/flat_timing_p6
    * - top-c4-route-h-eco
-     - 11dad01 and the antenna split after it (repair after routing of
-       top-c4-route-h, build/p7)
+     - 11dad01 (repair after routing of top-c4-route-h, build/p7; the
+       slow round ran before the antenna split was added)
      - tqm_top
      - repair rounds at slow and fast on the routed database, fill, GDS,
        routed views; sign-off without the deck (build/signoff/top_p7) and a
