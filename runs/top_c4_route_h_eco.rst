@@ -249,3 +249,50 @@ sign-off without the deck                    25 min
 
 Detailed route in the rounds ran on four threads (``ROUTE_THREADS=4``), with
 a partition run of eight threads on the same machine.
+
+Open
+----
+
+* Hold at the slow corner misses by 0.019 ns on two scan inputs of the
+  capture unit, and 4 pins are over the slew limit by up to 0.033 ns. A
+  second slow round on ``16_eco_fast.odb`` would see both on its extraction,
+  but the stage has no such round yet, and each round costs 15 to 75 minutes
+  of routing, most of it in antenna rounds.
+* The port skew of ``clk`` fails (0.538 ns against 0.5) since the buffer
+  beside the clock port.
+* The slow round ran on the script before the antenna split was added, and
+  the fast round on commit 11dad01, so the slow stage's stamp in ``build/p7``
+  no longer matches the script: ``make top-eco`` there would run the slow
+  round again. The later stages were run with ``-o top-eco``.
+* The trunk check fails with 196 failures, and LVS inside the partition
+  needs the partition's own passing sign-off.
+* The round's hold figure is read with its new nets timed without wire, and
+  the clock changes are timed on the stale extracted wire of the clock port's
+  net, so the round's own view of hold and of the two root branches is only
+  approximate until the next extraction.
+
+Flat timing
+-----------
+
+``python3 scripts/flat_timing.py --lane LANE_BUILD/tqm_lane/final.odb --top
+build/p7/tqm_top/final.odb --views build/p7/tqm_lane/views_eco --out
+build/flat_timing_p7 --threads 1`` (log ``build/flat_timing_p7.log``,
+``LANE_BUILD`` as in top-c4-route-h) took 46 minutes, beside the sign-off run::
+
+    flat_timing: PASS boundary setup 0.203 ns, boundary hold 0.014 ns;
+      flat WNS -0.223 ns, hold -0.047 ns over 6 sessions
+
+=======================  ===================  ===================
+figure, slow, func       top-c4-route-h       after the repair
+=======================  ===================  ===================
+boundary setup           -0.712 ns            +0.203 ns
+boundary hold            -0.219 ns            +0.014 ns
+flat setup WNS           -0.712 ns            -0.223 ns
+flat hold                -0.219 ns            -0.047 ns
+=======================  ===================  ===================
+
+The worst flat setup path lies inside ``u_lane0`` (``u_accum`` ``ref_e_q``,
+the partition's own miss), and the worst flat hold path is the port
+``ref0_i[12]`` into ``u_edge0/ref_i[12]``, whose port delay the flat session
+counts from ``u_aclr/energy_in[19]``. Mean register clock arrival at the slow
+corner is 6.732 ns in the top and 6.782 to 7.000 ns in the partitions.
