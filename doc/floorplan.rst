@@ -588,7 +588,10 @@ their reason: a clock pin moved onto a nearby leaf, and a buffer beside the
 clock port that takes both of its loads. The round then legalizes the new and
 resized cells with every other cell locked, routes again every net that
 changed and every trunk from its guides (see Channels and antennas), and
-repeats the antenna rounds, which here may also use jumpers. A net that an
-earlier antenna round could not mend can be named for a new route. The round
-stops if any net is left without wires, and a round that finds nothing to
-repair saves its input unchanged.
+repeats the antenna rounds, which here may also use jumpers. A net that the
+antenna rounds cannot mend, because no diode finds room near its gate, can be
+named in the same file to be split halfway by a buffer. The round stops if
+any net is left without wires, and a round that finds nothing to repair saves
+its input unchanged. Note that the clock port's buffer cost port skew in run
+top-c4-route-h-eco (0.538 ns against 0.5 at the slow corner), so check it
+after any change at the root.
