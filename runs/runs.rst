@@ -566,13 +566,13 @@ routing.
        slow round ran before the antenna split was added)
      - tqm_top
      - repair rounds at slow and fast on the routed database, fill, GDS,
-       routed views; sign-off without the deck (build/signoff/top_p7) and a
-       whole run (build/signoff/top_p7_whole)
+       routed views; sign-off without the deck (build/signoff/top_p7); a
+       whole run (build/signoff/top_p7_whole) stopped in the DRC deck
      - +0.084 at sign-off (+0.052 on the round's own extraction)
      - 0.00 at sign-off
      - -0.019 at slow (2 endpoints), +0.043 at fast (sign-off)
      - as top-c4-route-h
-     - 0 router violations, 0 antenna nets; deck in the whole run
+     - 0 router violations, 0 antenna nets; deck not finished
      - 16 checks pass without the deck; slew 4 pins (0.833 ns), port skew
        0.538 ns, LVS inside the partition; 29,422 cells, 473,636 um2
        before the last antenna round

@@ -296,3 +296,19 @@ the partition's own miss), and the worst flat hold path is the port
 ``ref0_i[12]`` into ``u_edge0/ref_i[12]``, whose port delay the flat session
 counts from ``u_aclr/energy_in[19]``. Mean register clock arrival at the slow
 corner is 6.732 ns in the top and 6.782 to 7.000 ns in the partitions.
+
+Whole run, stopped
+------------------
+
+``signoff run signoff/tqm_top.toml -j 3 -D pnr=build/p7 -D
+lane_views=views_eco --out build/signoff/top_p7_whole`` started at 18:42 UTC,
+after the pending rows had been brought up to date, and was stopped at 20:12
+UTC, when three of the DRC deck's seven parts had run for 54 to 65 minutes and
+four more, with rtl, gatesim and mutants, were still to come, so it could not
+end by the session's close. Before that it passed design, size, structure,
+equiv, placement, antenna, crossings, grid, routing, parasitics, power,
+corners, bench, coverage, ir, exceptions, constrained, macros and sdc, and
+found electrical, slack, lvs and clocks open on the same items as
+``top_p7`` (slew 4 pins, hold -0.019 ns, LVS inside the partition, port skew
+0.538 ns). DRC, rtl, gate-level simulation and mutants were not judged on
+this top.
