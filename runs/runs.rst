@@ -682,12 +682,14 @@ routing.
      - b91b2f7 (the build of lane-size-fold, detailed routing on eight
        threads from its global route)
      - tqm_lane
-     - detailed routing, running at the end of the session
-     - -0.81 at global route
-     - -48.8 at global route
-     - +0.06 at global route
+     - detailed route with one antenna round (5,412 s); no ECO round,
+       fill or sign-off yet
+     - -0.81 at global route, -0.23 extracted after routing
+     - -48.8 at global route, -0.71 extracted
+     - +0.06 at global route, +0.08 extracted
      - 0
-     - not finished
+     - 0 router violations after five passes (26,977, 2,752, 2,040, 24,
+       0), and again after the antenna round (16 nets)
      - 68,808 cells after global route; 52,851 cells at the size check
 
 Records: Sizing run record (sizing.rst), Partition size with folded inverters (lane_size.rst), Sixth routed partition (lane_c4_route_f.rst), Four-context partition placement
