@@ -62,15 +62,19 @@ define top_eco_stage
 endef
 
 # Repair the routed top on its extracted wires: slew, load and setup by
-# sizing, hold at the slow corner, port inputs included, then hold at the
-# fast one. A stage that finds nothing to repair saves its input as it is.
+# sizing and hold at the slow corner, port inputs included, then the port
+# skew on the wires of that round, hold at the fast corner, and a last round
+# at the slow corner on the wires that the fast one left. A stage that finds
+# nothing to repair saves its input as it is.
 TOP_ECO := flow/tqm_top/eco_settings.tcl
 top-eco: top-route
 	$(call top_eco_stage,slow_1p08V_125C,slow,design setup hold,$(TOP)/14_routed.odb,$(TOP)/eco_slow.spef,$(TOP)/15_eco_slow.odb)
-	$(call top_eco_stage,fast_1p32V_m40C,fast,hold,$(TOP)/15_eco_slow.odb,$(TOP)/eco_fast.spef,$(TOP)/16_eco_fast.odb)
+	$(call top_eco_stage,slow_1p08V_125C,slow,design setup hold skew,$(TOP)/15_eco_slow.odb,$(TOP)/eco_skew.spef,$(TOP)/16_eco_skew.odb)
+	$(call top_eco_stage,fast_1p32V_m40C,fast,hold,$(TOP)/16_eco_skew.odb,$(TOP)/eco_fast.spef,$(TOP)/17_eco_fast.odb)
+	$(call top_eco_stage,slow_1p08V_125C,slow,design setup hold,$(TOP)/17_eco_fast.odb,$(TOP)/eco_last.spef,$(TOP)/18_eco_last.odb)
 
 top-fill: top-eco
-	$(call openroad_stage,tqm_top,flow/scripts/final.tcl,$(TOP)/16_eco_fast.odb,$(TOP)/final.odb,$(TOP_BACK))
+	$(call openroad_stage,tqm_top,flow/scripts/final.tcl,$(TOP)/18_eco_last.odb,$(TOP)/final.odb,$(TOP_BACK))
 
 TOP_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \

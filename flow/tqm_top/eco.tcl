@@ -20,6 +20,11 @@ source $platform/setRC.tcl
 free_test_controls
 set repairs $::env(ECO_REPAIR)
 
+# Stop on a cell in the settings that no library holds.
+foreach cell [list $clock_port_buffer $antenna_split_buffer $slew_buffer $skew_buffer {*}$weak_buffers] {
+  if {[get_lib_cells -quiet $cell] eq ""} { error "eco_settings.tcl names $cell, which no library holds" }
+}
+
 proc slew_violations {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
@@ -41,39 +46,322 @@ proc time_extracted {label} {
   return [report_round $label]
 }
 
-# Driver, loads and diodes of a net named for a split, while it has one load
-# that is not yet a split buffer
-proc split_candidate {name} {
-  global block antenna_diode
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { return "" }
-  set driver ""
-  set loads {}
-  set diodes {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[[$inst getMaster] getName] eq $antenna_diode} {
-      lappend diodes $inst
-    } else {
-      lappend loads $iterm
-    }
+# Load pins over their slew limit, by name
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} { lappend pins $name }
   }
-  if {$driver eq "" || [llength $loads] != 1 || [string match antenna_split* [[[lindex $loads 0] getInst] getName]]} {
-    return ""
-  }
-  return [list $driver [lindex $loads 0] $diodes]
+  return $pins
 }
 
-set splits 0
-foreach {name cell} $antenna_splits {
-  if {[split_candidate $name] ne ""} { incr splits }
+proc iterm_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc iterm_pin {iterm} {
+  return [sta::find_pin [iterm_name $iterm]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc distance {iterm x y} {
+  lassign [$iterm getAvgXY] found x0 y0
+  return [expr {abs($x0 - $x) + abs($y0 - $y)}]
+}
+
+# The gate output or port at the head of a clock net, through buffers,
+# inverters and delay cells, with the number of inversions
+proc clock_domain {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 100} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [list [[lindex [$net getBTerms] 0] getName] $inversions] }
+    set driver [driver_of $net]
+    if {$driver eq ""} { return [list [$net getName] $inversions] }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} { return [list [$inst getName] $inversions] }
+    if {[string match *inv* $master]} { incr inversions }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "clock net [$net getName] leads to no gate or port"
+}
+
+# Clock nets that feed register clock pins directly, with their loads
+proc clock_leaves {} {
+  global block
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [driver_of $net] eq ""} continue
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+# Register clock pins over the clock slew limit, each with the nearest leaf of
+# its own domain that has room for one more load
+proc clock_pin_moves {} {
+  global clock_pin_slew_limit clock_leaf_sinks
+  set over {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $clock_pin_slew_limit} { lappend over [list $pin $slew] }
+  }
+  if {![llength $over]} { return {} }
+  set leaves [clock_leaves]
+  set moves {}
+  foreach entry $over {
+    lassign $entry pin slew
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set own [$iterm getNet]
+    set domain [clock_domain $own]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set nearest 1e12
+    foreach leaf $leaves {
+      if {$leaf eq $own || [llength [$leaf getITerms]] > $clock_leaf_sinks} continue
+      set reach [distance [driver_of $leaf] $x $y]
+      if {$reach >= $nearest || [clock_domain $leaf] ne $domain} continue
+      set nearest $reach
+      set best $leaf
+    }
+    if {$best eq ""} {
+      puts [format "clock pin %s at %.3f ns of slew has no leaf of its domain with room" [get_full_name $pin] $slew]
+      continue
+    }
+    lappend moves [list $iterm $best $slew $nearest]
+  }
+  return $moves
+}
+
+# Loads of each clock port whose net breaks a slew limit
+proc clock_port_branches {} {
+  global block antenna_diode
+  set violators [slew_violators]
+  set branches {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set port [$block findBTerm [get_full_name $source]]
+      if {$port eq "NULL" || [$port getNet] eq "NULL"} continue
+      set net [$port getNet]
+      set loads {}
+      set over 0
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} continue
+        lappend loads $iterm
+        if {[iterm_name $iterm] in $violators} { incr over }
+      }
+      if {[$port getName] in $violators} { incr over }
+      if {$over && [llength $loads]} { lappend branches [list $port $loads] }
+    }
+  }
+  return $branches
+}
+
+# Nets that the routing left over the antenna rule, each with the gate pin that
+# breaks it
+proc antenna_violations {report} {
+  check_antennas -report_file $report
+  set found {}
+  set net ""
+  set pin ""
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+    if {[string match *VIOLATED* $line] && ![dict exists $found $net]} { dict set found $net $pin }
+  }
+  close $file
+  return $found
+}
+
+
+# Clock latency of a pin in ns, midway between early and late, as the port
+# budgets count it
+proc iterm_latency {iterm} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[iterm_pin $iterm] vertices] 0]
+  set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+  if {$late eq "NULL" || $early eq "NULL"} { error "no clock arrival at [iterm_name $iterm]" }
+  return [expr {([sta::time_sta_ui [$late arrival]] + [sta::time_sta_ui [$early arrival]]) / 2}]
+}
+
+# Registers that a data port reaches or that reach one, by instance name
+proc port_register_names {} {
+  global skew_static_ports
+  set skipped $skew_static_ports
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend skipped [get_full_name $source] }
+  }
+  set inputs [lmap port [all_inputs] { if {[get_full_name $port] in $skipped} continue; set port }]
+  set names [dict create]
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [$end pin]
+    if {![$pin is_top_level_port]} { dict set names [get_full_name [$pin instance]] 1 }
+  }
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $end startpoint]
+    if {![$pin is_top_level_port]} { dict set names [get_full_name [$pin instance]] 1 }
+  }
+  return $names
+}
+
+# Mean register latency of a clock and the port registers' latencies, as
+# {mean {{latency iterm} ...}}
+proc port_latencies {clock port_names} {
+  global block
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $latencies $clock]} { error "clock $clock reaches no register" }
+  set total 0.0
+  set count 0
+  set ports {}
+  dict for {pin corners} [dict get $latencies $clock] {
+    set latency [expr {[lindex $corners 1] * 1e9}]
+    set total [expr {$total + $latency}]
+    incr count
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $port_names $name]} {
+      lappend ports [list $latency [sta::sta_to_db_pin $pin]]
+    }
+  }
+  return [list [expr {$total / $count}] [lsort -real -index 0 $ports]]
+}
+
+proc report_port_skew {label clock port_names} {
+  lassign [port_latencies $clock $port_names] mean ports
+  if {![llength $ports]} {
+    puts "$label: no port register on $clock"
+    return [list $mean 0.0 0.0 {}]
+  }
+  lassign [lindex $ports 0] first early_pin
+  lassign [lindex $ports end] last late_pin
+  puts [format "%s: port skew of %s %.3f ns, %d port registers from %.3f (%s) to %.3f ns (%s), mean %.3f ns" \
+    $label $clock [expr {max($last - $mean, $mean - $first)}] [llength $ports] $first [iterm_name $early_pin] \
+    $last [iterm_name $late_pin] $mean]
+  return [list $mean [expr {$last - $mean}] [expr {$mean - $first}] $ports]
+}
+
+# The clock gate whose branch holds a register clock pin, or "" on the free tree
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *lgcp* $master]} { return $inst }
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Buffers and delay cells that feed a gate in a row, each driving the next
+# alone, nearest first, with the delay of each
+proc clock_chain {gate} {
+  global antenna_diode
+  set chain {}
+  set net [[$gate findITerm CLK] getNet]
+  while {1} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $antenna_diode} { incr loads }
+    }
+    set driver [driver_of $net]
+    if {$loads != 1 || $driver eq ""} break
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} break
+    set input [$inst findITerm A]
+    lappend chain [list $inst [expr {[iterm_latency $driver] - [iterm_latency $input]}]]
+    set net [$input getNet]
+  }
+  return $chain
+}
+
+# Take a buffer out of a clock chain: its loads move to its input net.
+proc remove_chain_cell {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[driver_of_inst $inst] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return $input
+}
+
+proc driver_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  error "[$inst getName] has no output"
+}
+
+# Delay a clock gate's branch by one buffer ahead of its clock pin.
+proc delay_gate {gate} {
+  global skew_buffer skew_count
+  incr skew_count
+  set clock_pin [$gate findITerm CLK]
+  set old [$clock_pin getNet]
+  lassign [$clock_pin getAvgXY] found x y
+  insert_buffer -buffer_cell $skew_buffer -load_pins [iterm_pin $clock_pin] \
+    -location [list [microns $x] [microns $y]] -buffer_name clock_skew_$skew_count -net_name clock_skew_net_$skew_count
+  set new [$clock_pin getNet]
+  $new setSigType CLOCK
+  return [list $old $new]
+}
+
+# Worst setup slack from a group of registers to any endpoint outside it
+proc outward_setup_slack {instances names} {
+  set worst ""
+  set last ""
+  foreach end [find_timing_paths -from $instances -path_delay max -group_path_count 2000 -endpoint_path_count 1] {
+    set last [sta::time_sta_ui [$end slack]]
+    set pin [$end pin]
+    if {![$pin is_top_level_port] && [dict exists $names [get_full_name [$pin instance]]]} continue
+    if {$worst eq "" || $last < $worst} { set worst $last }
+  }
+  if {$worst eq ""} { return [expr {$last eq "" ? 1e9 : $last}] }
+  return $worst
+}
+
+set antenna_nets [antenna_violations $build/reports/[file rootname [file tail $::env(OUTPUT)]]_input_antenna.rpt]
+set pin_moves [clock_pin_moves]
+set port_branches [clock_port_branches]
+puts "rules: [dict size $antenna_nets] antenna nets to split, [llength $pin_moves] clock pins to move, [llength $port_branches] clock ports to buffer"
+
+set port_names {}
+set skew_over 0
+if {"skew" in $repairs} {
+  set port_names [port_register_names]
+  foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+    lassign [report_port_skew "before repair" $clock $port_names] mean late early ports
+    if {max($late, $early) > $port_skew_target} { incr skew_over }
+  }
 }
 
 lassign [report_round "before repair"] setup_slack hold_slack
 if {($setup_slack >= 0 || "setup" ni $repairs) && ($hold_slack >= 0 || "hold" ni $repairs)
-    && ([slew_violations] == 0 || "design" ni $repairs) && $splits == 0} {
+    && ([slew_violations] == 0 || "design" ni $repairs) && !$skew_over
+    && ![dict size $antenna_nets] && ![llength $pin_moves] && ![llength $port_branches]} {
   puts "nothing to repair at $::SIGNOFF_CORNER"
   save_stage $::env(OUTPUT)
   exit
@@ -94,48 +382,176 @@ foreach {layer adjustment} $route_layer_adjustments {
 global_route -start_incremental
 report_area "before repair"
 
-# Move clock pins onto the leaf named for them (see eco_settings.tcl).
+# Move each clock pin over the slew limit onto its nearest leaf.
 set changed_clock_nets {}
-foreach {pin leaf} $clock_pin_moves {
-  set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
-  set iterm [$inst findITerm [lindex [split $pin /] end]]
+foreach move $pin_moves {
+  lassign $move iterm leaf slew reach
   set old [$iterm getNet]
-  set new [$block findNet $leaf]
-  if {$old eq $new} continue
   $iterm disconnect
-  $iterm connect $new
-  lappend changed_clock_nets $old $new
-  puts "$pin moved from [$old getName] to $leaf"
+  $iterm connect $leaf
+  lappend changed_clock_nets $old $leaf
+  puts [format "%s at %.3f ns of clock slew moved from %s to %s, whose driver stands %.0f um away" \
+    [iterm_name $iterm] $slew [$old getName] [$leaf getName] [microns $reach]]
 }
 
-# Buffer the clock port's loads beside the port (see eco_settings.tcl).
-set port [$block findBTerm clk]
-if {[llength $clock_port_loads] && [get_full_name [get_nets -of_objects [lindex [get_pins $clock_port_loads] 0]]] eq [[$port getNet] getName]} {
+# Buffer every load of a clock port whose net breaks the slew limit, beside
+# the port, so that the port drives one input on a short wire.
+set port_count 0
+foreach branch $port_branches {
+  lassign $branch port loads
+  incr port_count
   set port_box [$port getBBox]
-  insert_buffer -buffer_cell $clock_port_buffer -load_pins [get_pins $clock_port_loads] \
+  insert_buffer -buffer_cell $clock_port_buffer -load_pins [lmap iterm $loads { iterm_pin $iterm }] \
     -location [list [microns [$port_box xMin]] [expr {[microns [$port_box yMin]] + $clock_port_offset}]] \
-    -buffer_name clock_port_buffer -net_name clock_port_net
-  set branch [$block findNet [get_full_name [get_nets -of_objects [lindex [get_pins $clock_port_loads] 0]]]]
-  $branch setSigType CLOCK
-  lappend changed_clock_nets [$port getNet] $branch
-  puts "clock port branch to $clock_port_loads buffered by $clock_port_buffer"
+    -buffer_name clock_port_buffer_$port_count -net_name clock_port_net_$port_count
+  set net [[lindex $loads 0] getNet]
+  $net setSigType CLOCK
+  lappend changed_clock_nets [$port getNet] $net
+  puts "clock port [$port getName] buffered by $clock_port_buffer ahead of [join [lmap iterm $loads { iterm_name $iterm }] {, }]"
 }
 if {[llength $changed_clock_nets]} {
   time_extracted "after the clock changes"
 }
 
-# Split each net named in eco_settings.tcl halfway between its driver and its
-# load, and take off the diodes that the antenna rounds left on it.
-foreach {name cell} $antenna_splits {
-  set found [split_candidate $name]
-  if {$found eq ""} continue
-  lassign $found driver load diodes
-  foreach diode $diodes { odb::dbInst_destroy $diode }
-  lassign [$driver getAvgXY] ok x0 y0
-  lassign [$load getAvgXY] ok x1 y1
-  insert_buffer -buffer_cell $cell -load_pins [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]] \
-    -location [list [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]] -buffer_name antenna_split
-  puts "$name split ahead of [[$load getInst] getName], [llength $diodes] diodes taken off"
+# Split each net over the antenna rule halfway between its driver and the
+# gate that breaks it. The diodes that the routing rounds left on a net with
+# one load are taken off, since they stood too far from it to count.
+set split_count 0
+dict for {name pin} $antenna_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "antenna report names net $name, which the database lacks" }
+  set driver [driver_of $net]
+  set load ""
+  set diodes {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} {
+      lappend diodes [$iterm getInst]
+    } elseif {[iterm_name $iterm] eq $pin} {
+      set load $iterm
+    } else {
+      incr others
+    }
+  }
+  if {$driver eq "" || $load eq ""} { error "antenna net $name has no driver or no load $pin" }
+  if {!$others} {
+    foreach diode $diodes { odb::dbInst_destroy $diode }
+  } else {
+    set diodes {}
+  }
+  lassign [$driver getAvgXY] found x0 y0
+  lassign [$load getAvgXY] found x1 y1
+  incr split_count
+  insert_buffer -buffer_cell $antenna_split_buffer -load_pins [iterm_pin $load] \
+    -location [list [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]] \
+    -buffer_name antenna_split_$split_count
+  puts "$name split ahead of $pin, [llength $diodes] diodes taken off"
+}
+
+
+# Bring the port registers of each clock within the target of the mean: a
+# late gated branch loses buffers from the chain ahead of its gate, an early
+# one gets buffers there, and late registers on the free tree raise the mean
+# by a delay ahead of the largest gated branch that has setup slack for it.
+# Each step is timed again before the next.
+set skew_count 0
+if {$skew_over} {
+  foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+    lassign [report_port_skew "before the skew repair" $clock $port_names] mean late early ports
+    if {max($late, $early) <= $port_skew_target} continue
+
+    # Gated branches with a port register beyond the target
+    set by_gate [dict create]
+    foreach entry $ports {
+      lassign $entry latency iterm
+      set gate [clock_gate_of $iterm]
+      if {$gate ne ""} { dict lappend by_gate [$gate getName] $latency }
+    }
+    dict for {name latencies} $by_gate {
+      set gate [$block findInst $name]
+      set first [tcl::mathfunc::min {*}$latencies]
+      set last [tcl::mathfunc::max {*}$latencies]
+      if {$last - $mean > $port_skew_target} {
+        set need [expr {$last - $mean - $port_skew_target}]
+        set room [expr {$first - ($mean - $port_skew_target)}]
+        set pulled 0.0
+        foreach link [clock_chain $gate] {
+          lassign $link cell delay
+          if {$pulled >= $need || $pulled + $delay > $room} break
+          set cell_name [$cell getName]
+          lappend changed_clock_nets [remove_chain_cell $cell]
+          set pulled [expr {$pulled + $delay}]
+          puts [format "%s taken out of the chain ahead of %s, %.3f ns earlier" $cell_name $name $delay]
+        }
+        if {$pulled < $need} {
+          puts [format "%s: %.3f of %.3f ns pulled in" $name $pulled $need]
+        }
+      } elseif {$mean - $first > $port_skew_target} {
+        set need [expr {$mean - $first - $port_skew_target}]
+        set room [expr {$mean + $port_skew_target - $last}]
+        set pushed 0.0
+        for {set count 0} {$count < $skew_buffer_limit && $pushed < $need} {incr count} {
+          set start [iterm_latency [$gate findITerm CLK]]
+          lappend changed_clock_nets {*}[delay_gate $gate]
+          set delay [expr {[iterm_latency [$gate findITerm CLK]] - $start}]
+          set pushed [expr {$pushed + $delay}]
+          puts [format "%s delayed by %.3f ns" $name $delay]
+          if {$pushed + $delay > $room} break
+        }
+      }
+    }
+    lassign [report_port_skew "after the gated branches" $clock $port_names] mean late early ports
+    if {$late <= $port_skew_target} continue
+
+    # Raise the mean by a delay on the largest gated branch that can take it:
+    # its own port registers and the earliest one stay within the target, and
+    # its paths to other registers keep the setup margin.
+    set raise [expr {$late - $port_skew_target}]
+    set branches [dict create]
+    set total 0
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+      incr total
+      set gate [clock_gate_of [sta::sta_to_db_pin $pin]]
+      if {$gate ne ""} { dict lappend branches [$gate getName] [$pin instance] }
+    }
+    set best ""
+    set sizes [lmap name [dict keys $branches] { list [llength [dict get $branches $name]] $name }]
+    foreach name [lmap entry [lsort -integer -decreasing -index 0 $sizes] { lindex $entry 1 }] {
+      set instances [dict get $branches $name]
+      set shift [expr {$raise * $total / [llength $instances]}]
+      if {$shift > $skew_shift_limit} {
+        puts [format "%s would need %.3f ns to raise the mean by %.3f ns" $name $shift $raise]
+        continue
+      }
+      if {$early + $raise > $port_skew_target} break
+      set own_ports [expr {[dict exists $by_gate $name] ? [dict get $by_gate $name] : {}}]
+      if {[llength $own_ports] && [tcl::mathfunc::max {*}$own_ports] + $shift - $mean - $raise > $port_skew_target} continue
+      set names [dict create]
+      foreach inst $instances { dict set names [get_full_name $inst] 1 }
+      set slack [outward_setup_slack $instances $names]
+      if {$slack < $shift + $eco_setup_margin} {
+        puts [format "%s keeps %.3f ns of setup slack to other registers, short of %.3f ns" $name $slack $shift]
+        continue
+      }
+      set best $name
+      break
+    }
+    if {$best eq ""} {
+      puts [format "no gated branch can raise the mean of %s by %.3f ns" $clock $raise]
+      continue
+    }
+    set gate [$block findInst $best]
+    set pushed 0.0
+    for {set count 0} {$count < $skew_buffer_limit && $pushed < $shift} {incr count} {
+      set start [iterm_latency [$gate findITerm CLK]]
+      lappend changed_clock_nets {*}[delay_gate $gate]
+      set delay [expr {[iterm_latency [$gate findITerm CLK]] - $start}]
+      set pushed [expr {$pushed + $delay}]
+      puts [format "%s (%d registers) delayed by %.3f ns to raise the mean" $best [llength [dict get $branches $best]] $delay]
+    }
+    report_port_skew "after the skew repair" $clock $port_names
+  }
 }
 
 # Keep the clock network as it is. Partitions and memories have no other size

@@ -7,32 +7,34 @@ set eco_hold_margin 0.05
 # Kept out of sizing for slew and setup, as in the partition's round
 set weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
 
-# Clock pins to move onto a nearby leaf. The tree left the clock pin of
-# u_edge2 ref_beam[1] on a branch net that runs 1,000 um up the east channel
-# to lane 2's leaf, where the pin sat 180 um past the leaf buffer of its two
-# neighbours and read 172 ps of clock slew at the typical corner against
-# 150 ps (run top-c4-route-h). On the leaf it is clocked with them.
-set clock_pin_moves {
-  {u_edge2/ref_beam\[1\]$_DFF_PN0_/CLK} clknet_leaf_21_clk_regs
-}
+# Clock pin slew at the slow corner above which a register's clock pin moves
+# to the nearest leaf of its own domain. The limit of 150 ps holds at the
+# typical corner, and the tree's pins read 1.45 times their typical slew at
+# the slow one (u_edge2 ref_beam[1] at 251 against 172 ps, ref_valid at 190
+# against 131 ps, run top-c4-route-h), so 0.21 ns keeps a little in hand.
+set clock_pin_slew_limit 0.21
 
-# Nets split by a buffer halfway along, for the antenna rule. net16807 runs
-# 125 um up the west edge on Metal2 between two hold cells of obs2_i[6]
-# (hold16816 to hold16033), and read a ratio of 298 against 200 at
-# hold16033/A after every antenna round of run top-c4-route-h and of the slow
-# repair round: routed again from its guides it came back the same, and the
-# six diodes that the rounds added could only stand 50 to 70 um beyond the
-# load, where the edge is full, and did not count for that gate.
-set antenna_splits {net16807 sg13g2_buf_2}
-
-# The clock port drove the root buffer 1.2 mm away and the root delay cell
-# beside the port, 263 fF at a slew of 0.84 ns from the port's driving cell
-# (0.90 ns at clkbuf_0_clk/A) against 0.8 ns. A buffer beside the port takes
-# both, so that the port sees one input on a short wire and both branches keep
-# their relative delay.
-set clock_port_loads {clkbuf_0_clk/A clock_route_balance_116904/A}
+# A clock port whose net breaks the slew limit gets this buffer beside the
+# port for all its loads. The port of run top-c4-route-h drove the root buffer
+# 1.2 mm away and the root delay cell beside it, 0.84 ns at the port and
+# 0.90 ns at the root buffer against 0.8 ns.
 set clock_port_buffer sg13g2_buf_16
 set clock_port_offset 20.0
 
+# Splits a net that the routing rounds left over the antenna rule
+set antenna_split_buffer sg13g2_buf_2
+
 # Buffer after a driver that sizing leaves over the slew or load limit
 set slew_buffer sg13g2_buf_8
+
+# Port skew of each clock at the slow corner in function mode: the port
+# registers must stand within 0.5 ns of the mean register arrival, and the
+# round aims for this much. Resets and test controls have no budget against
+# the mean, so their registers do not count.
+set port_skew_target 0.45
+set skew_static_ports {test_mode scan_en rst_n presetn}
+# Delay for a clock gate's branch that stands early, at most so many
+set skew_buffer sg13g2_buf_4
+set skew_buffer_limit 4
+# Largest delay put ahead of one gated branch to raise the mean
+set skew_shift_limit 0.5
