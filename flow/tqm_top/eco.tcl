@@ -20,6 +20,22 @@ source $platform/setRC.tcl
 free_test_controls
 set repairs $::env(ECO_REPAIR)
 
+# Number the antenna diodes from 0 without gaps. repair_antennas names its
+# diodes ANTENNA_N from a count, and stopped with a segmentation fault in its
+# diode placement after diodes had been deleted in an earlier round.
+set diodes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> index]} { lappend diodes [list $index $inst] }
+}
+set diodes [lsort -integer -index 0 $diodes]
+if {[llength $diodes] && [lindex $diodes end 0] != [llength $diodes] - 1} {
+  set count 0
+  foreach entry $diodes { [lindex $entry 1] rename antenna_renumber_[incr count] }
+  set count 0
+  foreach entry $diodes { [lindex $entry 1] rename ANTENNA_$count; incr count }
+  puts "$count antenna diodes numbered again from 0"
+}
+
 # Stop on a cell in the settings that no library holds.
 foreach cell [list $clock_port_buffer $antenna_split_buffer $slew_buffer $skew_buffer {*}$weak_buffers] {
   if {[get_lib_cells -quiet $cell] eq ""} { error "eco_settings.tcl names $cell, which no library holds" }
@@ -414,39 +430,26 @@ if {[llength $changed_clock_nets]} {
 }
 
 # Split each net over the antenna rule halfway between its driver and the
-# gate that breaks it. The diodes that the routing rounds left on a net with
-# one load are taken off, since they stood too far from it to count.
+# gate that breaks it. The diodes that the routing rounds left on it stay on
+# the driver's side: with three of them deleted, the next repair_antennas
+# stopped with a segmentation fault in its diode placement.
 set split_count 0
 dict for {name pin} $antenna_nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "antenna report names net $name, which the database lacks" }
   set driver [driver_of $net]
   set load ""
-  set diodes {}
-  set others 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} {
-      lappend diodes [$iterm getInst]
-    } elseif {[iterm_name $iterm] eq $pin} {
-      set load $iterm
-    } else {
-      incr others
-    }
+    if {![$iterm isOutputSignal] && [iterm_name $iterm] eq $pin} { set load $iterm }
   }
   if {$driver eq "" || $load eq ""} { error "antenna net $name has no driver or no load $pin" }
-  if {!$others} {
-    foreach diode $diodes { odb::dbInst_destroy $diode }
-  } else {
-    set diodes {}
-  }
   lassign [$driver getAvgXY] found x0 y0
   lassign [$load getAvgXY] found x1 y1
   incr split_count
   insert_buffer -buffer_cell $antenna_split_buffer -load_pins [iterm_pin $load] \
     -location [list [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]] \
     -buffer_name antenna_split_$split_count
-  puts "$name split ahead of $pin, [llength $diodes] diodes taken off"
+  puts "$name split ahead of $pin"
 }
 
 
