@@ -18,6 +18,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 free_test_controls
+set_max_transition $eco_max_transition [current_design]
 set repairs $::env(ECO_REPAIR)
 
 # Number the antenna diodes from 0 without gaps. repair_antennas names its
