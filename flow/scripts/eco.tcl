@@ -100,6 +100,22 @@ foreach inst $clock_cells {
 }
 puts "$held data nets into clock cells kept as they are"
 
+# Hold the other loads and the buffers on those nets too. The setup repair
+# swapped the inputs of a load on a held enable net and stopped with ODB-0372
+# (_26_ on u_config's gate enable, first round of run lane-c4-route-g).
+set held_cells {}
+foreach net [lrange $clock_nets [expr {[llength $clock_nets] - $held}] end] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} continue
+    if {[$iterm isOutputSignal] && ![regexp {_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} continue
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+lappend clock_cells {*}$held_cells
+puts "[llength $held_cells] other cells on those nets kept as they are"
+
 # Bar resizing of the registers, gates and memories on clock nets, whose clock
 # pins would move off their routed wires. Held as dont_touch instead, they
 # stopped repair_design from buffering their data inputs (RSZ-3006 at
