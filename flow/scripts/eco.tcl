@@ -25,10 +25,11 @@ if {"setup" in $repairs && $wires eq "estimated"} {
   # A sizing round on extracted wires follows the estimated one, since the
   # placement estimate was optimistic in u_accum: after the estimated round
   # of run lane-c4-route-f its ref_e_q sums read -0.54 ns extracted. The
-  # margin stands for the wires of resized cells' nets, which this round
-  # times as if they had none (0.25 ns at sign-off after the second round).
+  # resizer times a resized cell's nets as if they had no wire, so the round
+  # sizes in passes and reads the extracted wires again after each.
   read_spef $::env(ECO_SPEF)
-  set setup_margin 0.25
+  set setup_margin 0.1
+  set sizing_passes 4
 } else {
   read_spef $::env(ECO_SPEF)
   set setup_margin 0.03
@@ -149,7 +150,21 @@ if {"setup" in $repairs} {
   }
   set_dont_use $weak_buffers
   repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  if {$wires eq "estimated"} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  } else {
+    # Size only, since a net that keeps its pins keeps its extracted wire.
+    # With one pass and a margin of 0.25 ns, run lane-c4-route-g read
+    # -0.074 ns before the round and -0.14 ns at sign-off after it.
+    for {set pass 1} {$pass <= $sizing_passes} {incr pass} {
+      repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+        -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+      read_spef $::env(ECO_SPEF)
+      set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+      puts [format "sizing pass %d: setup %.3f ns on the extracted wires" $pass $setup_slack]
+      if {$setup_slack >= $setup_margin} break
+    }
+  }
   unset_dont_use $weak_buffers
   report_area "after setup repair"
 }
