@@ -159,15 +159,23 @@ endef
 
 # Repair the last misses on the routed database: setup and hold at the slow
 # corner, first on estimated wires, which lets the repair buffer, then by
-# sizing on the extracted wires of that result, and last hold at the fast
-# corner. A stage that finds nothing to repair saves its input as it is.
+# sizing on the extracted wires of that result, then hold at the fast
+# corner, and last the weak buffers off the paths still within 0.05 ns of the
+# slow clock. A stage that finds nothing to repair saves its input as it is.
 lane-eco: lane-route
 	$(call eco_stage,slow_1p08V_125C,slow,setup hold,$(LANE)/12_routed.odb,$(LANE)/eco_slow.spef,$(LANE)/13_eco_slow.odb,estimated)
 	$(call eco_stage,slow_1p08V_125C,slow,setup hold,$(LANE)/13_eco_slow.odb,$(LANE)/eco_sized.spef,$(LANE)/13_eco_sized.odb,extracted)
 	$(call eco_stage,fast_1p32V_m40C,fast,hold,$(LANE)/13_eco_sized.odb,$(LANE)/eco_fast.spef,$(LANE)/14_eco_fast.odb,extracted)
+	@SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow LEVEL=tqm_lane BUILD=$(LANE) INPUT=$(LANE)/14_eco_fast.odb \
+	  OUTPUT=$(LANE)/eco_paths.spef $(STAGE) $(LANE)/eco_paths.spef $(LANE)/logs/eco_paths.spef.log flow/scripts/extract.tcl \
+	  $(LANE)/14_eco_fast.odb $(LANE_BACK) -- $(OPENROAD) flow/scripts/extract.tcl
+	@SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow ECO_SPEF=$(LANE)/eco_paths.spef LEVEL=tqm_lane BUILD=$(LANE) \
+	  INPUT=$(LANE)/14_eco_fast.odb OUTPUT=$(LANE)/15_eco_paths.odb $(STAGE) $(LANE)/15_eco_paths.odb \
+	  $(LANE)/logs/15_eco_paths.odb.log flow/scripts/eco_paths.tcl $(LANE)/14_eco_fast.odb $(LANE)/eco_paths.spef \
+	  $(LANE_BACK) -- $(OPENROAD) flow/scripts/eco_paths.tcl
 
 lane-fill: lane-eco
-	$(call openroad_stage,tqm_lane,flow/scripts/final.tcl,$(LANE)/14_eco_fast.odb,$(LANE)/final.odb,$(LANE_BACK))
+	$(call openroad_stage,tqm_lane,flow/scripts/final.tcl,$(LANE)/15_eco_paths.odb,$(LANE)/final.odb,$(LANE_BACK))
 
 LANE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef

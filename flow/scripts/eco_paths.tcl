@@ -1,0 +1,124 @@
+# Weak buffers off the last setup paths
+
+source flow/scripts/common.tcl
+source flow/$level/back_end.tcl
+source flow/scripts/post_place.tcl
+load_built_stage $::env(INPUT)
+free_test_controls
+set block [ord::get_db_block]
+
+# Time the routed wires of the last round at the slow corner.
+read_spef $::env(ECO_SPEF)
+set margin 0.05
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+puts [format "before: setup %.4f ns" $setup_slack]
+if {$setup_slack >= $margin} {
+  puts "nothing within $margin ns of the clock"
+  save_stage $::env(OUTPUT)
+  exit
+}
+
+# Find the weak buffers that drive a single load on each path within the
+# margin. The sizing passes of run lane-c4-route-g2 stopped at +0.002 ns on
+# u_rotator's carry paths, which still pass sg13g2_buf_1 cells that placement
+# left on nets of 3 to 13 fF, at 0.16 to 0.17 ns each.
+set weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
+set buffers [dict create]
+set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin]
+foreach end $ends {
+  foreach pin [[$end path] pins] {
+    set name [get_full_name $pin]
+    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+    if {[[$inst getMaster] getName] ni $weak_buffers} continue
+    set output [[$inst getFirstOutput] getNet]
+    if {[llength [$output getITerms]] != 2 || [llength [$output getBTerms]]} continue
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { set input [[$iterm getNet] getName] }
+    }
+    dict set buffers [$inst getName] [list $input [$output getName]]
+  }
+}
+puts "[llength $ends] endpoints within $margin ns, [dict size $buffers] weak buffers on their paths: [dict keys $buffers]"
+if {![dict size $buffers]} {
+  error "no weak buffer on the paths within $margin ns"
+}
+
+# Remove them under the incremental global route, which routes the joined
+# nets again.
+remove_fillers
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_trunk_layers -]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Take the wires off both nets of each buffer, and remove the buffers before
+# the incremental route starts: under it, remove_buffers stopped with
+# GRT-0703 on a joined net, whose route missed the new load's pin.
+set touched 0
+dict for {name nets} $buffers {
+  foreach net_name $nets {
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr touched
+  }
+}
+remove_buffers {*}[dict keys $buffers]
+dict for {name nets} $buffers {
+  if {[$block findInst $name] ne "NULL"} {
+    error "buffer $name is still in place"
+  }
+}
+global_route -start_incremental
+read_spef $::env(ECO_SPEF)
+puts [format "after removal: setup %.4f ns, with the joined nets timed without wire" \
+  [expr {[sta::worst_slack_cmd max] * 1e9}]]
+puts "$touched nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/eco_paths_congestion.rpt
+filler_placement $filler_cells
+global_connect
+
+# Route the trunk nets again from their guides, as the ECO rounds do, since
+# read back from a saved database their wires came out open at pins.
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr trunks
+  }
+}
+puts "$trunks trunk nets to route again"
+
+set route_threads 8
+if {[info exists ::env(ROUTE_THREADS)]} { set route_threads $::env(ROUTE_THREADS) }
+set_thread_count $route_threads
+detailed_route -output_drc $build/reports/eco_paths_drc.rpt -verbose 1
+for {set round 1} {$round <= $antenna_rounds_routed && [check_antennas]} {incr round} {
+  puts "antenna round $round after the removal"
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $build/reports/eco_paths_drc.rpt -verbose 1
+}
+set_thread_count 4
+check_antennas
+
+# Stop on any net that the routes left without wires.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    puts "unrouted: [$net getName]"
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "$unrouted nets have no wires after the removal"
+}
+
+save_stage $::env(OUTPUT)
