@@ -680,19 +680,34 @@ routing.
        the size check
    * - lane-c4-route-g
      - b91b2f7 (the build of lane-size-fold, detailed routing on eight
-       threads from its global route)
+       threads from its global route); ECO rounds with commit 62f83c7
      - tqm_lane
-     - detailed route with one antenna round (5,412 s); no ECO round,
-       fill or sign-off yet
-     - -0.81 at global route, -0.23 extracted after routing
-     - -48.8 at global route, -0.71 extracted
-     - +0.06 at global route, +0.08 extracted
+     - detailed route with one antenna round (5,412 s), ECO rounds
+       (estimated, sized in one pass, fast), fill, GDS, views; whole
+       sign-off (build/signoff/lane_g)
+     - -0.81 at global route, -0.23 extracted after routing, -0.141 at
+       sign-off (2 endpoints, u_rotator)
+     - -48.8 at global route, -0.71 extracted, -0.20 at sign-off
+     - +0.023 at fast (sign-off)
      - 0
-     - 0 router violations after five passes (26,977, 2,752, 2,040, 24,
-       0), and again after the antenna round (16 nets)
-     - 68,808 cells after global route; 52,851 cells at the size check
+     - 0 router violations, DRC clean (deck 5,818 s), LVS clean
+     - 24 checks pass; 68,861 cells, 1,067,381 um2; 52,851 cells at the size
+       check
+   * - lane-c4-route-g2
+     - fd5c5b8 (lane-c4-route-g's routed database, build/fj; the sizing
+       round in passes on extracted wires)
+     - tqm_lane
+     - ECO rounds again, fill, GDS, views; sign-off (build/signoff/lane_g2)
+       stopped in the DRC deck
+     - +0.002 on the flow's extraction, -0.007 at sign-off (1 endpoint,
+       u_rotator turn10[9] to r_q[19])
+     - -0.007 at sign-off
+     - met at every corner (sign-off)
+     - 0
+     - 0 router violations; deck not finished
+     - slack the only miss among the checks that ended; 68,861 cells
 
-Records: Sizing run record (sizing.rst), Partition size with folded inverters (lane_size.rst), Sixth routed partition (lane_c4_route_f.rst), Four-context partition placement
+Records: Sizing run record (sizing.rst), Seventh routed partition (lane_c4_route_g.rst), Repair after routing by rule, with port skew (top_c4_route_h_eco2.rst), Partition size with folded inverters (lane_size.rst), Sixth routed partition (lane_c4_route_f.rst), Four-context partition placement
 (lane_c4_place.rst), Partition timing and size, third placement
 (lane_c4_place_c.rst), Partition timing, fourth placement (lane_c4_place_d.rst),
 Partition placement with setup repair (lane_c4_place_e.rst), Third routed partition
