@@ -11,6 +11,8 @@ related_clocks = [["clk", "pclk"]]
 pnr = "build/pnr"
 # -D lane_views=views judges the top on the placed partition's views, as CI does.
 lane_views = "views_final"
+# The partition's own whole sign-off, which must pass on the same GDS
+lane_report = "build/signoff/tqm_lane/report.json"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -27,6 +29,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "tqm_lane"
 lef = "$pnr/tqm_lane/$lane_views/tqm_lane.lef"
 gds = "$pnr/tqm_lane/final.gds"
+report = "$lane_report"
 lib = { slow = "$pnr/tqm_lane/$lane_views/tqm_lane_slow_1p08V_125C.lib", typical = "$pnr/tqm_lane/$lane_views/tqm_lane_typ_1p20V_25C.lib", fast = "$pnr/tqm_lane/$lane_views/tqm_lane_fast_1p32V_m40C.lib" }
 
 [[mode]]
