@@ -134,7 +134,30 @@ Detailed routing ended with no violation after six passes and no antenna
 net (1,541 s for the stage). The flow's extraction of the final database
 reads +0.04 ns setup and +0.09 ns hold at the slow corner.
 
-SIGN_OFF_G3
+Whole sign-off (``signoff run signoff/tqm_lane.toml -D pnr=build/fk -j 7
+--record --out build/signoff/lane_g3``, 71 minutes, DRC 3,861 s)::
+
+    figures: ... setup_slack_ns=0.03279 hold_slack_ns=0.023686
+      timed_endpoints=57720 exceptions=7 excepted_endpoints=722
+    SIGNOFF PASS tqm_lane: 27 passed; not applicable: lock, frozen, rebuilt,
+      levels, goals, faults, record
+
+The run wrote its figures to runs/signoff.csv.
+
+=====================  ===============  ===============  ===============
+figure (sign-off)      lane-c4-route-g  lane-c4-route-g2 lane-c4-route-g3
+=====================  ===============  ===============  ===============
+setup, slow            -0.141 ns        -0.007 ns        +0.033 ns
+failing endpoints      2                1                0
+hold, fast             +0.023 ns        +0.024 ns        +0.024 ns
+port skew              0.394 ns         not read         0.393 ns
+cells placed           68,861           68,861           68,855
+verdict                FAIL             OPEN             PASS
+=====================  ===============  ===============  ===============
+
+The stage's run by hand (rather than under make) was needed only because
+the sign-off of lane-c4-route-g2 was still reading build/fj. A build from a
+clean checkout runs it as the last step of ``make lane-eco``.
 
 Trunks and chains
 -----------------

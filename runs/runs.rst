@@ -706,8 +706,48 @@ routing.
      - 0
      - 0 router violations; deck not finished
      - slack the only miss among the checks that ended; 68,861 cells
+   * - lane-c4-route-g3
+     - e69a2f5 (lane-c4-route-g2's database, build/fk; weak buffers taken
+       off the last paths)
+     - tqm_lane
+     - weak-buffer stage, fill, GDS, views; whole sign-off
+       (build/signoff/lane_g3)
+     - +0.033 at sign-off (+0.04 on the flow's extraction)
+     - 0.00 at sign-off
+     - +0.024 at fast (sign-off)
+     - 0
+     - 0 router violations, DRC clean (deck 3,861 s), LVS clean
+     - SIGNOFF PASS, 27 checks; 68,855 cells, 1,067,030 um2; 52,851 cells
+       at the size check
+   * - top-c4-route-h-eco2
+     - 5c50833 and c64ee0b (rule-based repair after routing, build/p9; the
+       skew, fast and last rounds on the repaired top of top-c4-route-h-eco)
+     - tqm_top
+     - repair rounds, fill, GDS; sign-off without the deck
+       (build/signoff/top_p9)
+     - +0.087 at sign-off
+     - 0.00
+     - +0.042 at slow, +0.041 at fast (sign-off)
+     - as top-c4-route-h
+     - 0 router violations; deck not run
+     - 17 checks pass without the deck; slew 2 pins (0.8014 ns), port skew
+       0.405 ns, LVS inside the partition
+   * - top-c4-route-i
+     - 7b38fee to top-route, c64ee0b and c5230b1 for the repair (build/p8,
+       on the views of lane-c4-route-g)
+     - tqm_top
+     - floorplan to detailed route (8,959 s), four repair rounds, fill,
+       GDS; sign-off without the deck (build/signoff/top_p8); flat timing
+     - +0.093 at sign-off, +0.202 flat
+     - 0.00
+     - +0.040 at fast, +0.054 at slow (sign-off)
+     - 0
+     - 0 router violations, 0 antenna nets; deck not run
+     - 16 checks pass without the deck; slew 5 pins at the clock port
+       (0.939 ns), IR drop 2.07% at VSS, LVS inside the partition; 29,289
+       cells, 469,062 um2
 
-Records: Sizing run record (sizing.rst), Seventh routed partition (lane_c4_route_g.rst), Repair after routing by rule, with port skew (top_c4_route_h_eco2.rst), Partition size with folded inverters (lane_size.rst), Sixth routed partition (lane_c4_route_f.rst), Four-context partition placement
+Records: Sizing run record (sizing.rst), Seventh routed partition (lane_c4_route_g.rst), Repair after routing by rule, with port skew (top_c4_route_h_eco2.rst), Routed top on the views of lane-c4-route-g (top_c4_route_i.rst), Partition size with folded inverters (lane_size.rst), Sixth routed partition (lane_c4_route_f.rst), Four-context partition placement
 (lane_c4_place.rst), Partition timing and size, third placement
 (lane_c4_place_c.rst), Partition timing, fourth placement (lane_c4_place_d.rst),
 Partition placement with setup repair (lane_c4_place_e.rst), Third routed partition
