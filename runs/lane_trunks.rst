@@ -235,21 +235,136 @@ Metal3 wire (``clknet_4_0_0_clk_regs: 20.00 um on Metal3``), the two cases
 of ``scripts/flow_faults.sh final``. These were run one by one with the same
 commands as that script, at two threads.
 
+Routing the trunks again on their layers
+----------------------------------------
+
+The router has no layer range for one net, but it takes one for all nets
+from ``set_routing_layers``, and it leaves routed nets alone unless they
+take part in a violation. Two trials used that on the signed-off partition
+of run lane-c4-route-g3 (450 pieces on 555 trunks), and on the routed top
+of run top-c4-route-i-eco (206 pieces), after their repair rounds. Each
+took the database before fill (``15_eco_paths.odb``, ``18_eco_last.odb``),
+took the wires off every net on a rule and dropped the guides of every
+routed net, since the router stops on a guide outside its range (DRT-0155,
+from an antenna jumper on TopMetal1).
+
+Held to the trunk layers, with every net that the router rips up held
+there too, the partition's route did not converge. At eight threads its
+passes left these violations, and it was stopped after 51 minutes::
+
+    2319  578  588  420  392  344  320  320
+
+With the rule put on the top's channel trunks as well, its route stood in
+one worker for over 20 minutes after 833 violations, and was stopped.
+
+``flow/trials/trunk_reroute.tcl`` was meant to route in two steps in one
+session: four passes held to the trunk layers, then the whole stack open
+again. It was run on copies of both builds (eight threads for the
+partition, six for the top), with the commands of a flow stage::
+
+    LEVEL=tqm_lane BUILD=<build>/tqm_lane INPUT=<build>/tqm_lane/15_eco_paths.odb \
+      OUTPUT=<build>/tqm_lane/16_trunks.odb openroad -exit -no_init flow/trials/trunk_reroute.tcl
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - violations after each held pass
+     - violations after each later pass
+     - stopped after
+   * - tqm_lane
+     - 2,319, 578, 588, 420
+     - 839, 839, 840, 812, 788, 772, 754
+     - 4,325 s
+   * - tqm_top
+     - 1,747, 454, 428, 408
+     - 816, 817, 816, 808, 801, 800, 793, 782, 779
+     - 4,283 s
+
+The later passes report each violation twice and took off 2 to 3% a pass,
+and both runs were stopped. The trial below showed why. The router keeps
+the layer range and the pass limit of its first run in a session, whatever
+``set_routing_layers`` says before the next: a second route there stopped
+with ``Guide in net net26698 uses layer TopMetal1 (12) that is outside the
+allowed routing range [Metal4 (8), Metal5 (10)]`` after the range had been
+set to Metal1 to TopMetal1. The later passes above were therefore held as
+well, and every signal net that they ripped up could go only onto the
+trunk layers. What the held passes left lies mostly on Metal4 and Metal3::
+
+    tqm_lane: 246 shorts, 174 spacing; Metal4 239, Metal3 152, Metal5 27, Metal2 2
+    tqm_top:  356 shorts, 51 spacing, 1 cut short; Metal3 240, Metal4 151, Metal2 14, Metal5 2
+
+Signal nets use Metal4 and Metal5 too, and their wires and the via stacks
+of nearby pins stand where the held route puts the trunks. Most violations
+pair a trunk with a signal net, and many pair two clock nets. An earlier
+run of the same two steps on the top, which also kept the first pass
+limit and ended after four more passes with 610 violations, shows what the
+held route gives: the top's trunk check read no piece off Metal4, Metal5
+and TopMetal1 (206 before), and only the 50 trunks without the rule failed.
+
+Trunks first
+------------
+
+The conflicts go if the trunks are laid before the rest. At the detailed
+route stage nothing is routed yet, and the router leaves a net without
+guides alone. ``flow/trials/trunk_first.tcl`` hides the guides of every net
+not on a rule, routes the trunks held to their layers (a trunk guide that
+antenna repair lifted to TopMetal1 is brought down to Metal5 first), and
+gives the guides back. Since the router keeps its first range in a session,
+the rest must be routed in a session of its own, by the detailed route
+stage's script on the saved result.
+
+The held route ran on copies of the global routes of run lane-c4-route-g3
+(``11_groute.odb``, eight threads) and top-c4-route-i (six threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - nets routed
+     - violations after each pass
+     - time
+     - trunk check on the result
+   * - tqm_lane
+     - 558 (the trunks and three nets on the rule below them)
+     - 963, 14, 5, 1, 0
+     - 3 min 9 s
+     - PASS: no piece off Metal4 and Metal5, 79,793 um on Metal5 and
+       54,366 um on Metal4
+   * - tqm_top
+     - 414
+     - 810, 1, 0
+     - 1 min 35 s
+     - 50 failures, all trunks along the channels without the rule; no
+       piece off Metal4, Metal5 and TopMetal1
+
+These runs routed the rest in the same session, and so stopped (the
+partition, on DRT-0155) or were stopped (the top, held to the trunk
+layers). On the partition, the detailed route stage's script
+(``flow/scripts/detail_route.tcl``) was then started on a saved held route
+in a session of its own. It had not ended when this record was written.
+
 What is open
 ------------
 
-``make lane-trunks`` will still fail on the next partition run. The new rule
-takes off about a sixth of the pieces, and only on the evidence of one
-reroute. The rest needs the detailed router to keep the trunks off Metal2 and
-Metal3 between nearby pins, which it has no setting for per net here. The
-ways left to try are a smaller gcell for global routing, which shrinks the
-pin stacks the router may wander in, a reroute after detailed routing of the
-trunks that still have pieces, and a placement that keeps a trunk's buffers
-more than one gcell apart. Keeping the buffers out from under the TopMetal1
-straps would remove at most the excess of pieces at those pins (about 30).
+``make lane-trunks`` fails on run lane-c4-route-g3 with 450 pieces, and
+``make top-trunks`` on run top-c4-route-i-eco with 256 failures: 206
+pieces and the 50 trunks along the channels, which have no rule. The
+trials above are not part of the flow, and no run was signed off on them.
+
+The held route lays the trunks cleanly on both levels when nothing else is
+routed. What is left to show is that the rest routes round them without
+taking them off their layers, and that the repair rounds keep them there.
+Those rounds take the wires off every net on a rule and route them again,
+because a router started on a saved database reads a ruled net's paths at
+the layer's own width (see ``flow/scripts/eco.tcl``). Held to the trunk
+layers in a session of their own, they should find the room that the
+trunks left, since the signal nets were routed round them, but that is
+untried. On the top, the channel trunks might take the rule once they are
+laid first, which is untried as well.
 
 The antenna jumpers on trunks need ``repair_antennas`` to leave the clock
 nets alone, or diodes only. That is part of the global route stage's antenna
 repair, not of its routing layers, and is left to that stage. Until then,
 ``scripts/check_trunk_guides.tcl`` finds such a trunk right after global
-routing.
+routing, and ``flow/trials/trunk_first.tcl`` brings its guide down to Metal5.

@@ -761,8 +761,55 @@ routing.
      - SIGNOFF OPEN tqm_top: 29 checks pass, open only on the mutant bar
        (tool row); VSS drop 0.38%, no slew pin over; 29,300 cells,
        469,235 um2
+   * - lane-trunks-reroute (trial)
+     - 0e15c94 with flow/trials/trunk_reroute.tcl (a copy of
+       lane-c4-route-g3's build, build/fl)
+     - tqm_lane
+     - trunk wires taken off after the repair rounds and routed again, four
+       passes held to Metal4 and Metal5, then the whole stack; stopped
+     - not timed
+     - not timed
+     - not timed
+     - not rerun
+     - 754 router violations when stopped (4,325 s)
+     - not converging; record Clock trunks off their layers
+   * - top-trunks-reroute (trial)
+     - 0e15c94 with flow/trials/trunk_reroute.tcl (a copy of
+       top-c4-route-i-eco's build, build/p11)
+     - tqm_top
+     - as lane-trunks-reroute, held to Metal4 to TopMetal1; stopped
+     - not timed
+     - not timed
+     - not timed
+     - not rerun
+     - 779 router violations when stopped (4,283 s)
+     - not converging; record Clock trunks off their layers
+   * - lane-trunks-first (trial)
+     - 0e15c94 with flow/trials/trunk_first.tcl (global route of
+       lane-c4-route-g3)
+     - tqm_lane
+     - trunks and nets on the rule routed alone, held to Metal4 and Metal5
+     - not timed
+     - not timed
+     - not timed
+     - not rerun
+     - 0 router violations on the 558 nets (3 min 9 s)
+     - trunk check PASS on the held route; the rest not yet routed;
+       record Clock trunks off their layers
+   * - top-trunks-first (trial)
+     - 0e15c94 with flow/trials/trunk_first.tcl (global route of
+       top-c4-route-i)
+     - tqm_top
+     - as lane-trunks-first, held to Metal4 to TopMetal1
+     - not timed
+     - not timed
+     - not timed
+     - not rerun
+     - 0 router violations on the 414 nets (1 min 35 s)
+     - trunk check: no piece off the trunk layers, 50 trunks without the
+       rule; the rest not routed; record Clock trunks off their layers
 
-Records: Repair of the routed top of run top-c4-route-i, with the strap vias (top_c4_route_i_eco.rst), Sizing run record (sizing.rst), Seventh routed partition (lane_c4_route_g.rst), Repair after routing by rule, with port skew (top_c4_route_h_eco2.rst), Routed top on the views of lane-c4-route-g (top_c4_route_i.rst), Partition size with folded inverters (lane_size.rst), Sixth routed partition (lane_c4_route_f.rst), Four-context partition placement
+Records: Clock trunks off their layers (lane_trunks.rst), Repair of the routed top of run top-c4-route-i, with the strap vias (top_c4_route_i_eco.rst), Sizing run record (sizing.rst), Seventh routed partition (lane_c4_route_g.rst), Repair after routing by rule, with port skew (top_c4_route_h_eco2.rst), Routed top on the views of lane-c4-route-g (top_c4_route_i.rst), Partition size with folded inverters (lane_size.rst), Sixth routed partition (lane_c4_route_f.rst), Four-context partition placement
 (lane_c4_place.rst), Partition timing and size, third placement
 (lane_c4_place_c.rst), Partition timing, fourth placement (lane_c4_place_d.rst),
 Partition placement with setup repair (lane_c4_place_e.rst), Third routed partition
