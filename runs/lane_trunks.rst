@@ -326,7 +326,7 @@ The held route ran on copies of the global routes of run lane-c4-route-g3
      - time
      - trunk check on the result
    * - tqm_lane
-     - 558 (the trunks and three nets on the rule below them)
+     - 558, every trunk of the tree at that stage
      - 963, 14, 5, 1, 0
      - 3 min 9 s
      - PASS: no piece off Metal4 and Metal5, 79,793 um on Metal5 and
