@@ -315,7 +315,10 @@ the rest must be routed in a session of its own, by the detailed route
 stage's script on the saved result.
 
 The held route ran on copies of the global routes of run lane-c4-route-g3
-(``11_groute.odb``, eight threads) and top-c4-route-i (six threads):
+(``11_groute.odb``, eight threads) and top-c4-route-i (six threads). On the
+top it ran a second time with the rule given first to the trunks along the
+channels, which the flow leaves without it because global and detailed
+routing found no room for it there among the other nets:
 
 .. list-table::
    :header-rows: 1
@@ -337,6 +340,12 @@ The held route ran on copies of the global routes of run lane-c4-route-g3
      - 1 min 35 s
      - 50 failures, all trunks along the channels without the rule; no
        piece off Metal4, Metal5 and TopMetal1
+   * - tqm_top, with ``RULE_ALL=1``
+     - 414, the 50 trunks along the channels given the rule first
+     - 736, 0
+     - 5 min 27 s at two threads
+     - PASS: no piece off Metal4, Metal5 and TopMetal1, all 173 trunks on
+       the rule
 
 These runs routed the rest in the same session, and so stopped (the
 partition, on DRT-0155) or were stopped (the top, held to the trunk
@@ -360,8 +369,8 @@ because a router started on a saved database reads a ruled net's paths at
 the layer's own width (see ``flow/scripts/eco.tcl``). Held to the trunk
 layers in a session of their own, they should find the room that the
 trunks left, since the signal nets were routed round them, but that is
-untried. On the top, the channel trunks might take the rule once they are
-laid first, which is untried as well.
+untried. On the top, the channel trunks took the rule when laid first, but
+whether the rest of the top then routes is untried as well.
 
 The antenna jumpers on trunks need ``repair_antennas`` to leave the clock
 nets alone, or diodes only. That is part of the global route stage's antenna

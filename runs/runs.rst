@@ -805,9 +805,11 @@ routing.
      - not timed
      - not timed
      - not rerun
-     - 0 router violations on the 414 nets (1 min 35 s)
+     - 0 router violations on the 414 nets (1 min 35 s; 5 min 27 s at two
+       threads with the rule on every trunk)
      - trunk check: no piece off the trunk layers, 50 trunks without the
-       rule; the rest not routed; record Clock trunks off their layers
+       rule; PASS with the rule given to them first; the rest not routed;
+       record Clock trunks off their layers
 
 Records: Clock trunks off their layers (lane_trunks.rst), Repair of the routed top of run top-c4-route-i, with the strap vias (top_c4_route_i_eco.rst), Sizing run record (sizing.rst), Seventh routed partition (lane_c4_route_g.rst), Repair after routing by rule, with port skew (top_c4_route_h_eco2.rst), Routed top on the views of lane-c4-route-g (top_c4_route_i.rst), Partition size with folded inverters (lane_size.rst), Sixth routed partition (lane_c4_route_f.rst), Four-context partition placement
 (lane_c4_place.rst), Partition timing and size, third placement

@@ -15,6 +15,25 @@ foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { lappend trunk_names [$net getName] }
 }
 set trunk_names [lsort -unique $trunk_names]
+
+# Give the trunks without a rule the others' rule when RULE_ALL is set (the
+# top's trunks along the channels).
+if {[info exists ::env(RULE_ALL)] && $::env(RULE_ALL)} {
+  set rule ""
+  foreach name $trunk_names {
+    set found [[$block findNet $name] getNonDefaultRule]
+    if {$found ne "NULL"} { set rule $found }
+  }
+  set ruled 0
+  foreach name $trunk_names {
+    set net [$block findNet $name]
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      $net setNonDefaultRule $rule
+      incr ruled
+    }
+  }
+  puts "$ruled trunks given rule [$rule getName]"
+}
 set saved [dict create]
 foreach net [$block getNets] {
   if {[$net getName] in $trunk_names || [$net getSigType] in {POWER GROUND}} continue
