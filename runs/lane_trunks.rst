@@ -350,8 +350,29 @@ routing found no room for it there among the other nets:
 These runs routed the rest in the same session, and so stopped (the
 partition, on DRT-0155) or were stopped (the top, held to the trunk
 layers). On the partition, the detailed route stage's script
-(``flow/scripts/detail_route.tcl``) was then started on a saved held route
-in a session of its own. It had not ended when this record was written.
+(``flow/scripts/detail_route.tcl``, eight threads) was then run on a saved
+held route in a session of its own. Its first route ended clean in 54 min
+47 s, against 60 min 38 s from the same global route without the trunks
+laid first::
+
+    28678  3563  2847  67  7  2  2  0
+
+But it did not leave the trunks where they were. On that route
+(``12_routed_first.odb``, before the antenna rounds, which were stopped)
+the trunk check reads::
+
+    469 trunk pieces off Metal4/Metal5 over 2.0 um
+    trunk wire on Metal4       45802.3 um
+    trunk wire on Metal5       62321.6 um
+    trunk wire on Metal2        1341.2 um
+    trunk wire on Metal3        2943.0 um
+    longest piece off the trunk layers: 43.68 um
+
+The pieces, 273 on Metal3 and 195 on Metal2, are as many as in a route
+without the trunks laid first (450 in run lane-c4-route-g3), and trunk wire
+on Metal5 fell from 79,793 to 62,322 um. Started on the saved database, the
+router took the trunks up with the other nets and laid them again with the
+whole stack open.
 
 What is open
 ------------
@@ -362,15 +383,15 @@ pieces and the 50 trunks along the channels, which have no rule. The
 trials above are not part of the flow, and no run was signed off on them.
 
 The held route lays the trunks cleanly on both levels when nothing else is
-routed. What is left to show is that the rest routes round them without
-taking them off their layers, and that the repair rounds keep them there.
-Those rounds take the wires off every net on a rule and route them again,
-because a router started on a saved database reads a ruled net's paths at
-the layer's own width (see ``flow/scripts/eco.tcl``). Held to the trunk
-layers in a session of their own, they should find the room that the
-trunks left, since the signal nets were routed round them, but that is
-untried. On the top, the channel trunks took the rule when laid first, but
-whether the rest of the top then routes is untried as well.
+routed, the top's channel trunks on the rule included. The rest cannot be
+routed in the same session, since the router keeps its first layer range,
+and in a session of its own the router moves the trunks again. What is
+left is to keep the laid trunks fixed while the rest is routed, and
+through the repair rounds, which take the wires off every net on a rule
+and route them again (see ``flow/scripts/eco.tcl``). One way to try is to
+hand the trunks' wires to the router as fixed special wiring for those
+routes and turn them back into ordinary wires afterwards, so that
+extraction and LVS see them as before. It is untried.
 
 The antenna jumpers on trunks need ``repair_antennas`` to leave the clock
 nets alone, or diodes only. That is part of the global route stage's antenna

@@ -793,9 +793,10 @@ routing.
      - not timed
      - not timed
      - not rerun
-     - 0 router violations on the 558 nets (3 min 9 s)
-     - trunk check PASS on the held route; the rest not yet routed;
-       record Clock trunks off their layers
+     - 0 router violations on the 558 nets (3 min 9 s), then 0 after the
+       rest was routed in a session of its own (54 min 47 s)
+     - trunk check PASS on the held route, 469 pieces after the rest was
+       routed; record Clock trunks off their layers
    * - top-trunks-first (trial)
      - 0e15c94 with flow/trials/trunk_first.tcl (global route of
        top-c4-route-i)
