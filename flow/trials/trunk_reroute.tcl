@@ -46,9 +46,9 @@ set_thread_count $route_threads
 set_routing_layers -signal $trunk_range -clock $trunk_range
 detailed_route -output_drc $build/reports/trunk_drc_held.rpt -droute_end_iter 3 -verbose 1
 
-# Clear what the stacks left against other nets' wires with the whole stack
-# open again, in this session, so that the router keeps the trunks it laid.
-# The pass limit of the first route holds for the next unless it is given.
+# Clear what the stacks left against other nets' wires. The router keeps the
+# first route's layer range in this session whatever set_routing_layers says,
+# so these passes stay held as well, and the pass limit holds unless given.
 set_routing_layers -signal [join $routing_layers -] -clock $trunk_range
 detailed_route -output_drc $build/reports/trunk_drc.rpt -droute_end_iter 64 -verbose 1
 for {set round 1} {$round <= $antenna_rounds_routed && [check_antennas]} {incr round} {
