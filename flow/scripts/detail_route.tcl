@@ -2,6 +2,7 @@
 
 source flow/scripts/common.tcl
 source flow/$level/back_end.tcl
+source flow/scripts/trunk_hold.tcl
 read_libraries
 read_db $::env(INPUT)
 
@@ -27,7 +28,10 @@ for {set round 1} {$round <= $antenna_rounds_routed && [check_antennas]} {incr r
   check_placement -verbose
   detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 }
-check_antennas -report_file $build/reports/antenna.rpt
 set_thread_count 4
+
+# The trunks, laid first and held as special wiring, get their wires back.
+free_trunks
+check_antennas -report_file $build/reports/antenna.rpt
 
 save_stage $::env(OUTPUT)

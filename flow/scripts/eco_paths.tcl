@@ -3,6 +3,7 @@
 source flow/scripts/common.tcl
 source flow/$level/back_end.tcl
 source flow/scripts/post_place.tcl
+source flow/scripts/trunk_hold.tcl
 load_built_stage $::env(INPUT)
 free_test_controls
 set block [ord::get_db_block]
@@ -79,18 +80,13 @@ global_route -end_incremental -congestion_report_file $build/reports/eco_paths_c
 filler_placement $filler_cells
 global_connect
 
-# Route the trunk nets again from their guides, as the ECO rounds do, since
-# read back from a saved database their wires came out open at pins.
-set trunks 0
+# Hold the routed trunk nets as special wiring through the routes below, as
+# the ECO rounds do, and give them their wires back after.
+set trunk_nets {}
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr trunks
-  }
+  if {[$net getNonDefaultRule] ne "NULL"} { lappend trunk_nets $net }
 }
-puts "$trunks trunk nets to route again"
+hold_trunks $trunk_nets
 
 set route_threads 8
 if {[info exists ::env(ROUTE_THREADS)]} { set route_threads $::env(ROUTE_THREADS) }
@@ -106,6 +102,7 @@ for {set round 1} {$round <= $antenna_rounds_routed && [check_antennas]} {incr r
   detailed_route -output_drc $build/reports/eco_paths_drc.rpt -verbose 1
 }
 set_thread_count 4
+free_trunks
 check_antennas
 
 # Stop on any net that the routes left without wires.

@@ -2,6 +2,7 @@
 
 source flow/scripts/common.tcl
 source flow/tqm_top/back_end.tcl
+source flow/scripts/trunk_hold.tcl
 read_libraries
 read_db $::env(INPUT)
 
@@ -37,6 +38,9 @@ for {set round 1} {$round <= $antenna_rounds_routed && [check_antennas]} {incr r
     -droute_end_iter $route_iterations -verbose 1
   write_db $build/14_routed_round$round.odb
 }
+
+# The trunks, laid first and held as special wiring, get their wires back.
+free_trunks
 check_antennas -report_file $build/reports/antenna.rpt
 
 save_stage $::env(OUTPUT)

@@ -3,6 +3,7 @@
 source flow/scripts/common.tcl
 source flow/tqm_top/back_end.tcl
 source flow/scripts/post_place.tcl
+source flow/scripts/trunk_hold.tcl
 source flow/tqm_top/eco_settings.tcl
 read_libraries
 read_db $::env(INPUT)
@@ -791,19 +792,17 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 filler_placement $filler_cells
 global_connect
 
-# Route the trunk nets again from their guides. A router started on a saved
-# database reads their routed paths at the layer's own width, and left 42
-# trunks open that way in run top-c4-route-e.
-set trunks 0
+# Hold the routed trunk nets as special wiring through the routes below, and
+# give them their wires back after. A router started on a saved database
+# reads their routed paths at the layer's own width, and left 42 trunks open
+# that way in run top-c4-route-e; routed again from their guides, they left
+# the trunk layers where the router joined nearby pins below them. Clock nets
+# that this round changed have no wires here and are routed with the rest.
+set trunk_nets {}
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr trunks
-  }
+  if {[$net getNonDefaultRule] ne "NULL"} { lappend trunk_nets $net }
 }
-puts "$trunks trunk nets to route again"
+hold_trunks $trunk_nets
 
 set_thread_count $route_threads
 detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
@@ -817,6 +816,7 @@ for {set round 1} {$round <= $antenna_rounds_routed && [check_antennas]} {incr r
   detailed_route -output_drc $build/reports/eco_antenna_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1
 }
 set_thread_count 4
+free_trunks
 check_antennas -report_file $build/reports/eco_antenna.rpt
 
 # Stop on any net that the routes left without wires.
