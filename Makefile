@@ -147,7 +147,7 @@ lane-groute: lane-cts
 # their layers, then the rest round them in a session of its own.
 lane-route: lane-groute
 	$(call openroad_stage,tqm_lane,flow/scripts/trunk_route.tcl,$(LANE)/11_groute.odb,$(LANE)/11_trunks.odb,$(LANE_BACK) flow/scripts/trunk_hold.tcl)
-	$(call openroad_stage,tqm_lane,flow/scripts/detail_route.tcl,$(LANE)/11_trunks.odb,$(LANE)/12_routed.odb,$(LANE_BACK) flow/scripts/trunk_hold.tcl)
+	$(call openroad_stage,tqm_lane,flow/scripts/detail_route.tcl,$(LANE)/11_trunks.odb,$(LANE)/12_routed.odb,$(LANE_BACK) flow/scripts/trunk_hold.tcl flow/scripts/held_route.tcl)
 
 # $(call eco_stage,CORNER,ROLE,REPAIR,INPUT,SPEF,OUTPUT,WIRES)
 define eco_stage
@@ -156,7 +156,7 @@ define eco_stage
 	  -- $(OPENROAD) flow/scripts/extract.tcl
 	@SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(2) ECO_REPAIR="$(3)" ECO_WIRES=$(7) ECO_SPEF=$(5) LEVEL=tqm_lane BUILD=$(LANE) \
 	  INPUT=$(4) OUTPUT=$(6) $(STAGE) $(6) $(LANE)/logs/$(notdir $(6)).log flow/scripts/eco.tcl $(4) $(5) \
-	  $(LANE_BACK) flow/scripts/trunk_hold.tcl -- $(OPENROAD) flow/scripts/eco.tcl
+	  $(LANE_BACK) flow/scripts/trunk_hold.tcl flow/scripts/held_route.tcl -- $(OPENROAD) flow/scripts/eco.tcl
 endef
 
 # Repair the last misses on the routed database: setup and hold at the slow
@@ -174,7 +174,7 @@ lane-eco: lane-route
 	@SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow ECO_SPEF=$(LANE)/eco_paths.spef LEVEL=tqm_lane BUILD=$(LANE) \
 	  INPUT=$(LANE)/14_eco_fast.odb OUTPUT=$(LANE)/15_eco_paths.odb $(STAGE) $(LANE)/15_eco_paths.odb \
 	  $(LANE)/logs/15_eco_paths.odb.log flow/scripts/eco_paths.tcl $(LANE)/14_eco_fast.odb $(LANE)/eco_paths.spef \
-	  $(LANE_BACK) flow/scripts/trunk_hold.tcl -- $(OPENROAD) flow/scripts/eco_paths.tcl
+	  $(LANE_BACK) flow/scripts/trunk_hold.tcl flow/scripts/held_route.tcl -- $(OPENROAD) flow/scripts/eco_paths.tcl
 
 lane-fill: lane-eco
 	$(call openroad_stage,tqm_lane,flow/scripts/final.tcl,$(LANE)/15_eco_paths.odb,$(LANE)/final.odb,$(LANE_BACK))

@@ -3,6 +3,7 @@
 source flow/scripts/common.tcl
 source flow/$level/back_end.tcl
 source flow/scripts/trunk_hold.tcl
+source flow/scripts/held_route.tcl
 read_libraries
 read_db $::env(INPUT)
 
@@ -14,7 +15,7 @@ check_placement -verbose
 # Routing alone may use eight threads.
 set_thread_count 8
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_trunk_layers -]
-detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+detailed_route_held -output_drc $build/reports/route_drc.rpt -verbose 1
 
 # Repair the antennas that the detailed routes break again, and route once more each round.
 # The fill comes out for the diodes and goes back before each route.
@@ -26,7 +27,7 @@ for {set round 1} {$round <= $antenna_rounds_routed && [check_antennas]} {incr r
   filler_placement $filler_cells
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+  detailed_route_held -output_drc $build/reports/route_drc.rpt -verbose 1
 }
 set_thread_count 4
 

@@ -4,6 +4,7 @@ source flow/scripts/common.tcl
 source flow/$level/back_end.tcl
 source flow/scripts/post_place.tcl
 source flow/scripts/trunk_hold.tcl
+source flow/scripts/held_route.tcl
 load_built_stage $::env(INPUT)
 free_test_controls
 set block [ord::get_db_block]
@@ -246,7 +247,7 @@ hold_trunks $trunk_nets
 set route_threads 8
 if {[info exists ::env(ROUTE_THREADS)]} { set route_threads $::env(ROUTE_THREADS) }
 set_thread_count $route_threads
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+detailed_route_held -output_drc $build/reports/eco_drc.rpt -verbose 1
 for {set round 1} {$round <= $antenna_rounds_routed && [check_antennas]} {incr round} {
   puts "antenna round $round after the repair"
   remove_fillers
@@ -254,7 +255,7 @@ for {set round 1} {$round <= $antenna_rounds_routed && [check_antennas]} {incr r
   filler_placement $filler_cells
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  detailed_route_held -output_drc $build/reports/eco_drc.rpt -verbose 1
 }
 set_thread_count 4
 free_trunks

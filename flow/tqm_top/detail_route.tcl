@@ -3,6 +3,7 @@
 source flow/scripts/common.tcl
 source flow/tqm_top/back_end.tcl
 source flow/scripts/trunk_hold.tcl
+source flow/scripts/held_route.tcl
 read_libraries
 read_db $::env(INPUT)
 
@@ -18,7 +19,7 @@ if {[info exists ::env(ROUTE_ITERATIONS)]} { set route_iterations $::env(ROUTE_I
 set_routing_layers -signal [join $routing_layers -] -clock [lindex $clock_trunk_layers 0]-[lindex $clock_trunk_layers end]
 # Write the violations after every pass, so that a run that is not converging
 # shows where it stands before it ends.
-detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 1 \
+detailed_route_held -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $route_iterations -verbose 1
 write_db $build/14_routed_first.odb
 
@@ -34,7 +35,7 @@ for {set round 1} {$round <= $antenna_rounds_routed && [check_antennas]} {incr r
   filler_placement $filler_cells
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $build/reports/antenna_route_drc_$round.rpt -drc_report_iter_step 1 \
+  detailed_route_held -output_drc $build/reports/antenna_route_drc_$round.rpt -drc_report_iter_step 1 \
     -droute_end_iter $route_iterations -verbose 1
   write_db $build/14_routed_round$round.odb
 }

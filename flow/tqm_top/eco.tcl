@@ -4,6 +4,7 @@ source flow/scripts/common.tcl
 source flow/tqm_top/back_end.tcl
 source flow/scripts/post_place.tcl
 source flow/scripts/trunk_hold.tcl
+source flow/scripts/held_route.tcl
 source flow/tqm_top/eco_settings.tcl
 read_libraries
 read_db $::env(INPUT)
@@ -805,7 +806,7 @@ foreach net [$block getNets] {
 hold_trunks $trunk_nets
 
 set_thread_count $route_threads
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route_held -output_drc $build/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 for {set round 1} {$round <= $antenna_rounds_routed && [check_antennas]} {incr round} {
   puts "antenna round $round after the repair"
   remove_fillers
@@ -813,7 +814,7 @@ for {set round 1} {$round <= $antenna_rounds_routed && [check_antennas]} {incr r
   filler_placement $filler_cells
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $build/reports/eco_antenna_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1
+  detailed_route_held -output_drc $build/reports/eco_antenna_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1
 }
 set_thread_count 4
 free_trunks
