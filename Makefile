@@ -211,10 +211,10 @@ lane-final-views: lane-fill
 
 # Trunk guides off the trunk layers, before detailed routing
 lane-trunk-guides: lane-groute
-	$(call openroad_stage,tqm_lane,scripts/check_trunk_guides.tcl,$(LANE)/11_groute.odb,$(LANE)/reports/trunk_guides.rpt,$(LANE_BACK))
+	$(call openroad_stage,tqm_lane,scripts/check_trunk_guides.tcl,$(LANE)/11_groute.odb,$(LANE)/reports/trunk_guides.rpt,$(LANE_BACK) scripts/trunk_nets.tcl)
 
 lane-trunks: lane-fill
-	$(call openroad_stage,tqm_lane,scripts/check_trunks.tcl,$(LANE)/final.odb,$(LANE)/reports/trunks.rpt,$(LANE_BACK))
+	$(call openroad_stage,tqm_lane,scripts/check_trunks.tcl,$(LANE)/final.odb,$(LANE)/reports/trunks.rpt,$(LANE_BACK) scripts/trunk_nets.tcl)
 
 lane-chains: lane-fill
 	$(call openroad_stage,tqm_lane,scripts/check_scan.tcl,$(LANE)/final.odb,$(LANE)/reports/scan.rpt,$(LANE_BACK))

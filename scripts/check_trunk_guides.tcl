@@ -3,6 +3,7 @@
 source flow/scripts/common.tcl
 source flow/$level/back_end.tcl
 source flow/scripts/post_place.tcl
+source scripts/trunk_nets.tcl
 read_libraries
 read_db $::env(INPUT)
 
@@ -32,7 +33,7 @@ if {$grid eq "NULL" || [llength [$grid getGridX]] < 2} {
 }
 set gcell [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
 
-set trunks [clock_trunks]
+set trunks [trunk_nets]
 note "[llength $trunks] clock nets above the leaf level in $::env(INPUT), gcells of [format %.2f [expr {$gcell / double($dbu)}]] um"
 note "allowed: guides off [join $clock_trunk_layers /] no longer than the pin's own gcell"
 

@@ -3,6 +3,7 @@
 source flow/scripts/common.tcl
 source flow/$level/back_end.tcl
 source flow/scripts/post_place.tcl
+source scripts/trunk_nets.tcl
 read_libraries
 read_db $::env(INPUT)
 
@@ -61,7 +62,7 @@ proc wire_segments {wire} {
   return $segments
 }
 
-set trunks [clock_trunks]
+set trunks [trunk_nets]
 note "[llength $trunks] clock nets above the leaf level in $::env(INPUT)"
 note "allowed: wires on [join $clock_trunk_layers { and }], pieces of at most $trunk_stub_limit um on other layers at the pins, rule of at least twice the layer's width and spacing"
 

@@ -49,6 +49,11 @@ if [ "$group" = final ]; then
   env INPUT=$lane/final.odb OUTPUT=$out/trunk_rule.odb $openroad $cases/trunk_rule.tcl > "$out/trunk_rule.log" 2>&1
   expect trunk_rule "has no non-default rule" \
     env INPUT=$out/trunk_rule.odb OUTPUT=$out/trunk_rule.rpt $openroad scripts/check_trunks.tcl
+  # A diode on a trunk leaves it a trunk: expect the planted net by name.
+  env INPUT=$lane/final.odb OUTPUT=$out/trunk_diode.odb $openroad $cases/trunk_diode.tcl > "$out/trunk_diode.log" 2>&1
+  planted=$(sed -n 's/ given a diode and rerouted on Metal3$//p' "$out/trunk_diode.log")
+  expect trunk_diode "${planted:-no planted net}: 20.00 um on Metal3" \
+    env INPUT=$out/trunk_diode.odb OUTPUT=$out/trunk_diode.rpt $openroad scripts/check_trunks.tcl
   # Expect the planted net by name, since the routed trunks may hold Metal3 pieces of their own.
   env INPUT=$lane/final.odb OUTPUT=$out/trunk_layer.odb $openroad $cases/trunk_layer.tcl > "$out/trunk_layer.log" 2>&1
   planted=$(sed -n 's/ rerouted on Metal3$//p' "$out/trunk_layer.log")

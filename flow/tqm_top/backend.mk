@@ -97,7 +97,7 @@ top-gds: top-fill
 	    -rd allow_empty='$(TOP_EMPTY_CELLS)'
 
 top-trunks: top-fill
-	$(call openroad_stage,tqm_top,scripts/check_trunks.tcl,$(TOP)/final.odb,$(TOP)/reports/trunks.rpt,$(TOP_BACK))
+	$(call openroad_stage,tqm_top,scripts/check_trunks.tcl,$(TOP)/final.odb,$(TOP)/reports/trunks.rpt,$(TOP_BACK) scripts/trunk_nets.tcl)
 
 top-final-chains: top-fill
 	$(call openroad_stage,tqm_top,scripts/check_top_chains.tcl,$(TOP)/final.odb,$(TOP)/reports/final_chains.rpt,$(TOP_SETUP) $(TOP_SCAN))
