@@ -9,10 +9,11 @@
 #
 # hold_trunks detaches each trunk's routed wire from its net and keeps it in
 # the block, with its number in a property of the net, and gives the net
-# special wiring of the same shapes in its place, without guides: the router
-# reads special wiring as fixed and routes the rest round it. free_trunks
-# takes the special wiring away and attaches each held wire to its net again,
-# as the router wrote it, for extraction, timing, the antenna check and the GDS.
+# special wiring of the same shapes in its place, without guides (kept in a
+# second property): the router reads special wiring as fixed and routes the
+# rest round it. free_trunks takes the special wiring away, attaches each held
+# wire to its net again, as the router wrote it, and gives the guides back, for
+# extraction, timing, the antenna check, the GDS and later repair rounds.
 
 set trunk_hold_property trunk_held_wire
 
@@ -64,6 +65,15 @@ proc hold_trunks {nets} {
     incr shapes [trunk_wire_to_special $net $wire]
     odb::dbIntProperty_create $net $trunk_hold_property [$wire getId]
     $wire detach
+    # Keep the guides too, for the global route of a later repair round.
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set via [$guide getViaLayer]
+      lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    odb::dbStringProperty_create $net ${trunk_hold_property}_guides $guides
     $net clearGuides
     $net setSpecial
     incr held
@@ -88,6 +98,19 @@ proc free_trunks {} {
     $net clearSpecial
     $wire attach $net
     odb::dbProperty_destroy $property
+    # Guides back in their first order: a new guide goes to the head of the list.
+    set kept [odb::dbStringProperty_find $net ${trunk_hold_property}_guides]
+    if {$kept eq "NULL"} { error "[$net getName] has a held wire but no kept guides" }
+    set tech [[$block getDataBase] getTech]
+    foreach entry [lreverse [$kept getValue]] {
+      lassign $entry layer via x0 y0 x1 y1 congested jumper term
+      set via [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+      set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via \
+        [odb::Rect x $x0 $y0 $x1 $y1] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+    }
+    odb::dbProperty_destroy $kept
     incr freed
   }
   puts "trunk hold: $freed held nets given back their wires"

@@ -113,10 +113,14 @@ set markers [regexp -all -line {^violation type} [read $report]]
 close $report
 if {$markers} { error "the trunk route left $markers violations ($build/reports/trunk_route_drc.rpt)" }
 
-# Give the other nets their guides back, and hold the trunks.
+# Give the other nets their guides back, and hold the trunks. A new guide
+# goes to the head of its net's list, so they are made again last first:
+# given back in their first order, they came out reversed, and the first ECO
+# round of run lane-c4-route-h then stopped in repair_timing (RSZ-0074,
+# "found route to 1 pins, expected 2" on u_rotator/_04354_).
 set restored 0
 dict for {net guides} $saved {
-  foreach entry $guides {
+  foreach entry [lreverse $guides] {
     lassign $entry layer via x0 y0 x1 y1 congested jumper term
     set guide [odb::dbGuide_create $net $layer $via [odb::Rect x $x0 $y0 $x1 $y1] $congested]
     $guide setIsJumper $jumper
