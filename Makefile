@@ -143,11 +143,22 @@ lane-cts: lane-stitch
 lane-groute: lane-cts
 	$(call openroad_stage,tqm_lane,flow/scripts/global_route.tcl,$(LANE)/10_cts.odb,$(LANE)/11_groute.odb,$(LANE_BACK))
 
-# Detailed routing takes eight threads: the clock trunks first, alone on
-# their layers, then the rest round them in a session of its own.
+# Detailed routing takes eight threads. With TRUNKS_FIRST=1 the clock trunks
+# are routed first, alone on their layers, and held while the rest is routed
+# round them in a session of its own and through the repair rounds (record
+# Clock trunks off their layers). The signed-off runs were made without it,
+# and the repair rounds have not yet passed with it, so it is off by default.
+TRUNKS_FIRST ?= 0
+ifeq ($(TRUNKS_FIRST),1)
+LANE_ROUTE_INPUT := $(LANE)/11_trunks.odb
+else
+LANE_ROUTE_INPUT := $(LANE)/11_groute.odb
+endif
 lane-route: lane-groute
+ifeq ($(TRUNKS_FIRST),1)
 	$(call openroad_stage,tqm_lane,flow/scripts/trunk_route.tcl,$(LANE)/11_groute.odb,$(LANE)/11_trunks.odb,$(LANE_BACK) flow/scripts/trunk_hold.tcl)
-	$(call openroad_stage,tqm_lane,flow/scripts/detail_route.tcl,$(LANE)/11_trunks.odb,$(LANE)/12_routed.odb,$(LANE_BACK) flow/scripts/trunk_hold.tcl flow/scripts/held_route.tcl)
+endif
+	$(call openroad_stage,tqm_lane,flow/scripts/detail_route.tcl,$(LANE_ROUTE_INPUT),$(LANE)/12_routed.odb,$(LANE_BACK) flow/scripts/trunk_hold.tcl flow/scripts/held_route.tcl)
 
 # $(call eco_stage,CORNER,ROLE,REPAIR,INPUT,SPEF,OUTPUT,WIRES)
 define eco_stage
@@ -156,7 +167,7 @@ define eco_stage
 	  -- $(OPENROAD) flow/scripts/extract.tcl
 	@SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(2) ECO_REPAIR="$(3)" ECO_WIRES=$(7) ECO_SPEF=$(5) LEVEL=tqm_lane BUILD=$(LANE) \
 	  INPUT=$(4) OUTPUT=$(6) $(STAGE) $(6) $(LANE)/logs/$(notdir $(6)).log flow/scripts/eco.tcl $(4) $(5) \
-	  $(LANE_BACK) flow/scripts/trunk_hold.tcl flow/scripts/held_route.tcl -- $(OPENROAD) flow/scripts/eco.tcl
+	  $(LANE_BACK) flow/scripts/trunk_hold.tcl flow/scripts/held_route.tcl -- env TRUNKS_FIRST=$(TRUNKS_FIRST) $(OPENROAD) flow/scripts/eco.tcl
 endef
 
 # Repair the last misses on the routed database: setup and hold at the slow
@@ -174,7 +185,7 @@ lane-eco: lane-route
 	@SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow ECO_SPEF=$(LANE)/eco_paths.spef LEVEL=tqm_lane BUILD=$(LANE) \
 	  INPUT=$(LANE)/14_eco_fast.odb OUTPUT=$(LANE)/15_eco_paths.odb $(STAGE) $(LANE)/15_eco_paths.odb \
 	  $(LANE)/logs/15_eco_paths.odb.log flow/scripts/eco_paths.tcl $(LANE)/14_eco_fast.odb $(LANE)/eco_paths.spef \
-	  $(LANE_BACK) flow/scripts/trunk_hold.tcl flow/scripts/held_route.tcl -- $(OPENROAD) flow/scripts/eco_paths.tcl
+	  $(LANE_BACK) flow/scripts/trunk_hold.tcl flow/scripts/held_route.tcl -- env TRUNKS_FIRST=$(TRUNKS_FIRST) $(OPENROAD) flow/scripts/eco_paths.tcl
 
 lane-fill: lane-eco
 	$(call openroad_stage,tqm_lane,flow/scripts/final.tcl,$(LANE)/15_eco_paths.odb,$(LANE)/final.odb,$(LANE_BACK))

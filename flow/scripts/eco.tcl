@@ -233,7 +233,8 @@ global_route -end_incremental -congestion_report_file $build/reports/eco_congest
 filler_placement $filler_cells
 global_connect
 
-# Hold the routed trunk nets as special wiring through the routes below, and
+# With the trunks laid first (make TRUNKS_FIRST=1), hold the routed trunk nets
+# as special wiring through the routes below, and
 # give them their wires back after. Read back from a saved database, their
 # wires came out of a second detailed route open at pins (425 of them after
 # the slow round of run lane-c4-route-d); routed again from their guides, they
@@ -242,7 +243,21 @@ set trunk_nets {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { lappend trunk_nets $net }
 }
-hold_trunks $trunk_nets
+if {[info exists ::env(TRUNKS_FIRST)] && $::env(TRUNKS_FIRST)} {
+  hold_trunks $trunk_nets
+} else {
+  # Without the trunks laid first (make TRUNKS_FIRST=0, the flow of the
+  # signed-off runs), route them again from their guides.
+  set trunks 0
+  foreach net $trunk_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr trunks
+    }
+  }
+  puts "$trunks trunk nets to route again"
+}
 
 set route_threads 8
 if {[info exists ::env(ROUTE_THREADS)]} { set route_threads $::env(ROUTE_THREADS) }

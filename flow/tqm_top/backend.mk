@@ -47,11 +47,19 @@ TOP_BACK := $(TOP_SETUP) $(TOP_ROUTE) flow/scripts/post_place.tcl
 top-groute: top-diodes
 	$(call openroad_stage,tqm_top,flow/tqm_top/global_route.tcl,$(TOP)/12_diodes.odb,$(TOP)/13_groute.odb,$(TOP_SETUP) $(TOP_ROUTE) flow/tqm_top/clock_procs.tcl flow/tqm_top/steer_procs.tcl)
 
-# The clock trunks routed first, alone on their layers, then the rest round
-# them with its antenna rounds, all in one session (see detail_route.tcl)
+# Detailed route with its antenna rounds, all in one session (see
+# detail_route.tcl); with TRUNKS_FIRST=1 (see the partition's lane-route) the
+# clock trunks are routed first, alone on their layers, and held
+ifeq ($(TRUNKS_FIRST),1)
+TOP_ROUTE_INPUT := $(TOP)/13_trunks.odb
+else
+TOP_ROUTE_INPUT := $(TOP)/13_groute.odb
+endif
 top-route: top-groute
+ifeq ($(TRUNKS_FIRST),1)
 	$(call openroad_stage,tqm_top,flow/scripts/trunk_route.tcl,$(TOP)/13_groute.odb,$(TOP)/13_trunks.odb,$(TOP_BACK) flow/scripts/trunk_hold.tcl)
-	$(call openroad_stage,tqm_top,flow/tqm_top/detail_route.tcl,$(TOP)/13_trunks.odb,$(TOP)/14_routed.odb,$(TOP_SETUP) $(TOP_ROUTE) flow/scripts/trunk_hold.tcl flow/scripts/held_route.tcl)
+endif
+	$(call openroad_stage,tqm_top,flow/tqm_top/detail_route.tcl,$(TOP_ROUTE_INPUT),$(TOP)/14_routed.odb,$(TOP_SETUP) $(TOP_ROUTE) flow/scripts/trunk_hold.tcl flow/scripts/held_route.tcl)
 
 # $(call top_eco_stage,CORNER,ROLE,REPAIR,INPUT,SPEF,OUTPUT)
 define top_eco_stage
@@ -60,7 +68,7 @@ define top_eco_stage
 	  -- $(OPENROAD) flow/scripts/extract.tcl
 	@SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(2) ECO_REPAIR="$(3)" ECO_SPEF=$(5) LEVEL=tqm_top BUILD=$(TOP) \
 	  INPUT=$(4) OUTPUT=$(6) $(STAGE) $(6) $(TOP)/logs/$(notdir $(6)).log flow/tqm_top/eco.tcl $(4) $(5) \
-	  $(TOP_BACK) $(TOP_ECO) flow/scripts/trunk_hold.tcl flow/scripts/held_route.tcl -- $(OPENROAD) flow/tqm_top/eco.tcl
+	  $(TOP_BACK) $(TOP_ECO) flow/scripts/trunk_hold.tcl flow/scripts/held_route.tcl -- env TRUNKS_FIRST=$(TRUNKS_FIRST) $(OPENROAD) flow/tqm_top/eco.tcl
 endef
 
 # Repair the routed top on its extracted wires: slew, load and setup by

@@ -793,7 +793,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 filler_placement $filler_cells
 global_connect
 
-# Hold the routed trunk nets as special wiring through the routes below, and
+# With the trunks laid first (make TRUNKS_FIRST=1), hold the routed trunk nets
+# as special wiring through the routes below, and
 # give them their wires back after. A router started on a saved database
 # reads their routed paths at the layer's own width, and left 42 trunks open
 # that way in run top-c4-route-e; routed again from their guides, they left
@@ -803,7 +804,21 @@ set trunk_nets {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { lappend trunk_nets $net }
 }
-hold_trunks $trunk_nets
+if {[info exists ::env(TRUNKS_FIRST)] && $::env(TRUNKS_FIRST)} {
+  hold_trunks $trunk_nets
+} else {
+  # Without the trunks laid first (make TRUNKS_FIRST=0, the flow of the
+  # signed-off runs), route them again from their guides.
+  set trunks 0
+  foreach net $trunk_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr trunks
+    }
+  }
+  puts "$trunks trunk nets to route again"
+}
 
 set_thread_count $route_threads
 detailed_route_held -output_drc $build/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
