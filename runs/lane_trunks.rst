@@ -374,27 +374,173 @@ on Metal5 fell from 79,793 to 62,322 um. Started on the saved database, the
 router took the trunks up with the other nets and laid them again with the
 whole stack open.
 
+Trunks held through the rest of the route
+-----------------------------------------
+
+The trunks laid first are now kept where they are. ``flow/scripts/trunk_hold.tcl``
+detaches each trunk's routed wire from its net, keeps it in the block with its
+number in a property of the net, and gives the net special wiring of the same
+shapes, at their true width and with cut ends, without guides. The router
+reads special wiring as fixed and routes the rest round it. Afterwards each
+held wire is attached to its net again, as the router wrote it, so that
+extraction, timing, the antenna check and the GDS see an ordinary routed net.
+On the held trunk route of the trial above (558 nets, 14,842 shapes), a hold
+and a release in two sessions gave the trunk check the same totals as
+before, to the tenth of a micron (Metal5 79,792.6 um, Metal4 54,365.5 um, no
+piece off the trunk layers).
+
+The flow now works this way at both levels:
+
+- A stage of its own, ``flow/scripts/trunk_route.tcl``
+  (``11_trunks.odb`` on the partition, ``13_trunks.odb`` on the top), gives
+  every trunk the double rule, hides the other nets' guides, routes the
+  trunks held to their layers, repairs their antennas with diodes only and
+  routes them again in the same session (so still on their layers), gives
+  the guides back and holds the trunks. It stops on a trunk without wires or
+  with a router violation.
+- The detailed route stage routes the rest in a session of its own, with
+  its antenna rounds, and gives the trunks back at the end.
+- Each ECO round (``flow/scripts/eco.tcl``, ``flow/tqm_top/eco.tcl``) and the
+  partition's weak-buffer stage (``flow/scripts/eco_paths.tcl``) hold the
+  routed nets on the rule before their detailed routes and give them back
+  after, in place of taking their wires off and routing them again.
+
+The first runs of it, run lane-c4-route-h (the partition, from the global
+route of lane-c4-route-g3, build size/g4) and run top-c4-route-j (the top,
+from the global route of top-c4-route-i on the views of lane-c4-route-g3,
+build p12), both stopped at the end of their first route of the rest, after
+2,750 s and 3,254 s, with::
+
+    Signal 11 received
+     2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+     3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+
+The router had finished its passes and was writing its pin access back. Why
+that write fails with the trunks on special nets was not traced into the
+router's code; three runs of ``pin_access`` alone narrowed it down. On the
+partition's ``11_trunks.odb`` (five threads), ``pin_access`` with the trunks
+held stopped the same way; with the trunks given back first it ended cleanly in
+8 min 13 s, and with the trunks held and the kept pin access cleared it
+ended cleanly in 8 min 12 s. ``flow/scripts/held_route.tcl`` now clears it
+(every cell's pattern number and every pin's access points) before each
+detailed route while trunks are held, and both runs were started again from
+their trunk stages' saved databases (their second start, commit b0d10e3).
+The figures below are from that start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - trunk stage: nets, violations by pass, antennas
+     - first route of the rest: violations by pass
+     - trunk check on the first route, trunks given back
+   * - tqm_lane (lane-c4-route-h)
+     - 558, none given the rule; 963, 14, 5, 1, 0; 2 nets over the antenna
+       rule, 0 after one round of diodes; 938 s at eight threads; 558 held
+       (14,897 shapes)
+     - 24486, 2752, 1968, 11, 1, 1, 0
+     - PASS: 558 trunks, no piece off Metal4 and Metal5 (Metal5 79,810.7
+       um, Metal4 54,386.1 um)
+   * - tqm_top (top-c4-route-j)
+     - 414, the 50 trunks along the channels given the rule; 736, 0; 2
+       nets over the antenna rule, 0 after one round; 669 s at six threads;
+       414 held (7,215 shapes)
+     - 27765, 7756, 7081, 385, 59, 4, 4, 0
+     - PASS: all 173 trunks on the rule, no piece off Metal4, Metal5 and
+       TopMetal1 (Metal4 9,456.0 um, Metal5 10,632.4 um, TopMetal1 947.1 um)
+
+The partition's check on that route counted 556 trunks at first (Metal5
+77,952.5 um, Metal4 53,018.7 um), since
+``clock_trunks`` took the antenna diode on each of the two repaired trunks
+for a clock pin, and so left them unchecked. The trunk checks now use
+``scripts/trunk_nets.tcl``, which does not count a diode as a clock pin; on
+the final database of run lane-c4-route-g3 it finds 558 trunks and 460
+pieces, where the old count was 554 trunks and 450 pieces. The planted fault
+``tests/cases/flow/trunk_diode.tcl`` gives the trunk ``clk`` a diode and a
+20 um piece on Metal3: the old check passed over it, and the new one stops
+on it (``FAIL  clk: 20.00 um on Metal3``; ``scripts/flow_faults.sh final``
+on build size/fk: 5 passed, 0 failed).
+
+Two more faults came out of the second start:
+
+- The trunk stage hid the other nets' guides and made them again in the
+  order that it had read them, but a new guide goes to the head of its
+  net's list, so every net with more than one guide (65,317 on the
+  partition) got its guides reversed. The stage now makes them last first,
+  and a held trunk now keeps its own guides and gets them back with its
+  wire. The same save and remake on 3,000 nets of the partition's global
+  route, and a hold and release of its 558 routed trunks, left every guide
+  list as it was.
+- The partition's first repair round (``13_eco_slow.odb``, slow corner,
+  setup and hold on the placement estimate) stopped in ``repair_timing``
+  after 93 s::
+
+      [WARNING RSZ-0075] makeBufferedNet failed for driver u_rotator/_12415_/Y
+      [ERROR RSZ-0074] Failed to build tree from global routes for pin
+      'u_rotator/_11836_/X' and net 'u_rotator/_04354_' at grid (874800,
+      1069200): found route to 1 pins, expected 2
+
+  Putting the guides back in order on a copy of that route, and giving
+  the trunks the guides of run lane-c4-route-g3's route, did not change
+  it. The net is the same in both runs (pins, guides, preferred access
+  points), and the global route loaded at the start of the round gives it
+  the same wire (3 fF) in both. What differs is the repair's own course:
+  run lane-c4-route-g3's round first buffered one net for fanout and then
+  went through, while here, with the repair's debug output on, the first
+  endpoint improved from -0.411 to +0.030 ns, the next pass made it worse
+  (-0.165 ns) and was taken back, and the buffering on the pass after that
+  failed as above. Why a pass that was taken back leaves a global route
+  that misses a pin was not traced. ``-skip_pin_swap`` did not change it.
+
+The sizing round on extracted wires does not build trees from the global
+route, so it was run on that copy as a trial of the hold in a repair round
+(``flow/scripts/eco.tcl`` with ``ECO_WIRES=extracted``, four threads)::
+
+    before repair: setup -0.224 ns, hold 0.095 ns   (slow corner, extracted)
+    sizing pass 1: setup 0.023 ns on the extracted wires
+    sizing pass 2: setup 0.046 ns on the extracted wires
+    sizing passes 3 and 4: setup 0.046 ns
+    120 nets to route again
+    trunk hold: 558 nets held as special wiring (14897 shapes)
+    violations by pass: 164, 62, 58, 0     (9 min 47 s)
+    antenna check: 0 net violations
+    trunk hold: 558 held nets given back their wires
+
+and the trunk check on its result reads PASS: 558 trunks on the rule, no
+piece off Metal4 and Metal5, Metal5 79,810.7 um and Metal4 54,386.1 um, to
+the tenth of a micron the wire of the first route (the trunks were held
+through the antenna rounds too). The round took 25 minutes. So a repair round that
+reroutes the nets it changes leaves the held trunks where they were; what
+stops the partition's repair rounds is the estimated round's
+``repair_timing``, not the hold.
+
+The message of commit 6cb2717, which put the guides back in order, names
+the reversed guides as the cause of the RSZ-0074 stop; the copy above shows
+that they were not. Both runs were started a third time from their trunk
+stages at that commit, in which the trunk stages were not yet behind
+``TRUNKS_FIRST`` (eight threads for the partition's routes and six for the
+top's).
+THIRD_PLACEHOLDER
+
+
 What is open
 ------------
 
-``make lane-trunks`` fails on run lane-c4-route-g3 with 450 pieces, and
-``make top-trunks`` on run top-c4-route-i-eco with 256 failures: 206
-pieces and the 50 trunks along the channels, which have no rule. The
-trials above are not part of the flow, and no run was signed off on them.
+``make lane-trunks`` fails on run lane-c4-route-g3 with 460 pieces (450 by
+the old count of trunks), and ``make top-trunks`` on run
+top-c4-route-i-eco with 256 failures. Those runs were made without the
+trunks laid first, and no run with them has been signed off.
 
-The held route lays the trunks cleanly on both levels when nothing else is
-routed, the top's channel trunks on the rule included. The rest cannot be
-routed in the same session, since the router keeps its first layer range,
-and in a session of its own the router moves the trunks again. What is
-left is to keep the laid trunks fixed while the rest is routed, and
-through the repair rounds, which take the wires off every net on a rule
-and route them again (see ``flow/scripts/eco.tcl``). One way to try is to
-hand the trunks' wires to the router as fixed special wiring for those
-routes and turn them back into ordinary wires afterwards, so that
-extraction and LVS see them as before. It is untried.
+Laid first and held, the trunks pass the trunk check on the first route of
+both levels. The repair rounds hold them too, but the partition's first
+repair round stops in ``repair_timing`` (RSZ-0074, above), so neither level
+has yet been carried through its repair rounds, fill, GDS and sign-off this
+way. Until it has, the flow keeps its former course by default and takes
+the new one with ``make TRUNKS_FIRST=1``.
 
 The antenna jumpers on trunks need ``repair_antennas`` to leave the clock
 nets alone, or diodes only. That is part of the global route stage's antenna
 repair, not of its routing layers, and is left to that stage. Until then,
 ``scripts/check_trunk_guides.tcl`` finds such a trunk right after global
-routing, and ``flow/trials/trunk_first.tcl`` brings its guide down to Metal5.
+routing, and the trunk stage (``flow/scripts/trunk_route.tcl``) brings its
+guide down to the top trunk layer.
