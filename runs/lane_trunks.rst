@@ -491,6 +491,26 @@ Two more faults came out of the second start:
   (-0.165 ns) and was taken back, and the buffering on the pass after that
   failed as above. Why a pass that was taken back leaves a global route
   that misses a pin was not traced. ``-skip_pin_swap`` did not change it.
+  Two trials put the incremental global route after the repair instead, so
+  that the repair would buffer on its own trees, and marked the changed
+  nets for the incremental route by connecting one pin of each again.
+  Both stopped in the repair's first pass with a segmentation fault in
+  ``grt::GlobalRouter::addDirtyNet``, called from ``odb::dbInst::swapMaster``
+  through the global router's callback, once with the routing layers set
+  before the repair and once with them set after it: the global router
+  follows the database's changes even before it is started. A third trial
+  loaded the whole global route into the router before the repair
+  (``estimate_parasitics -global_routing`` right after the incremental
+  start, the placement estimate then taken again as before): the repair
+  took another course, warned 33 times that it could not buffer
+  ``u_rotator/quad7[0]``, and stopped with RSZ-0074 on another net
+  (``u_rotator/_02848_``, found route to 2 pins, expected 3). None of the
+  three is in the flow. As a control, the same round of commit 37ad388
+  (``TRUNKS_FIRST=0``) on run lane-c4-route-g3's detailed route went
+  through its setup repair as it had in that run (one net buffered for
+  fanout, 26 buffers inserted, 137 cells resized, pins swapped on 93); it
+  was stopped after that. So the stop depends on the database the round
+  starts from, not on the round's script or the tools of this machine.
 
 The sizing round on extracted wires does not build trees from the global
 route, so it was run on that copy as a trial of the hold in a repair round
@@ -520,7 +540,22 @@ that they were not. Both runs were started a third time from their trunk
 stages at that commit, in which the trunk stages were not yet behind
 ``TRUNKS_FIRST`` (eight threads for the partition's routes and six for the
 top's).
-THIRD_PLACEHOLDER
+On the partition, the trunk stage ended in 1,137 s (963, 14, 5, 1, 0; two
+nets over the antenna rule, 0 after one round of diodes; 515,881 guides
+given back) and the detailed route stage in 3,658 s (first route 24287,
+2809, 1888, 17, 1, 1, 0; 11 nets over the antenna rule, 0 after one
+round). The trunk check on its result (``12_routed.odb``, trunks given
+back) reads PASS: 558 trunks, no piece off Metal4 and Metal5, Metal5
+79,810.7 um and Metal4 54,386.1 um. The first repair round then stopped
+after 60 s on the same RSZ-0074, on the same net, as in the second start.
+On the top, the trunk stage ended in 658 s (736, 0; two nets over the
+antenna rule, 0 after one round), and the first route of the rest went
+27693, 7937, 6877, 349, 66, 37, 37, 0. The trunk check on it, trunks given
+back on a copy, reads PASS: all 173 trunks on the rule, none off Metal4,
+Metal5 and TopMetal1 (Metal4 9,456.0 um, Metal5 10,632.4 um, TopMetal1
+947.1 um). 258 nets broke the antenna rule after that route, and the run was
+stopped by hand in its first antenna round, for want of time; it did not
+reach the repair rounds.
 
 
 What is open

@@ -811,6 +811,56 @@ routing.
      - trunk check: no piece off the trunk layers, 50 trunks without the
        rule; PASS with the rule given to them first; the rest not routed;
        record Clock trunks off their layers
+   * - lane-c4-route-h
+     - 626d7a8, b0d10e3 and 6cb2717 (three starts, trunks laid first and
+       held; build size/g4, from the global route of lane-c4-route-g3)
+     - tqm_lane
+     - first start: stopped at the end of the first route of the rest
+       (segmentation fault writing pin access); second: detailed route and
+       antenna rounds, then the first repair round stopped in
+       ``repair_timing`` (RSZ-0074); third: trunk stage (1,137 s) and
+       detailed route stage (3,658 s) ended, and the first repair round
+       stopped again on the same RSZ-0074 after 60 s
+     - -0.411 on the placement estimate before the first repair round
+     - -1.9 there
+     - +0.021 at slow there
+     - as lane-c4-route-g3
+     - 0 router violations on the first route of the rest (second and third
+       starts), 0 antenna nets after one round
+     - trunk check PASS on the detailed route stage's result of the third
+       start (558 trunks, no piece off Metal4 and Metal5); not signed off;
+       record Clock trunks off their layers
+   * - top-c4-route-j
+     - 626d7a8, b0d10e3 and 6cb2717 (three starts, as lane-c4-route-h;
+       build p12, from the global route of top-c4-route-i, on the views of
+       lane-c4-route-g3)
+     - tqm_top
+     - first start: stopped as lane-c4-route-h's; second: detailed route,
+       stopped by hand in its second antenna round for the guide fix;
+       third: trunk stage (658 s) and first route of the rest ended; stopped
+       by hand in the first antenna round (258 nets), for want of time
+     - not timed
+     - not timed
+     - not timed
+     - as top-c4-route-i
+     - 0 router violations on the first route of the rest (second and third
+       starts)
+     - trunk check PASS on that route (173 trunks, all on the rule, third
+       start); not signed off; record Clock trunks off their layers
+   * - lane-trunks-held-eco (trial)
+     - 6cb2717's ``flow/scripts/eco.tcl`` on a copy of lane-c4-route-h's
+       second-start route, its guides put back in order
+     - tqm_lane
+     - one sizing repair round on extracted wires with the trunks held
+       (setup and hold, slow corner, four threads, 25 min)
+     - -0.224 before, +0.046 after sizing (flow's extraction)
+     - not timed
+     - +0.095 before (flow's extraction)
+     - as lane-c4-route-g3
+     - 0 router violations (120 nets routed again, 9 min 47 s), 0 antenna
+       nets
+     - trunk check PASS (558 trunks, trunk wire as on the first route);
+       record Clock trunks off their layers
 
 Records: Clock trunks off their layers (lane_trunks.rst), Repair of the routed top of run top-c4-route-i, with the strap vias (top_c4_route_i_eco.rst), Sizing run record (sizing.rst), Seventh routed partition (lane_c4_route_g.rst), Repair after routing by rule, with port skew (top_c4_route_h_eco2.rst), Routed top on the views of lane-c4-route-g (top_c4_route_i.rst), Partition size with folded inverters (lane_size.rst), Sixth routed partition (lane_c4_route_f.rst), Four-context partition placement
 (lane_c4_place.rst), Partition timing and size, third placement
