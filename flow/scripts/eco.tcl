@@ -6,6 +6,17 @@ source flow/scripts/post_place.tcl
 source flow/scripts/trunk_hold.tcl
 source flow/scripts/held_route.tcl
 load_built_stage $::env(INPUT)
+
+# Run a command with repair_timing seeing an unrouted design, so that it
+# keeps the parasitics source that estimate_parasitics set.
+proc estimate_on_placement {body} {
+  rename ::design_is_routed ::design_is_routed_kept
+  proc ::design_is_routed {args} { return 0 }
+  catch {uplevel 1 $body} result options
+  rename ::design_is_routed {}
+  rename ::design_is_routed_kept ::design_is_routed
+  return -options $options $result
+}
 free_test_controls
 set block [ord::get_db_block]
 
@@ -153,7 +164,15 @@ if {"setup" in $repairs} {
   set_dont_use $weak_buffers
   repair_design -slew_margin 5 -cap_margin 5
   if {$wires eq "estimated"} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    # repair_timing times a routed design on its global routes (it sets the
+    # parasitics source to detailed_routing when design_is_routed holds), and
+    # so rebuffers from the global router's routes, not from the placement
+    # estimate above. With the trunks laid first, the first round of run
+    # lane-c4-route-h stopped there: a rebuffer that repair_timing took back
+    # left the global route of u_rotator/_04354_ reaching one of its two
+    # loads (RSZ-0074, found route to 1 pins, expected 2). So the round keeps
+    # the placement estimate for its rebuffering as well.
+    estimate_on_placement { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 }
   } else {
     # Size only, since a net that keeps its pins keeps its extracted wire.
     # With one pass and a margin of 0.25 ns, run lane-c4-route-g read
