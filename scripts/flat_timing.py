@@ -17,6 +17,13 @@ CORNERS = {
     "slow": ("slow_1p08V_125C", "slow_1p08V_125C"),
     "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
 }
+# The extraction rules are nominal. Sign-off times the slow corner at maximum
+# and the fast one at minimum RC, which it takes as the nominal capacitance
+# times 1.12 and 0.88, so each corner's session reads the parasitics scaled so.
+# Read at nominal, flat timing of run top-c4-route-i-eco loaded the clock
+# port's buffer with 232 fF where sign-off loaded it with 257 fF, and read
+# hold -0.004 ns on a path that sign-off read at +0.022 ns.
+CAP_FACTOR = {"slow": 1.12, "fast": 0.88}
 TOP_MEMORIES = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 LANE_MEMORIES = ["RM_IHPSG13_2P_512x32_c2_bm_bist"]
 # A level has a clock tree when no clock net drives more than twice the leaf limit of 8.
@@ -169,6 +176,39 @@ def spef_units(path, header):
 # The partition's names are flat, so a slash in them must not read as hierarchy.
 def escape(name):
     return re.sub(r"(?<!\\)/", r"\\/", name)
+
+
+def scale_spef(source, target, factor):
+    """Copy a SPEF file with every capacitance (net totals and *CAP entries) times factor."""
+    part = None
+    scaled = 0
+    with open(source) as spef, open(target, "w") as out:
+        for line in spef:
+            words = line.split()
+            if words and words[0] == "*D_NET":
+                if len(words) != 3:
+                    raise Failure(f"{source}: unread net line '{line.strip()}'")
+                try:
+                    total = float(words[2]) * factor
+                except ValueError:
+                    raise Failure(f"{source}: unread net total '{line.strip()}'")
+                line = f"*D_NET {words[1]} {total:.6g}\n"
+                part = None
+            elif words and words[0] in ("*CONN", "*CAP", "*RES", "*INDUC", "*END"):
+                part = words[0]
+            elif words and part == "*CAP" and not words[0].startswith("*"):
+                if len(words) not in (3, 4):
+                    raise Failure(f"{source}: unread capacitance line '{line.strip()}'")
+                try:
+                    value = float(words[-1]) * factor
+                except ValueError:
+                    raise Failure(f"{source}: unread capacitance '{line.strip()}'")
+                line = " ".join(words[:-1] + [f"{value:.6g}"]) + "\n"
+                scaled += 1
+            out.write(line)
+    if not scaled:
+        raise Failure(f"{source}: no capacitance to scale")
+    return scaled
 
 
 def stitch_spef(top_path, lane_path, pins_path, flat_path):
@@ -392,6 +432,11 @@ def main():
         say(f"flat.spef: {nets} nets, {stitched} of {pins} partition pins joined to their port nets")
         if not stitched:
             raise Failure("no boundary net was stitched")
+        for corner in corners:
+            factor = CAP_FACTOR[corner]
+            counts = [scale_spef(work / f"{name}.spef", work / f"{name}_{corner}.spef", factor)
+                      for name in ("flat", "tqm_top")]
+            say(f"{corner} corner: capacitance x{factor:g} ({counts[0]} entries flat, {counts[1]} in the top alone)")
 
         # one session per mode and corner, flat and against the views
         jobs = []

@@ -26,10 +26,14 @@ if {[llength $partitions] != 4} {
 puts "linked tqm_top with [llength [get_cells -hierarchical *]] instances"
 
 # parasitics: the stitched flat file, or the top's alone against the views
+# (scaled to the corner's RC by flat_timing.py)
 if {$kind eq "flat"} {
-  set parasitics $work/flat.spef
+  set parasitics $work/flat_$::SIGNOFF_ROLE.spef
 } else {
-  set parasitics $work/tqm_top.spef
+  set parasitics $work/tqm_top_$::SIGNOFF_ROLE.spef
+}
+if {![file exists $parasitics]} {
+  error "no parasitics $parasitics"
 }
 read_spef $parasitics
 

@@ -93,6 +93,12 @@ env INPUT=$lane/8_placed.odb OUTPUT=$out/flipped.odb $openroad $cases/flip_memor
 expect check_bad_database "FAIL  macros" \
   env INPUT=$out/flipped.odb OUTPUT=$out/flipped.rpt $openroad scripts/check_floorplan.tcl
 
+echo "planted faults in the flat timing's parasitics"
+# A capacitance that is not a number must stop the corner scaling.
+expect spef_scale "unread capacitance" \
+  python3 -c "import sys; sys.path.insert(0, 'scripts'); import flat_timing; \
+flat_timing.scale_spef('$cases/bad_cap.spef', '$out/bad_cap.spef', 1.12)"
+
 echo "planted faults in the top's floorplan"
 if [ -e "$top/8_placed.odb" ]; then
   LEVEL=tqm_top BUILD=$top INPUT=$top/8_placed.odb OUTPUT=$out/wide_channel.odb \
