@@ -186,9 +186,19 @@ lane-eco: lane-route
 	  INPUT=$(LANE)/14_eco_fast.odb OUTPUT=$(LANE)/15_eco_paths.odb $(STAGE) $(LANE)/15_eco_paths.odb \
 	  $(LANE)/logs/15_eco_paths.odb.log flow/scripts/eco_paths.tcl $(LANE)/14_eco_fast.odb $(LANE)/eco_paths.spef \
 	  $(LANE_BACK) flow/scripts/trunk_hold.tcl flow/scripts/held_route.tcl -- env TRUNKS_FIRST=$(TRUNKS_FIRST) $(OPENROAD) flow/scripts/eco_paths.tcl
+ifeq ($(TRUNKS_FIRST),1)
+	$(call openroad_stage,tqm_lane,flow/scripts/trunk_clear.tcl,$(LANE)/15_eco_paths.odb,$(LANE)/16_trunk_clear.odb,$(LANE_BACK) flow/scripts/trunk_hold.tcl flow/scripts/held_route.tcl)
+endif
 
+# With the trunks laid first, a last route clears the other nets off the held
+# trunks (flow/scripts/trunk_clear.tcl).
+ifeq ($(TRUNKS_FIRST),1)
+LANE_FILL_INPUT := $(LANE)/16_trunk_clear.odb
+else
+LANE_FILL_INPUT := $(LANE)/15_eco_paths.odb
+endif
 lane-fill: lane-eco
-	$(call openroad_stage,tqm_lane,flow/scripts/final.tcl,$(LANE)/15_eco_paths.odb,$(LANE)/final.odb,$(LANE_BACK))
+	$(call openroad_stage,tqm_lane,flow/scripts/final.tcl,$(LANE_FILL_INPUT),$(LANE)/final.odb,$(LANE_BACK))
 
 LANE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef

@@ -48,6 +48,43 @@ proc trunk_wire_to_special {net wire} {
     incr count
    }
   }
+  incr count [trunk_patches_to_special $net $wire $swire]
+  return $count
+}
+
+# The router's patches (RECT entries of a wire, written after a point of a
+# path) are not shapes of any path, so dbWirePathItr passes over them. Held
+# without them, run lane-c4-route-h's trunks left the router free to lay
+# other nets over their Metal2 and Metal3 patches at the pins: sign-off found
+# 36 shorts and 102 spacing violations on its final layout. Each patch is
+# read from the wire's opcodes (a PATH with its layer, then X and Y, then
+# RECT with four offsets from that point) and held as a box of its own.
+proc trunk_patches_to_special {net wire swire} {
+  set tech [[[$net getBlock] getDataBase] getTech]
+  set count 0
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    # opcodes: 0 PATH, 4 X, 5 Y, 11 OPERAND, 14 RECT (odb's dbWireOpcode.h)
+    if {([$wire getOpcode $index] & 0x1f) != 14} continue
+    set ops {}
+    foreach offset {-3 -2 -1 1 2 3} {
+      lappend ops [expr {[$wire getOpcode [expr {$index + $offset}]] & 0x1f}]
+    }
+    if {$ops ne {0 4 5 11 11 11}} {
+      error "[$net getName]: patch at opcode $index is not a PATH, X, Y, RECT sequence ($ops)"
+    }
+    set layer [odb::dbTechLayer_getTechLayer $tech [$wire getData [expr {$index - 3}]]]
+    if {$layer eq "NULL"} { error "[$net getName]: patch at opcode $index has no layer" }
+    set x [$wire getData [expr {$index - 2}]]
+    set y [$wire getData [expr {$index - 1}]]
+    set x0 [expr {$x + [$wire getData $index]}]
+    set y0 [expr {$y + [$wire getData [expr {$index + 1}]]}]
+    set x1 [expr {$x + [$wire getData [expr {$index + 2}]]}]
+    set y1 [expr {$y + [$wire getData [expr {$index + 3}]]}]
+    odb::dbSBox_create $swire $layer [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
+      [expr {max($x0, $x1)}] [expr {max($y0, $y1)}] COREWIRE $::odb::dbSBox_UNDEFINED
+    incr count
+  }
   return $count
 }
 

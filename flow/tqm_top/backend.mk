@@ -82,9 +82,19 @@ top-eco: top-route
 	$(call top_eco_stage,slow_1p08V_125C,slow,design setup hold skew,$(TOP)/15_eco_slow.odb,$(TOP)/eco_skew.spef,$(TOP)/16_eco_skew.odb)
 	$(call top_eco_stage,fast_1p32V_m40C,fast,hold,$(TOP)/16_eco_skew.odb,$(TOP)/eco_fast.spef,$(TOP)/17_eco_fast.odb)
 	$(call top_eco_stage,slow_1p08V_125C,slow,design setup hold,$(TOP)/17_eco_fast.odb,$(TOP)/eco_last.spef,$(TOP)/18_eco_last.odb)
+ifeq ($(TRUNKS_FIRST),1)
+	$(call openroad_stage,tqm_top,flow/scripts/trunk_clear.tcl,$(TOP)/18_eco_last.odb,$(TOP)/19_trunk_clear.odb,$(TOP_BACK) flow/scripts/trunk_hold.tcl flow/scripts/held_route.tcl)
+endif
 
+# With the trunks laid first, a last route clears the other nets off the held
+# trunks (flow/scripts/trunk_clear.tcl), as in the partition.
+ifeq ($(TRUNKS_FIRST),1)
+TOP_FILL_INPUT := $(TOP)/19_trunk_clear.odb
+else
+TOP_FILL_INPUT := $(TOP)/18_eco_last.odb
+endif
 top-fill: top-eco
-	$(call openroad_stage,tqm_top,flow/scripts/final.tcl,$(TOP)/18_eco_last.odb,$(TOP)/final.odb,$(TOP_BACK))
+	$(call openroad_stage,tqm_top,flow/scripts/final.tcl,$(TOP_FILL_INPUT),$(TOP)/final.odb,$(TOP_BACK))
 
 TOP_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
