@@ -288,7 +288,7 @@ for {set round 1} {$round <= $antenna_rounds_routed && [check_antennas]} {incr r
   repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
   filler_placement $filler_cells
   global_connect
-  check_placement -verbose
+  check_placement_held
   detailed_route_held -output_drc $build/reports/eco_drc.rpt -verbose 1
 }
 set_thread_count 4

@@ -60,3 +60,25 @@ proc detailed_route_held {args} {
   }
   detailed_route {*}$args
 }
+
+# check_placement, with any held trunks given back meanwhile. DPL's blocked
+# layer check rejects cells under the held special wiring once the trunks'
+# patches are held too (trunk_patches_to_special): it failed 834 cells, clock
+# cells and antenna diodes, in the first antenna round of the top's first
+# repair round (DPL-0010, then DPL-0033, run top-c4-route-j), and on the same
+# database it passes with the trunks given back. The trunks are held again
+# after the check, patches and all.
+proc check_placement_held {} {
+  global trunk_hold_property
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[odb::dbIntProperty_find $net $trunk_hold_property] ne "NULL"} { lappend held $net }
+  }
+  if {![llength $held]} {
+    check_placement -verbose
+    return
+  }
+  free_trunks
+  check_placement -verbose
+  hold_trunks $held
+}

@@ -34,7 +34,7 @@ for {set round 1} {$round <= $antenna_rounds_routed && [check_antennas]} {incr r
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin_routed -diode_only
   filler_placement $filler_cells
   global_connect
-  check_placement -verbose
+  check_placement_held
   detailed_route_held -output_drc $build/reports/antenna_route_drc_$round.rpt -drc_report_iter_step 1 \
     -droute_end_iter $route_iterations -verbose 1
   write_db $build/14_routed_round$round.odb

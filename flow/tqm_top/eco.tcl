@@ -828,7 +828,7 @@ for {set round 1} {$round <= $antenna_rounds_routed && [check_antennas]} {incr r
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin_routed
   filler_placement $filler_cells
   global_connect
-  check_placement -verbose
+  check_placement_held
   detailed_route_held -output_drc $build/reports/eco_antenna_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1
 }
 set_thread_count 4
