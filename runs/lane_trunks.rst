@@ -510,7 +510,8 @@ Two more faults came out of the second start:
   through its setup repair as it had in that run (one net buffered for
   fanout, 26 buffers inserted, 137 cells resized, pins swapped on 93); it
   was stopped after that. So the stop depends on the database the round
-  starts from, not on the round's script or the tools of this machine.
+  starts from. Why it does is in the next section: the round's script did
+  not keep the placement estimate that it set for the repair.
 
 The sizing round on extracted wires does not build trees from the global
 route, so it was run on that copy as a trial of the hold in a repair round
@@ -558,20 +559,156 @@ stopped by hand in its first antenna round, for want of time; it did not
 reach the repair rounds.
 
 
+
+The repair rounds on the placement estimate
+-------------------------------------------
+
+The estimated round sets ``estimate_parasitics -placement`` before
+``repair_timing``, so that the repair buffers on Steiner trees of the
+placement. OpenROAD's own ``repair_timing`` procedure (read with ``info body
+repair_timing`` in the openroad of this machine, 26Q2) does this first::
+
+    if { [design_is_routed] } {
+      est::set_parasitics_src "detailed_routing"
+    }
+
+On a routed database the repair therefore rebuffers from the global
+router's routes (``makeBufferedNetGroute``, the function that raises
+RSZ-0074), whatever the script set. Those routes are where the two runs
+differ: written out with ``write_guides`` right after the incremental start,
+the global routes of lane-c4-route-g3 and lane-c4-route-h come to 734,568
+and 734,598 lines (the net ``u_rotator/_04354_`` has the same five guides in
+both). The repair's course follows the routes, and on lane-c4-route-h's it
+reached a rebuffer on a route left short by a pass that was taken back. The round now runs ``repair_timing -setup`` inside
+``estimate_on_placement`` (``flow/scripts/eco.tcl``, commit 80f66dc), which
+makes ``design_is_routed`` answer 0 for that one command, so the repair
+keeps the placement estimate as the script's comment always said. Sizing
+rounds on extracted wires and the hold repairs are unchanged.
+
+The partition's rounds were run again on the detailed route stage's result
+of lane-c4-route-h (fourth start, commit 80f66dc, ``make -o lane-route
+lane-final TRUNKS_FIRST=1`` on build size/g4, four threads for the repairs
+and eight for the routes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Time
+     - Repair (flow's own figures)
+     - Router violations by pass
+   * - ``13_eco_slow.odb``, slow, setup and hold on the placement estimate
+     - 1,135 s
+     - -0.411 ns before; 26 buffers inserted, 137 cells resized, pins
+       swapped on 93, -0.046 ns after on the estimate; 2 hold buffers; 384
+       nets routed again
+     - 821, 407, 351, 7, 0; 0 antenna nets
+   * - ``13_eco_sized.odb``, slow, sizing on the extracted wires
+     - 949 s
+     - -0.114 ns before, +0.004 ns after the first of four passes; 17 nets
+       routed again
+     - 87, 7, 7, 0
+   * - ``14_eco_fast.odb``, fast, hold
+     - 43 s
+     - hold +0.022 ns: nothing to repair
+     - not routed
+   * - ``15_eco_paths.odb``, weak buffers off the near paths
+     - 728 s
+     - 5 buffers removed on 2 endpoints within 0.05 ns; +0.051 ns with the
+       joined nets timed without wire; 10 nets routed again
+     - 2, 0
+
+The slow round's repair gave the same figures as lane-c4-route-g3's round
+(26 buffers, 137 resized, -0.046 ns). Each round held the 558 trunks as
+special wiring (14,897 shapes) and gave them back after. Fill, GDS and the
+three timing views, each in a session of its own, followed. On the final
+database ``make lane-trunks`` reads::
+
+    0 trunk pieces off Metal4/Metal5 over 2.0 um
+    trunk wire on Metal5       79810.7 um
+    trunk wire on Metal4       54386.1 um
+    558 nets on rule CLOCK_2W2S
+    trunk check: PASS
+
+the trunk wire of the first route to the tenth of a micron, and ``make
+lane-chains`` reads 16 chains of 397 flops, all 6,352 flops on a chain,
+PASS.
+
+The whole sign-off of that result (``signoff run signoff/tqm_lane.toml -D
+pnr=<build size/g4> -j 6 --record``, commit 80f66dc, 75 minutes) ended in
+``SIGNOFF FAIL tqm_lane``: 25 checks passed, setup +0.004 ns and hold
++0.018 ns among them, and routing, DRC and LVS failed, all on trunks::
+
+    FAIL  lvs          fail shorts: 33 shorts: clknet_4_0__leaf_clk_regs [...]
+    FAIL  routing      rules/Metal_Spacing/Metal2: 85, Metal3: 5, Metal4: 12;
+                       rules/Short/Metal2: 1, rules/Short/Metal3: 35
+    FAIL  drc          M2.b: 85, M3.b: 5, M4.b: 12 (min. space 0.21 um)
+
+Every short and spacing violation has a trunk on one side. The first one
+named, ``clknet_1_0_0_cclk[3]`` against a leaf net on Metal2 at (1016.640,
+58.040) um, lies in a patch of the trunk's wire (``NEW Metal2 TAPER (
+1016640 58590 ) RECT ( -100 -570 100 0 )`` in the final DEF): the router
+writes such patches as RECT entries after a point of a path, and
+``dbWirePathItr``, which ``hold_trunks`` read the shapes with, passes over
+them. So every route with the trunks held saw them without their 5,799
+patches (558 trunks), mostly at the pins on Metal2 and Metal3, and laid
+other nets there. The trunk check did not see it, since the patches are the
+trunks' own.
+
+Commit 0b97559 holds the patches too (``trunk_patches_to_special`` in
+``flow/scripts/trunk_hold.tcl``: each RECT entry, read from the wire's
+opcodes as a PATH with its layer, X, Y and four offsets, becomes a box of
+the special wiring; any other sequence stops the hold), 20,696 shapes in
+place of 14,897, and adds a last route after the repair rounds of both
+levels, ``flow/scripts/trunk_clear.tcl`` (``16_trunk_clear.odb`` in the
+partition, ``19_trunk_clear.odb`` at the top, with ``TRUNKS_FIRST=1``),
+which holds the trunks again and lets the router repair whatever breaks a
+rule against them. On the repair rounds' result of lane-c4-route-h it found
+138 violations, the 36 shorts and 102 spacing violations that sign-off had
+counted, and left 0 after four passes (8 threads, 11 minutes). Fill,
+GDS, views and the project's checks were then made again from it (``make
+-o lane-eco lane-final``). The clearance stage itself was run by hand, with
+the command of make's stage and the slow corner named in its environment,
+since make would have made the repair rounds again first: their stamps count
+the changed ``trunk_hold.tcl``. A clean rebuild holds the patches from the
+trunk stage on, so its repair rounds route otherwise than this run's.
+
+The whole sign-off of that result (``signoff run signoff/tqm_lane.toml -D
+pnr=<build size/g4> -j 6 --record``, commit 0b97559, 69 minutes) ends in
+``SIGNOFF PASS tqm_lane``: 28 checks passed, routing, LVS (10 of 10
+items) and DRC (3 of 3, 4,166 s) among them. It reads setup +0.004 ns and
+hold +0.018 ns, as the failed run had: the clearance route moved no cell.
+Its figures are in runs/signoff.csv. On the same final database ``make
+lane-trunks`` passes (558 trunks, none off Metal4 and Metal5, Metal5
+79,810.7 um, Metal4 54,386.1 um, 558 nets on the rule) and ``make
+lane-chains`` passes. Run lane-c4-route-h is the first partition that passes
+both sign-off and the trunk check.
+
+The held patches then broke the placement check of the antenna rounds: in
+the top's first repair round of run top-c4-route-j the trunks, patches
+held, stood over 834 cells for DPL's blocked-layer check (DPL-0010, then
+DPL-0033 stopped the round). On the top's detailed route, ``check_placement``
+passes with the trunks given back and fails with them held. Since commit
+598199a the antenna rounds check the placement with the trunks given back
+and hold them again after (``check_placement_held`` in
+``flow/scripts/held_route.tcl``). The partition's run needed no antenna
+round after the change, so it did not meet this.
+
 What is open
 ------------
 
-``make lane-trunks`` fails on run lane-c4-route-g3 with 460 pieces (450 by
-the old count of trunks), and ``make top-trunks`` on run
-top-c4-route-i-eco with 256 failures. Those runs were made without the
-trunks laid first, and no run with them has been signed off.
+Run lane-c4-route-h passes sign-off and the trunk check. It was made in
+parts: its trunk stage and detailed route stage held the trunks without
+their patches, its repair rounds did too, and the clearance stage that
+repaired what this left was run by hand on their result. A clean rebuild
+with ``make TRUNKS_FIRST=1`` holds the patches from the trunk stage on, so
+its routes will differ from this run's, and it has not been made.
 
-Laid first and held, the trunks pass the trunk check on the first route of
-both levels. The repair rounds hold them too, but the partition's first
-repair round stops in ``repair_timing`` (RSZ-0074, above), so neither level
-has yet been carried through its repair rounds, fill, GDS and sign-off this
-way. Until it has, the flow keeps its former course by default and takes
-the new one with ``make TRUNKS_FIRST=1``.
+The top's runs, top-c4-route-i-eco and top-c4-route-j, are built on the
+views and GDS of run lane-c4-route-g3, whose trunk check fails with 460
+pieces. No top has yet been built on the views of lane-c4-route-h.
+``make top-trunks`` fails on run top-c4-route-i-eco with 256 failures;
+top-c4-route-j, with the trunks laid first, is recorded in the run table.
 
 The antenna jumpers on trunks need ``repair_antennas`` to leave the clock
 nets alone, or diodes only. That is part of the global route stage's antenna

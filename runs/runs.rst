@@ -813,23 +813,32 @@ routing.
        record Clock trunks off their layers
    * - lane-c4-route-h
      - 626d7a8, b0d10e3 and 6cb2717 (three starts, trunks laid first and
-       held; build size/g4, from the global route of lane-c4-route-g3)
+       held; build size/g4, from the global route of lane-c4-route-g3);
+       80f66dc (repair rounds); 0b97559 (clearance stage by hand, fill,
+       GDS, views, sign-off)
      - tqm_lane
      - first start: stopped at the end of the first route of the rest
        (segmentation fault writing pin access); second: detailed route and
        antenna rounds, then the first repair round stopped in
        ``repair_timing`` (RSZ-0074); third: trunk stage (1,137 s) and
        detailed route stage (3,658 s) ended, and the first repair round
-       stopped again on the same RSZ-0074 after 60 s
-     - -0.411 on the placement estimate before the first repair round
-     - -1.9 there
-     - +0.021 at slow there
+       stopped again on the same RSZ-0074 after 60 s; fourth: the repair
+       rounds with the placement estimate kept for rebuffering (1,135, 949,
+       43 and 728 s), then sign-off FAIL on 36 shorts and 102 spacing
+       violations at the trunks' unheld patches; the clearance stage
+       (11 min) repaired those 138, and fill, GDS, views and sign-off
+       followed
+     - +0.004 at sign-off (-0.411 on the estimate before the first repair
+       round)
+     - 0.0 at sign-off
+     - +0.018 at sign-off
      - as lane-c4-route-g3
-     - 0 router violations on the first route of the rest (second and third
-       starts), 0 antenna nets after one round
-     - trunk check PASS on the detailed route stage's result of the third
-       start (558 trunks, no piece off Metal4 and Metal5); not signed off;
-       record Clock trunks off their layers
+     - sign-off DRC (4,166 s), LVS and routing PASS after the clearance
+       stage; FAIL before it (M2.b 85, M3.b 5, M4.b 12, 36 shorts)
+     - SIGNOFF PASS tqm_lane (build signoff/lane_g4b, 28 checks, 69 min);
+       trunk check PASS (558 trunks, no piece off Metal4 and Metal5); scan
+       chains PASS; cell area 1,066,990 um2; record Clock trunks off their
+       layers
    * - top-c4-route-j
      - 626d7a8, b0d10e3 and 6cb2717 (three starts, as lane-c4-route-h;
        build p12, from the global route of top-c4-route-i, on the views of

@@ -183,3 +183,35 @@ traced further; the path is listed as a weakness and was not repaired.
 
 Mean register clock arrival at the slow corner is 6.292 ns in the top and
 5.919 to 6.490 ns in the partitions.
+
+Flat timing at the corners' RC
+------------------------------
+
+The flat script extracted each level once at nominal RC and timed both
+corners on it. Sign-off notes on every run that the kit's extraction rules
+are nominal, and that it takes maximum and minimum RC as their capacitance
+times 1.12 and 0.88, which fits the 257 against 232 fF at the clock port's
+buffer that the pending row on flat hold described (the wire's share scaled,
+the pins' not). Since commit a11503d
+each corner's session reads the parasitics with every capacitance so
+scaled (``scale_spef`` in ``scripts/flat_timing.py``; a capacitance that is
+not a number stops it, the planted fault ``tests/cases/flow/bad_cap.spef``
+in ``make flow-faults``). The same command on the same databases
+(build top/flat_timing_p10r, 24 minutes at two threads)::
+
+    flat_timing: PASS boundary setup 0.064 ns, boundary hold 0.141 ns;
+      flat WNS 0.033 ns, hold 0.022 ns over 6 sessions
+
+    session  mode     corner      WNS        TNS     hold  hold TNS into setup  out setup  into hold  out hold
+    flat     func     slow      0.033      0.000    0.022     0.000      0.064      0.265      0.285     0.201
+    flat     func     fast      3.081      0.000    0.024     0.000      4.630      5.519      0.212     0.141
+    views    func     slow      0.104      0.000    0.022     0.000      0.561      0.117      0.678     0.300
+    views    func     fast      3.081      0.000    0.047     0.000      4.698      5.496      0.261     0.163
+
+The session against the partition's views now reads sign-off's own
+figures for the top: setup +0.104 ns, hold +0.022 ns at slow and +0.047 ns
+at fast. The flat hold is +0.022 ns, no longer -0.004 ns. Flat setup,
++0.033 ns, is the partition's own worst path (sign-off of run
+lane-c4-route-g3: +0.033 ns), and the boundary paths keep +0.064 ns of setup
+(into the partitions) and +0.141 ns of hold, which the nominal RC had read
+at +0.306 and +0.147 ns.
