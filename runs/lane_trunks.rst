@@ -579,7 +579,9 @@ differ: written out with ``write_guides`` right after the incremental start,
 the global routes of lane-c4-route-g3 and lane-c4-route-h come to 734,568
 and 734,598 lines (the net ``u_rotator/_04354_`` has the same five guides in
 both). The repair's course follows the routes, and on lane-c4-route-h's it
-reached a rebuffer on a route left short by a pass that was taken back. The round now runs ``repair_timing -setup`` inside
+reached a rebuffer on a route that missed a load, right after a pass that
+was taken back (why that pass left the route short was not traced). The
+round now runs ``repair_timing -setup`` inside
 ``estimate_on_placement`` (``flow/scripts/eco.tcl``, commit 80f66dc), which
 makes ``design_is_routed`` answer 0 for that one command, so the repair
 keeps the placement estimate as the script's comment always said. Sizing
@@ -681,8 +683,12 @@ hold +0.018 ns, as the failed run had: the clearance route moved no cell.
 Its figures are in runs/signoff.csv. On the same final database ``make
 lane-trunks`` passes (558 trunks, none off Metal4 and Metal5, Metal5
 79,810.7 um, Metal4 54,386.1 um, 558 nets on the rule) and ``make
-lane-chains`` passes. Run lane-c4-route-h is the first partition that passes
-both sign-off and the trunk check.
+lane-chains`` passes. ``scripts/scan_shift.py`` shifts through all 16
+chains of its final netlist (6,352 flops, longest 397): PASS, and
+``scripts/idle_power.py`` reads 1.846 mW idle over 57.105 mW of workload at
+the typical corner, 3.2% against the limit of 15% (clock network 1.491 mW,
+ungated registers 0.328 mW): PASS. Run lane-c4-route-h is the first
+partition that passes both sign-off and the trunk check.
 
 The held patches then broke the placement check of the antenna rounds: in
 the top's first repair round of run top-c4-route-j the trunks, patches
@@ -693,6 +699,56 @@ passes with the trunks given back and fails with them held. Since commit
 and hold them again after (``check_placement_held`` in
 ``flow/scripts/held_route.tcl``). The partition's run needed no antenna
 round after the change, so it did not meet this.
+
+The top with the trunks laid first
+----------------------------------
+
+Run top-c4-route-j (build p12, on the views and GDS of lane-c4-route-g3)
+went on from its trunk stage of commit 6cb2717. Its detailed route stage
+(commit b3ab373, trunks held without their patches) took 8,680 s: first
+route 27693, 7937, 6877, 349, 66, 37, 37, 0 violations, then three antenna
+rounds (258, 29 and 3 nets over the rule, 0 after the third). Its first
+repair round then stopped on DPL-0033 (above) and was made again at commit
+598199a, with the rest of the repair stage (``make -o top-route top-final
+TRUNKS_FIRST=1``, patches held):
+
+====================  ========  ================================================
+round                 time      flow's own figures
+====================  ========  ================================================
+15_eco_slow.odb       2,362 s   setup -0.297 to -0.041 ns, hold -0.283 to
+                                +0.052 ns, 29 to 6 slew or load misses; 250
+                                nets routed again; one antenna round
+16_eco_skew.odb       956 s     port skew of clk 0.781 ns before and after: "no
+                                gated branch can raise the mean of clk by
+                                0.331 ns"; setup +0.069 ns, hold +0.055 ns
+17_eco_fast.odb       494 s     fast hold -0.010 to +0.051 ns
+18_eco_last.odb       36 s      setup +0.069 ns, hold +0.054 ns: nothing to
+                                repair
+19_trunk_clear.odb    301 s     0 violations on the first pass, 0 antenna nets
+====================  ========  ================================================
+
+``make top-trunks`` on its final database reads 4 failures, against 256 on
+run top-c4-route-i-eco::
+
+    174 clock nets above the leaf level
+    FAIL  clk has no non-default rule
+    FAIL  clk: 4.32 um on Metal3 at (1860.48 0.84)
+    FAIL  clk: 6.24 um on Metal3 at (1864.80 14.70)
+    FAIL  clk: 5.88 um on Metal2 at (1871.04 14.70)
+    trunk wire on Metal4 9469.9 um, Metal5 10632.4 um, TopMetal1 947.1 um
+    173 nets on rule clock_trunk
+
+All 173 trunks of the route keep their layers and their rule. The one
+failure is the clock port's own net: the first repair round buffers the
+port once (``clock_port_buffer_117399``, which takes the port net's
+antenna diodes with it), which leaves ``clk`` as a new short net from the
+port on the south edge to that buffer, with no rule and routed by the rest
+of the router on Metal2 and Metal3. ``make top-final-chains`` passes (2,655
+flops on 8 chains). The run was not signed off: the port skew of 0.781 ns
+that the flow reads after its skew round is over the 0.5 ns that sign-off
+holds the top to (run top-c4-route-i-eco: 0.473 ns), since the trunks laid
+first moved the port registers' clock arrivals (5.658 ns at u_edge1 to
+6.744 ns at u_edge3) beyond what the skew round's gated branches can reach.
 
 What is open
 ------------
@@ -707,8 +763,12 @@ its routes will differ from this run's, and it has not been made.
 The top's runs, top-c4-route-i-eco and top-c4-route-j, are built on the
 views and GDS of run lane-c4-route-g3, whose trunk check fails with 460
 pieces. No top has yet been built on the views of lane-c4-route-h.
-``make top-trunks`` fails on run top-c4-route-i-eco with 256 failures;
-top-c4-route-j, with the trunks laid first, is recorded in the run table.
+``make top-trunks`` fails on run top-c4-route-i-eco with 256 failures,
+and on top-c4-route-j, with the trunks laid first, with 4, all on the clock
+port's net that its repair stage makes; that run also leaves a port skew of
+0.781 ns, and was not signed off. The port net needs the rule and a hold
+once the port buffer is in, and the port registers need balancing against
+the held trunks' arrivals, before a top made this way can pass.
 
 The antenna jumpers on trunks need ``repair_antennas`` to leave the clock
 nets alone, or diodes only. That is part of the global route stage's antenna

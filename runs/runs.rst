@@ -842,20 +842,25 @@ routing.
    * - top-c4-route-j
      - 626d7a8, b0d10e3 and 6cb2717 (three starts, as lane-c4-route-h;
        build p12, from the global route of top-c4-route-i, on the views of
-       lane-c4-route-g3)
+       lane-c4-route-g3); b3ab373 (detailed route stage); 598199a (repair
+       rounds, clearance, fill, GDS)
      - tqm_top
      - first start: stopped as lane-c4-route-h's; second: detailed route,
        stopped by hand in its second antenna round for the guide fix;
-       third: trunk stage (658 s) and first route of the rest ended; stopped
-       by hand in the first antenna round (258 nets), for want of time
-     - not timed
-     - not timed
-     - not timed
+       third: trunk stage (658 s) and first route of the rest, stopped by
+       hand in the first antenna round; fourth: detailed route stage
+       (8,680 s, three antenna rounds), repair rounds (the first stopped on
+       DPL-0033 and was made again), clearance, fill and GDS
+     - +0.069 on the flow's extraction after the repair rounds
+     - 0.0 there
+     - +0.054 at slow, +0.051 at fast there
      - as top-c4-route-i
-     - 0 router violations on the first route of the rest (second and third
-       starts)
-     - trunk check PASS on that route (173 trunks, all on the rule, third
-       start); not signed off; record Clock trunks off their layers
+     - 0 router violations, 0 antenna nets
+     - trunk check 4 failures, all on the clock port's net ``clk`` (no
+       rule, 4.3 to 6.2 um on Metal2 and Metal3), the 173 trunks on their
+       layers and rule; chains PASS; port skew 0.781 ns on the flow's
+       extraction, over 0.5; not signed off; record Clock trunks off their
+       layers
    * - lane-trunks-held-eco (trial)
      - 6cb2717's ``flow/scripts/eco.tcl`` on a copy of lane-c4-route-h's
        second-start route, its guides put back in order
