@@ -744,11 +744,25 @@ port once (``clock_port_buffer_117399``, which takes the port net's
 antenna diodes with it), which leaves ``clk`` as a new short net from the
 port on the south edge to that buffer, with no rule and routed by the rest
 of the router on Metal2 and Metal3. ``make top-final-chains`` passes (2,655
-flops on 8 chains). The run was not signed off: the port skew of 0.781 ns
-that the flow reads after its skew round is over the 0.5 ns that sign-off
-holds the top to (run top-c4-route-i-eco: 0.473 ns), since the trunks laid
-first moved the port registers' clock arrivals (5.658 ns at u_edge1 to
-6.744 ns at u_edge3) beyond what the skew round's gated branches can reach.
+flops on 8 chains). The run was not signed off whole. Sign-off's routing
+and clocks checks alone (``signoff run signoff/tqm_top.toml -D
+pnr=<build p12> -D lane_views=views_g3 --only routing,clocks -j 6``, commit
+c62cc71, 7 minutes) read::
+
+    PASS  routing      6 of 6 items passed, 242 s
+    FAIL  clocks       22 of 24 items passed, 402 s
+      fail port_skew/func/slow_1p08V_125C/clk: 0.74062 ns (at most 0.5),
+        u_edge3/obs_sof$_DFF_PN0_/CLK at 6.659, mean 5.918; 7 of 344 port
+        registers over
+      fail port_skew/func/typ_1p20V_25C/clk: 0.54058 ns (at most 0.5),
+        u_edge3/obs_sof$_DFF_PN0_/CLK at 4.265, mean 3.724; 6 of 344 port
+        registers over
+
+So the held trunks leave the top's routing clean, but its port skew is
+over the limit (run top-c4-route-i-eco: 0.473 ns). The flow read 0.781 ns
+after its skew round, whose gated branches can only raise the mean ("no
+gated branch can raise the mean of clk by 0.331 ns"); the misses are a few
+late port registers at u_edge3, which need their branch made faster.
 
 What is open
 ------------

@@ -858,9 +858,11 @@ routing.
      - 0 router violations, 0 antenna nets
      - trunk check 4 failures, all on the clock port's net ``clk`` (no
        rule, 4.3 to 6.2 um on Metal2 and Metal3), the 173 trunks on their
-       layers and rule; chains PASS; port skew 0.781 ns on the flow's
-       extraction, over 0.5; not signed off; record Clock trunks off their
-       layers
+       layers and rule; chains PASS; sign-off's routing check PASS and
+       clocks check FAIL on port skew (0.741 ns at slow, 0.541 ns at
+       typical, over 0.5; ``--only routing,clocks``, build
+       signoff/top_p12_part); not signed off whole; record Clock trunks off
+       their layers
    * - lane-trunks-held-eco (trial)
      - 6cb2717's ``flow/scripts/eco.tcl`` on a copy of lane-c4-route-h's
        second-start route, its guides put back in order
