@@ -10,7 +10,8 @@ read_db $::env(INPUT)
 # Fill the rows before routing: plain filler cells only, since decap cells break M1.b.
 filler_placement $filler_cells
 global_connect
-check_placement -verbose
+# With the trunks laid first they come in held (trunk_route.tcl).
+check_placement_held
 
 # Routing alone may use eight threads.
 set_thread_count 8

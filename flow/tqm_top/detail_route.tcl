@@ -10,7 +10,8 @@ read_db $::env(INPUT)
 # Fill the rows before routing: plain filler cells only, since decap cells break M1.b.
 filler_placement $filler_cells
 global_connect
-check_placement -verbose
+# With the trunks laid first they come in held (trunk_route.tcl).
+check_placement_held
 
 # Routing alone takes more threads than the other stages. ROUTE_ITERATIONS
 # can stop it earlier, for a run that must end by a set time.
