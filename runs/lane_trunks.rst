@@ -698,7 +698,13 @@ passes with the trunks given back and fails with them held. Since commit
 598199a the antenna rounds check the placement with the trunks given back
 and hold them again after (``check_placement_held`` in
 ``flow/scripts/held_route.tcl``). The partition's run needed no antenna
-round after the change, so it did not meet this.
+round after the change, so it did not meet this. The same check at the
+start of the detailed route stages reads the trunk stage's held trunks,
+and stopped the top's route on the views of lane-c4-route-h (build p13) on
+DPL-0033 five seconds in; with ``check_placement_held`` there too (both
+levels), that route got past the check into pin access (421 trunks held,
+10,414 shapes). It was still running at the end of this session and has
+no result.
 
 The top with the trunks laid first
 ----------------------------------
