@@ -349,6 +349,9 @@ For a valid sample, at S12 with ``prev_pred`` read and then replaced by
     pinc = rnd(sext32(pd) << 12, kpp)
     finc = rnd(sext32(pd) << 12, kip)
     oinc = rnd(sext32(td) << 12, kpt)
+Set ``GAIN`` to 0.6073 times the amplitude of the observed sample, scaled by
+16, over that of the reference. The lane has no gain loop, so a mismatch adds
+to the error energy, and 1 dB reads as about 12 % EVM.
     rinc = rnd(sext32(td) << 12, kit) + ((finc * aid) >>> 16)
 
 where ``rnd(v, n)`` is ``(v + 2^(n-1)) >>> n`` for ``n > 0`` and ``v`` for
@@ -439,29 +442,23 @@ of a record before the cycle after S14, so the words are those defined below.
 
 Bits that the table below does not name are zero.
 
-.. list-table:: Record words (64 bits, sent low half first)
-   :header-rows: 1
+.. table:: Record words (64 bits, sent low half first)
 
-   * - word
-     - bits 63..32
-     - bits 31..0
-   * - 0
-     - ``seq`` (63..48), ``k`` (44..40), ``overrun`` (32)
-     - ``werr``
-   * - 1
-     - error energy, 56 bits
-     -
-   * - 2
-     - reference energy, 56 bits
-     -
-   * - 3
-     - ``freq``
-     - ``rate``, sign-extended
-   * - 4
-     - tracked delay (bits 39..0), 16.24 reference samples:
-       ``(delay << 24) - tdrift - sext(tofs)`` with ``tdrift`` and ``delay``
-       read at S13
-     -
-   * - 5
-     - ``seq`` (63..48)
-     - ``pofs``
+   +------+------------------------------------------------+-------------------------+
+   | word | bits 63..32                                    | bits 31..0              |
+   +======+================================================+=========================+
+   | 0    | ``seq`` (63..48), ``k`` (44..40),              | ``werr``                |
+   |      | ``overrun`` (32)                               |                         |
+   +------+------------------------------------------------+-------------------------+
+   | 1    | bits 55..0: error energy                                                 |
+   +------+--------------------------------------------------------------------------+
+   | 2    | bits 55..0: reference energy                                             |
+   +------+------------------------------------------------+-------------------------+
+   | 3    | ``freq``                                       | ``rate``, sign-extended |
+   +------+------------------------------------------------+-------------------------+
+   | 4    | bits 39..0: tracked delay in 16.24 reference samples,                    |
+   |      | ``(delay << 24) - tdrift - sext(tofs)`` with ``tdrift`` and ``delay``    |
+   |      | read at S13                                                              |
+   +------+------------------------------------------------+-------------------------+
+   | 5    | ``seq`` (63..48)                               | ``pofs``                |
+   +------+------------------------------------------------+-------------------------+

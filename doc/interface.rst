@@ -161,6 +161,10 @@ and ``rsp_tag = {context[2:0], word[2:0], half}``; a record is sent as its
 twelve halves in order, word 0 low half first, and records of different
 contexts are not interleaved. Pending records are taken in round-robin order
 of contexts.
+A record that the lane has begun to send when its context is disabled is
+sent whole, even if none of its halves is on ``rsp_*`` yet. A pending record
+that has not been taken yet, because another context's record is being sent,
+is dropped.
 
 The ``rsp_credit`` input flop and the credit counter run on ``clk`` ahead of
 the lane's root clock gate. A credit that returns while the gate is shut is
@@ -213,7 +217,8 @@ Lane registers
 ~~~~~~~~~~~~~~
 
 ``cfg_addr[6:4]`` selects the context (0 to ``CONTEXTS`` - 1) or, at 7, the
-lane's own registers. Addresses not listed read 0 and ignore writes.
+lane's own registers. Addresses not listed, and bits outside a register's
+fields, read 0 and ignore writes.
 
 .. list-table:: Per-context registers, ``cfg_addr[3:0]``
    :header-rows: 1
@@ -283,7 +288,8 @@ APB register map
 APB3, word addresses, 32-bit data. Every access takes at least the crossing
 into the core domain and back, so ``apb_pready`` stays low for several
 ``pclk`` cycles. An address that is not listed completes with
-``apb_pslverr`` = 1.
+``apb_pslverr`` = 1. Every top register but ``ID`` reads 0 after a core
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +353,9 @@ record is written, ``RES_NEW`` bit ``slot`` and ``IRQ_STATUS`` bit 0 are set.
 
 The words of a record are written in ascending order, word 0 first and
 word 5 last, and the next record of the slot starts only after word 5.
-A record can be replaced while you read it, so read a slot as follows:
+The results SRAM keeps its words across a core reset, so read a slot only
+after ``RES_NEW`` has shown a record in it. A record can be replaced while
+you read it, so read a slot as follows:
 
 #. Read word 5, then words 4 to 1, and word 0 last, each as its low half
    followed by its high half.

@@ -109,10 +109,10 @@ No other path runs between the two domains. An access crosses in six steps:
 #. The core side sees ``req`` low and lowers ``ack``. The next access waits
    in step 2 until the APB side sees ``ack`` low.
 
-A register access keeps ``apb_pready`` low for 10 to 15 ``pclk`` cycles,
-counted from the setup phase. A lane register read adds the time the lane
-takes to answer, and a read of the results or capture SRAMs adds the time it
-waits for its SRAM.
+At the rated clocks a register access takes 10 to 15 ``pclk`` cycles, from
+its setup phase through the cycle with ``apb_pready`` = 1. A lane register
+read adds the time the lane takes to answer, and a read of the results or
+capture SRAMs adds the time it waits for its SRAM.
 
 Resets
 ~~~~~~
@@ -270,9 +270,9 @@ which it does in the cycle after the last sample is written.
 
 An APB read of sample n reads word ``n[8:0]`` of SRAM ``n[9]``. While a
 capture runs it waits for a cycle without a capture write, so a beam that
-sends a sample every cycle delays the read until the capture ends. While ACLR
-runs it completes with ``apb_pslverr`` = 1, and a read still waiting when
-ACLR starts completes the same way.
+sends a sample every cycle delays the read until the capture ends. A read
+that waits through the last capture write is served before ACLR starts. A
+read that arrives while ACLR runs completes with ``apb_pslverr`` = 1.
 
 Early end
 ~~~~~~~~~
@@ -477,8 +477,8 @@ cr[k]`` and ``ci[63-k] = -ci[k]``. The table below lists every value.
 With the filters applied as below, a complex tone at +5 MHz passes the upper
 filter and a tone at -5 MHz the lower one. A tone of amplitude 2,000 lands
 65 dB or more above the other two bands, and a carrier made of 43 equal
-tones across +-2.1 MHz leaks 63 dB below its own energy into either adjacent
-band. The adjacent filters are 45 dB down at the edge of the in-channel band
+tones across +-2.1 MHz leaks 61 to 65 dB below its own energy into either
+adjacent band, depending on the tones' phases. The adjacent filters are 45 dB down at the edge of the in-channel band
 (2.25 MHz), so a carrier whose spectrum is strong right at its edge sets the
 floor of the measurement.
 
