@@ -336,28 +336,30 @@ Gain, error and energies
 
 The 12-bit observed sample enters this step as ``obs = obs_in << 4``, so
 both signals share the 16-bit scale and a ``GAIN`` of 0.6073 is unity.
+Set ``GAIN`` to 0.6073 times the amplitude of the observed sample, scaled by
+16, over that of the reference. The lane has no gain loop, so a mismatch adds
+to the error energy, and 1 dB reads as about 12 % EVM.
 
 Tracking loops
 --------------
 
 For a valid sample, at S12 with ``prev_pred`` read and then replaced by
-``pred``::
+``pred``, and with ``obs`` the observed sample scaled by 16::
 
     pd = eQ * sgn(predI) - eI * sgn(predQ)
     dI = predI - prev_predI,  dQ = predQ - prev_predQ
     td = eI * sgn(dI) + eQ * sgn(dQ)
+    td = 0 if 2 * (obsI * sgn(predI) + obsQ * sgn(predQ)) + |predI| + |predQ| < 0
     pinc = rnd(sext32(pd) << 12, kpp)
     finc = rnd(sext32(pd) << 12, kip)
     oinc = rnd(sext32(td) << 12, kpt)
-Set ``GAIN`` to 0.6073 times the amplitude of the observed sample, scaled by
-16, over that of the reference. The lane has no gain loop, so a mismatch adds
-to the error energy, and 1 dB reads as about 12 % EVM.
     rinc = rnd(sext32(td) << 12, kit) + ((finc * aid) >>> 16)
 
-where ``rnd(v, n)`` is ``(v + 2^(n-1)) >>> n`` for ``n > 0`` and ``v`` for
-``n = 0``. The increments are rounded, not truncated, because a truncated
-increment biases each integrator by half an LSB a sample, and the timing loop
-would then hold the drift in ``tofs`` and report a ``rate`` tens of ppm off.
+where ``sgn(0)`` is 1 and ``rnd(v, n)`` is ``(v + 2^(n-1)) >>> n`` for
+``n > 0`` and ``v`` for ``n = 0``. The increments are rounded, not truncated,
+because a truncated increment biases each integrator by half an LSB a sample,
+and the timing loop would then hold the drift in ``tofs`` and report a
+``rate`` tens of ppm off.
 
 and at S13 (all 32-bit arithmetic wraps; ``rate`` keeps 24 bits)::
 
@@ -368,21 +370,32 @@ and at S13 (all 32-bit arithmetic wraps; ``rate`` keeps 24 bits)::
 
 A window error leaves ``prev_pred`` and the loop fields unchanged.
 
+The timing detector is held at zero for a sample whose phase error is past
+about 120 degrees. Its mean output against the timing offset turns over with
+the phase error, so without the hold the timing loop runs the wrong way while
+the phase loop pulls in from near 180 degrees, and the two loops can settle
+about 2.4 samples off the true delay with no restoring force left.
+
 The detectors use the sign of the prediction, so the loop gains scale with the
-signal level. For a 2 GHz carrier, ``LOOP`` = 0x11080800 (``kpp`` = 0,
-``kip`` = 8, ``kpt`` = 8, ``kit`` = 17) and ``AID`` = 1 lock a beam within
+signal level. For a 2 GHz carrier, ``LOOP`` = 0x10070800 (``kpp`` = 0,
+``kip`` = 8, ``kpt`` = 7, ``kit`` = 16) and ``AID`` = 1 lock a beam within
 2,000 observed samples. In a sweep of 72 cases (start phase 0, 1.5 and 3 rad,
 fractional delay 0.2, 0.5 and 0.8, residual frequency 0, 30 kHz and ±60 kHz
-with the matching drift, 10 dB and 18 dB back-off), every window after the
-first 1,792 samples reads below 4 %. ``AID`` = 1 is the nearest step to the
-exact coupling of 0.98 at 2 GHz, and the timing loop tracks 30 ppm without it
-as well. A drift is given here as the timing rate, positive when the delay
-shrinks. Because every shift rounds toward minus infinity, the integral
-paths carry a bias of about half an LSB per sample, which leaves the ``rate``
-field about 60 ppm below the true drift at these settings. The tracked delay
-of the record is not affected. You can repeat the study with
-``python3 model/analysis.py loops`` and the sweep with
-``python3 model/analysis.py sweep``.
+with the matching drift, 10 dB and 18 dB back-off), each run with 100
+waveforms of the carrier, every window after the first 1,792 samples reads
+below 4 % in all 7,200 runs, at worst 3.95 %. At 10 dB, over 100 draws of
+start phase and fraction at each whole offset, every draw locks within 10,240
+samples from a true delay of ``DELAY`` - 1 to ``DELAY`` + 7, and 99 of 100
+from ``DELAY`` - 2, where one draw runs the timing away.
+``AID`` = 1 is the nearest step to the exact coupling of 0.98 at 2 GHz, and
+the timing loop tracks 30 ppm without it as well. A drift is given here as
+the timing rate, positive when the delay shrinks. Because every shift rounds
+toward minus infinity, the integral paths carry a bias of about half an LSB
+per sample, which leaves the ``rate`` field about 32 ppm below the true drift
+at these settings. The tracked delay of the record is not affected. You can
+repeat the study with ``python3 model/analysis.py loops``, the sweep with
+``python3 model/analysis.py sweep --seeds 100`` and the delay range with
+``python3 model/analysis.py range --seeds 100``.
 
 .. list-table:: Loop study, windows of 256 samples
    :header-rows: 1
@@ -393,35 +406,35 @@ of the record is not affected. You can repeat the study with
      - frequency read
      - tracked delay at the end
    * - ``FREQ0`` = 60 kHz, ``RATE0`` = 30 ppm preset, delay 5.62
-     - 1,280
-     - 2.60 %
+     - 768
+     - 2.63 %
      - 59,999 Hz
-     - 5.254 (true 5.255)
+     - 5.251 (true 5.255)
    * - pull-in from 0 to 1 kHz, 0.5 ppm, delay 3.3
-     - 1,024
-     - 2.94 %
-     - 1,001 Hz
-     - 3.291 (true 3.294)
+     - 768
+     - 2.99 %
+     - 1,000 Hz
+     - 3.288 (true 3.294)
    * - pull-in to 20 kHz, 10 ppm, delay 3.5
-     - 1,280
-     - 2.47 %
-     - 20,005 Hz
-     - 3.378 (true 3.378)
+     - 768
+     - 2.51 %
+     - 20,003 Hz
+     - 3.375 (true 3.378)
    * - pull-in to 60 kHz, 30 ppm, delay 7.81
-     - 1,536
-     - 2.65 %
-     - 60,003 Hz
-     - 7.447 (true 7.445)
+     - 1,280
+     - 2.67 %
+     - 60,000 Hz
+     - 7.443 (true 7.445)
    * - pull-in to -60 kHz, -30 ppm, delay 7.19
      - 1,024
-     - 2.66 %
-     - -59,996 Hz
-     - 7.552 (true 7.555)
+     - 2.69 %
+     - -59,997 Hz
+     - 7.549 (true 7.555)
    * - pull-in to 40 kHz, 20 ppm, 6 dB lower level
-     - 1,536
-     - 2.85 %
-     - 40,002 Hz
-     - 4.157 (true 4.157)
+     - 1,024
+     - 2.86 %
+     - 40,000 Hz
+     - 4.151 (true 4.157)
 
 Accumulation and records
 ------------------------

@@ -14,7 +14,7 @@ from model.lane import LaneModel
 
 BAND = 2.25e6
 CARRIER = 2e9
-LOOP = (0, 8, 8, 17)
+LOOP = (0, 8, 7, 16)
 AID = 1
 
 
@@ -153,36 +153,74 @@ def loop_study(args):
               f"{np.mean([r['rate_ppm'] for r in settled]):9.2f} {settled[-1]['delay']:8.4f} {true:8.4f}")
 
 
-def sweep_case(case):
+def sweep_case(job):
+    case, seed = job
     phase, fraction, freq_hz, backoff_db = case
     records = run_beam({"delay": 6 + fraction, "drift_ppm": -freq_hz / CARRIER * 1e6,
                         "freq_hz": freq_hz, "phase": phase, "backoff_db": backoff_db},
-                       {"delay": 6, "k": 8}, 14)
-    return case, max(r["evm"] for r in records[7:])
+                       {"delay": 6, "k": 8}, 14, seed=seed)
+    return case, seed, max(r["evm"] for r in records[7:])
 
 
 def loop_sweep(args):
-    # every window after 1,792 samples must read below 4 %
+    # every window after 1,792 samples must read below 4 %, for every waveform
     cases = [(phase, fraction, freq_hz, backoff_db)
              for phase in (0.0, 1.5, 3.0) for fraction in (0.2, 0.5, 0.8)
              for freq_hz in (0.0, 30e3, 60e3, -60e3) for backoff_db in (10.0, 18.0)]
-    failed = 0
-    with Pool(4) as pool:
-        for case, worst in pool.imap(sweep_case, cases):
-            failed += worst >= 4.0
-            print(f"phase {case[0]:3.1f} rad, delay +{case[1]:.1f}, {case[2] / 1e3:5.0f} kHz, "
-                  f"{case[3]:4.1f} dB back-off: worst EVM {worst:6.2f} %", flush=True)
-    print(f"sweep: {len(cases) - failed} of {len(cases)} cases locked")
+    seeds = range(args.seed, args.seed + args.seeds)
+    jobs = [(case, seed) for case in cases for seed in seeds]
+    worst = {}
+    missed = []
+    with Pool(args.jobs) as pool:
+        for case, seed, evm in pool.imap(sweep_case, jobs, chunksize=4):
+            worst[case] = max(worst.get(case, 0.0), evm)
+            if evm >= 4.0:
+                missed.append((case, seed, evm))
+    for case in cases:
+        print(f"phase {case[0]:3.1f} rad, delay +{case[1]:.1f}, {case[2] / 1e3:5.0f} kHz, "
+              f"{case[3]:4.1f} dB back-off: worst EVM {worst[case]:6.2f} % over {len(seeds)} waveforms")
+    for case, seed, evm in missed:
+        print(f"missed: {case}, waveform seed {seed}, EVM {evm:.2f} %")
+    print(f"sweep: {len(jobs) - len(missed)} of {len(jobs)} runs locked "
+          f"({len(cases)} cases, waveform seeds {seeds.start} to {seeds.stop - 1})")
+    if missed:
+        sys.exit(1)
+
+
+def range_case(job):
+    offset, seed = job
+    rng = np.random.default_rng(seed)
+    phase = rng.uniform(-np.pi, np.pi)
+    fraction = rng.uniform(0.0, 1.0)
+    records = run_beam({"delay": 6 + offset + fraction, "drift_ppm": 0.0, "freq_hz": 0.0,
+                        "phase": phase, "backoff_db": 10.0}, {"delay": 6, "k": 8}, 40, seed=seed)
+    return offset, records[-1]["evm"] < 4.0
+
+
+def delay_range(args):
+    # true delay DELAY + offset + fraction, random start phase and fraction, 10 dB
+    offsets = tuple(range(-args.span, args.span + 1))
+    jobs = [(offset, seed) for offset in offsets for seed in range(args.seed, args.seed + args.seeds)]
+    locked = dict.fromkeys(offsets, 0)
+    with Pool(args.jobs) as pool:
+        for offset, ok in pool.imap(range_case, jobs, chunksize=4):
+            locked[offset] += ok
+    for offset in offsets:
+        print(f"true delay DELAY {offset:+d} + f: locked after 10,240 samples in "
+              f"{locked[offset]} of {args.seeds} draws")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("study", choices=["farrow", "loops", "sweep"])
+    parser.add_argument("study", choices=["farrow", "loops", "sweep", "range"])
     parser.add_argument("--samples", type=int, default=1 << 16)
     parser.add_argument("--windows", type=int, default=6)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--seeds", type=int, default=20, help="waveforms per case")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--span", type=int, default=6, help="whole samples either side of DELAY")
     args = parser.parse_args()
-    {"farrow": farrow_study, "loops": loop_study, "sweep": loop_sweep}[args.study](args)
+    {"farrow": farrow_study, "loops": loop_study, "sweep": loop_sweep, "range": delay_range}[args.study](args)
 
 
 if __name__ == "__main__":

@@ -369,6 +369,11 @@ class LaneModel:
         writes.append((c, st, "prev_pred", (pi, pq)))
         pd = eq * sgn(pi) - ei * sgn(pq)
         td = ei * sgn(pi - prev_i) + eq * sgn(pq - prev_q)
+
+        # hold the timing detector while the phase error is past about 120 degrees
+        oi, oq = ei + pi, eq + pq
+        if 2 * (oi * sgn(pi) + oq * sgn(pq)) + pi * sgn(pi) + pq * sgn(pq) < 0:
+            td = 0
         finc = wrap(round_shift(pd << 12, act.kip), 32)
         sample["pd"], sample["td"] = pd, td
         sample["pinc"] = wrap(round_shift(pd << 12, act.kpp), 32)

@@ -121,6 +121,11 @@ module tqm_lane_loops
   logic               falling_i;
   logic               falling_q;
   logic [3:0][17:0]   timing_sums;
+  logic [1:0][23:0]   align_level1;
+  logic [1:0][23:0]   align_level2;
+  logic [1:0][23:0]   align_level3;
+  logic [23:0]        align_sum;
+  logic               timing_hold;
   logic [3:0][33:0]   ref_sum;
   logic [33:0]        ref_partial;
   logic [33:0]        ref_partial_carry;
@@ -430,7 +435,23 @@ module tqm_lane_loops
 
   assign falling_i  = pred_i < prev_i;
   assign falling_q  = pred_q < prev_q;
-  assign timing_det = timing_sums[{falling_i, falling_q}];
+  assign timing_det = timing_hold ? '0 : timing_sums[{falling_i, falling_q}];
+
+  // S12: hold the timing detector while the phase error is past about 120
+  // degrees, where its output turns over and would pull the timing the wrong
+  // way during phase pull-in. The test is 2*(sI*obsI + sQ*obsQ) + sI*predI +
+  // sQ*predQ < 0. Each sign is taken by inversion, the unit bits that the
+  // inversions owe join as carry-ins and one short constant, and the sum
+  // stays within 20 bits, so bit 19 is its sign.
+  assign align_level1 = add3_24((24'(obs_i) ^ {24{~pred_i_positive}}) << 1, (24'(obs_q) ^ {24{~pred_q_positive}}) << 1,
+                                24'(pred_i) ^ {24{~pred_i_positive}}, ~pred_i_positive);
+  assign align_level2 = add3_24(align_level1[0], align_level1[1], 24'(pred_q) ^ {24{~pred_q_positive}},
+                                ~pred_q_positive);
+  assign align_level3 = add3_24(align_level2[0], align_level2[1],
+                                24'({~pred_i_positive & ~pred_q_positive, ~pred_i_positive ^ ~pred_q_positive, 1'b0}),
+                                1'b0);
+  assign align_sum    = align_level3[0] + align_level3[1];
+  assign timing_hold  = align_sum[19];
 
   // S12: truncate the increments; S13 adds each rounding bit as a carry
   assign phase_wide  = 32'(phase_det) <<< 12;
