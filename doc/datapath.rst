@@ -178,16 +178,29 @@ Starting a context and the marks
 A context is enabled and disabled by its ``CTRL`` register, which takes
 effect at once. From the enable on, every reference sample of the context is
 written into its window. The first reference sample with ``sof`` set after the
-enable starts the reference count: it gets index 0, ``ridx`` continues from 1,
-and ``rofs`` takes that sample's address. Later reference marks are ignored.
+enable starts the reference count. It gets index 0, and ``ridx`` continues
+from 1. Until that mark, every write sets ``rofs`` to the next write address,
+so ``rofs`` already holds the mark's address when the mark is written and
+keeps it from then on. Later reference marks are ignored.
 
-Once ``ref_started`` is visible at S1, the first observed sample with ``sof``
-set starts the observed count: it gets ``ocnt`` = 0 and is processed. Observed
-samples of an enabled context before that are ignored, and no counter counts
-them. Later observed marks are ignored too. An observed mark that comes
-before the reference mark is not taken, so the two counts always start at
-marks of the same subframe, provided that the delay between the links is
-below one subframe.
+The first observed sample with ``sof`` set that reaches S1 while
+``ref_started`` is set, or in the cycle in which R1 writes the reference mark
+of the same context, starts the observed count. It gets ``ocnt`` = 0 and is
+processed. Observed samples of an enabled context before that are ignored,
+and no counter counts them. Later observed marks are ignored too. An observed
+mark that the lane registers in the same cycle as the reference mark or later
+is taken, and one registered earlier is not. The two counts therefore always
+start at marks of the same subframe, provided that the delay between the
+links is below one subframe. A reference mark of another context in that
+cycle starts nothing.
+
+An observed mark taken in the cycle in which R1 writes the reference mark
+reads the reference fields as they stand before that write. It sees ``ridx`` =
+0, ``fill`` equal to the number of samples written before the mark, and
+``rofs`` equal to the mark's address. Its window therefore holds the indices
+-1 down to ``-min(fill, 252)``, and the mark itself is outside it because it
+is not yet written. An observed mark taken one cycle later sees ``ridx`` = 1
+and the mark inside its window.
 
 The beam number and the enable are checked at S1 for an observed sample and
 at R1 for a reference sample, and a dropped sample counts in ``DROPS`` in

@@ -274,7 +274,10 @@ class LaneModel:
             return 1
         st = self.ctx[c]
         if not st.obs_started:
-            if not (st.ref_started and sample["sof"]):
+            # a reference mark that R1 writes in this cycle counts as seen
+            ref = self.ref_pipe
+            marked = ref is not None and ref["beam"] == c and ref["sof"]
+            if not (sample["sof"] and (st.ref_started or marked)):
                 return 0
             writes.append((c, st, "obs_started", 1))
         sample["live"] = True
@@ -453,6 +456,8 @@ class LaneModel:
             writes.append((c, st, "ridx", (st.ridx + 1) & M16))
         elif ref["sof"]:
             writes.append((c, st, "ref_started", 1))
-            writes.append((c, st, "rofs", st.wa))
             writes.append((c, st, "ridx", 1))
+        else:
+            # follow wa until the mark, which then stays at rofs
+            writes.append((c, st, "rofs", (st.wa + 1) & 255))
         return 0

@@ -80,7 +80,7 @@ module tqm_lane
   logic                ref_drop;
   logic                r1_busy;
   logic [C-1:0]        ref_started;
-  logic [C-1:0]        ref_started_next;
+  logic [C-1:0]        ref_marked;
   logic [C-1:0][15:0]  ridx;
   logic [C-1:0][7:0]   rofs;
   logic [C-1:0][8:0]   fill;
@@ -260,7 +260,7 @@ module tqm_lane
     .ref_drop         (ref_drop),
     .r1_busy          (r1_busy),
     .ref_started      (ref_started),
-    .ref_started_next (ref_started_next),
+    .ref_marked       (ref_marked),
     .ridx             (ridx),
     .rofs             (rofs),
     .fill             (fill),
@@ -297,7 +297,7 @@ module tqm_lane
     .next_kpt         (next_kpt),
     .next_kit         (next_kit),
     .next_aid         (next_aid),
-    .ref_started_next (ref_started_next),
+    .ref_marked       (ref_marked),
     .ridx             (ridx),
     .rofs             (rofs),
     .fill             (fill),

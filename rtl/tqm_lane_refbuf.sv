@@ -27,7 +27,7 @@ module tqm_lane_refbuf
   output logic                       ref_drop,
   output logic                       r1_busy,
   output logic [CONTEXTS-1:0]        ref_started,
-  output logic [CONTEXTS-1:0]        ref_started_next,
+  output logic [CONTEXTS-1:0]        ref_marked,
   output logic [CONTEXTS-1:0][15:0]  ridx,
   output logic [CONTEXTS-1:0][7:0]   rofs,
   output logic [CONTEXTS-1:0][8:0]   fill,
@@ -172,18 +172,26 @@ module tqm_lane_refbuf
         if (!fill_q[8]) begin
           fill_q <= fill_q + 9'd1;
         end
+        // Move rofs with the write address until the mark, which then holds
+        // it, so that an observed mark that S1 takes while its reference
+        // mark is at R1 reads the mark's address without a bypass.
         if (ref_started_q) begin
           ridx_q <= ridx_q + 16'd1;
         end else if (r1_sof) begin
           ref_started_q <= 1'b1;
-          rofs_q        <= wr_addr[7:0];
           ridx_q        <= 16'd1;
+        end else begin
+          rofs_q <= wr_addr[7:0] + 8'd1;
         end
       end
     end
 
-    assign ref_started[c]      = ref_started_q;
-    assign ref_started_next[c] = enable_next[c] & (ref_started_q | (hit & r1_sof));
+    // Flag each context whose reference mark is written by the time the
+    // observed sample now in S0 reaches S1. A mark at R0 counts, because R1
+    // writes it in that same cycle.
+    assign ref_started[c] = ref_started_q;
+    assign ref_marked[c]  = enable_next[c] & (ref_started_q | (hit & r1_sof)
+                                              | (in_valid & in_sof & (in_beam == 3'(c))));
     assign wa[c] = wa_q;
     assign ridx[c] = ridx_q;
     assign rofs[c] = rofs_q;

@@ -37,8 +37,8 @@ module tqm_lane_seq
   input  logic [CONTEXTS-1:0][4:0]   next_kit,
   input  logic [CONTEXTS-1:0][15:0]  next_aid,
 
-  // reference window, with the started flags as they will read next cycle
-  input  logic [CONTEXTS-1:0]        ref_started_next,
+  // reference window, and the marks seen by the time S0 reaches S1
+  input  logic [CONTEXTS-1:0]        ref_marked,
   input  logic [CONTEXTS-1:0][15:0]  ridx,
   input  logic [CONTEXTS-1:0][7:0]   rofs,
   input  logic [CONTEXTS-1:0][8:0]   fill,
@@ -125,7 +125,7 @@ module tqm_lane_seq
   logic [23:0] pre_rate;
   logic [31:0] pre_tofs;
   logic        pre_obs_started;
-  logic        pre_ref_started;
+  logic        pre_ref_marked;
   logic        live_next;
   logic        behind;
   logic        forward;
@@ -264,7 +264,7 @@ module tqm_lane_seq
     pre_rate        = '0;
     pre_tofs        = '0;
     pre_obs_started = 1'b0;
-    pre_ref_started = 1'b0;
+    pre_ref_marked  = 1'b0;
     for (int c = 0; c < CONTEXTS; c++) begin
       in_take         |= in_valid & in_select[c] & enable_next[c];
       pre_ocnt        |= {17{count_select[c]}} & ocnt[c];
@@ -276,13 +276,14 @@ module tqm_lane_seq
       pre_rate        |= {24{~offset_unselect[c]}} & rate[c];
       pre_tofs        |= {32{~offset_unselect[c]}} & tofs[c];
       pre_obs_started |= in_select[c] & obs_started_next[c];
-      pre_ref_started |= in_select[c] & ref_started_next[c];
+      pre_ref_marked  |= in_select[c] & ref_marked[c];
     end
   end
 
   // S0: decide now whether S1 takes the sample, from the started flags that
-  // S1 will read, so that S1 starts from a flop
-  assign live_next = in_take & (pre_obs_started | (pre_ref_started & in_sof));
+  // S1 will read and a reference mark that R1 writes alongside it, so that
+  // S1 starts from a flop
+  assign live_next = in_take & (pre_obs_started | (pre_ref_marked & in_sof));
 
   // S0: apply the writes that S1 and S13 make this cycle, so the
   // position equals what S1 would compute from its own reads next cycle.
