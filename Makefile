@@ -163,7 +163,7 @@ endif
 # $(call eco_stage,CORNER,ROLE,REPAIR,INPUT,SPEF,OUTPUT,WIRES)
 define eco_stage
 	@SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(2) LEVEL=tqm_lane BUILD=$(LANE) INPUT=$(4) OUTPUT=$(5) \
-	  $(STAGE) $(5) $(LANE)/logs/$(notdir $(5)).log flow/scripts/extract.tcl $(4) $(LANE_BACK) \
+	  $(STAGE) $(5) $(LANE)/logs/$(notdir $(5)).log flow/scripts/extract.tcl flow/scripts/parasitics.tcl $(4) $(LANE_BACK) \
 	  -- $(OPENROAD) flow/scripts/extract.tcl
 	@SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(2) ECO_REPAIR="$(3)" ECO_WIRES=$(7) ECO_SPEF=$(5) LEVEL=tqm_lane BUILD=$(LANE) \
 	  INPUT=$(4) OUTPUT=$(6) $(STAGE) $(6) $(LANE)/logs/$(notdir $(6)).log flow/scripts/eco.tcl $(4) $(5) \
@@ -180,7 +180,7 @@ lane-eco: lane-route
 	$(call eco_stage,slow_1p08V_125C,slow,setup hold,$(LANE)/13_eco_slow.odb,$(LANE)/eco_sized.spef,$(LANE)/13_eco_sized.odb,extracted)
 	$(call eco_stage,fast_1p32V_m40C,fast,hold,$(LANE)/13_eco_sized.odb,$(LANE)/eco_fast.spef,$(LANE)/14_eco_fast.odb,extracted)
 	@SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow LEVEL=tqm_lane BUILD=$(LANE) INPUT=$(LANE)/14_eco_fast.odb \
-	  OUTPUT=$(LANE)/eco_paths.spef $(STAGE) $(LANE)/eco_paths.spef $(LANE)/logs/eco_paths.spef.log flow/scripts/extract.tcl \
+	  OUTPUT=$(LANE)/eco_paths.spef $(STAGE) $(LANE)/eco_paths.spef $(LANE)/logs/eco_paths.spef.log flow/scripts/extract.tcl flow/scripts/parasitics.tcl \
 	  $(LANE)/14_eco_fast.odb $(LANE_BACK) -- $(OPENROAD) flow/scripts/extract.tcl
 	@SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow ECO_SPEF=$(LANE)/eco_paths.spef LEVEL=tqm_lane BUILD=$(LANE) \
 	  INPUT=$(LANE)/14_eco_fast.odb OUTPUT=$(LANE)/15_eco_paths.odb $(STAGE) $(LANE)/15_eco_paths.odb \
@@ -219,7 +219,7 @@ lane-gds: lane-fill
 define final_view_stage
 	@SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(2) LEVEL=tqm_lane BUILD=$(LANE) INPUT=$(LANE)/final.odb \
 	  OUTPUT=$(LANE)/views_final/tqm_lane_$(1).lib $(STAGE) $(LANE)/views_final/tqm_lane_$(1).lib \
-	  $(LANE)/logs/views_final_$(1).log flow/scripts/final_views.tcl $(LANE)/final.odb $(LANE_SETUP) \
+	  $(LANE)/logs/views_final_$(1).log flow/scripts/final_views.tcl flow/scripts/parasitics.tcl $(LANE)/final.odb $(LANE_SETUP) \
 	  -- $(OPENROAD) flow/scripts/final_views.tcl
 endef
 
@@ -235,7 +235,7 @@ lane-trunk-guides: lane-groute
 	$(call openroad_stage,tqm_lane,scripts/check_trunk_guides.tcl,$(LANE)/11_groute.odb,$(LANE)/reports/trunk_guides.rpt,$(LANE_BACK) scripts/trunk_nets.tcl)
 
 lane-trunks: lane-fill
-	$(call openroad_stage,tqm_lane,scripts/check_trunks.tcl,$(LANE)/final.odb,$(LANE)/reports/trunks.rpt,$(LANE_BACK) scripts/trunk_nets.tcl)
+	$(call openroad_stage,tqm_lane,scripts/check_trunks.tcl,$(LANE)/final.odb,$(LANE)/reports/trunks.rpt,$(LANE_BACK) scripts/trunk_nets.tcl flow/tqm_lane/checks.tcl)
 
 lane-chains: lane-fill
 	$(call openroad_stage,tqm_lane,scripts/check_scan.tcl,$(LANE)/final.odb,$(LANE)/reports/scan.rpt,$(LANE_BACK))
@@ -322,7 +322,7 @@ TOP_FINAL_VIEWS := $(TOP)/views_final/tqm_top.lef \
 define top_view_stage
 	@SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(2) LEVEL=tqm_top BUILD=$(TOP) INPUT=$(TOP)/final.odb \
 	  OUTPUT=$(TOP)/views_final/tqm_top_$(1).lib $(STAGE) $(TOP)/views_final/tqm_top_$(1).lib \
-	  $(TOP)/logs/views_final_$(1).log flow/scripts/final_views.tcl $(TOP)/final.odb $(TOP_SETUP) \
+	  $(TOP)/logs/views_final_$(1).log flow/scripts/final_views.tcl flow/scripts/parasitics.tcl $(TOP)/final.odb $(TOP_SETUP) \
 	  -- $(OPENROAD) flow/scripts/final_views.tcl
 endef
 
@@ -336,17 +336,21 @@ top-final-views: top-fill
 HANDOFF := $(BUILD)/handoff
 
 # Collect GDS, abstracts, Liberty views, netlists, parasitics and constraints of both levels.
+# Each level's folder stands alone: its constraint files, one for each mode and corner,
+# source grade.tcl beside them and give every port delay as a number
+# (scripts/handoff_sdc.py), and each is read once on the level's netlist.
 handoff: lane-gds lane-final-views top-gds top-final-views
 	@mkdir -p $(HANDOFF)
 	for level in tqm_lane tqm_top; do \
 	  mkdir -p $(HANDOFF)/$$level; \
+	  rm -f $(HANDOFF)/$$level/*.sdc; \
 	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/views_final/*.lef $(BUILD)/$$level/views_final/*.lib \
-	    $(BUILD)/$$level/views_final/*.spef constraints/$$level.*.sdc $(HANDOFF)/$$level/; \
+	    $(BUILD)/$$level/views_final/*.spef constraints/grade.tcl $(HANDOFF)/$$level/; \
 	  LEVEL=$$level BUILD=$(BUILD)/$$level INPUT=$(BUILD)/$$level/final.odb OUTPUT=$(HANDOFF)/$$level/$$level.v \
 	    $(OPENROAD) flow/scripts/write_netlist.tcl > $(BUILD)/$$level/logs/handoff_netlist.log 2>&1 || exit 1; \
 	done
-	cp constraints/grade.tcl $(HANDOFF)/
-	@ls -l $(HANDOFF) $(HANDOFF)/*
+	$(PYTHON_EXE) scripts/handoff_sdc.py pack --build $(BUILD) --handoff $(HANDOFF)
+	@ls -l $(HANDOFF)/*
 
 SIGNOFF_OUT := $(BUILD)/signoff
 

@@ -343,10 +343,10 @@ make target        script                          what it does
 Routing moves slack by a few tenths of a nanosecond either way from what the
 tree stage saw, so the last misses are repaired on the routed database. The
 ``lane-eco`` target runs two rounds, setup and hold at the slow corner and
-then hold at the fast one. Each round extracts the routed wires with the
-flow's rules scaled to the corner (1.11 at the slow corner and 0.89 at the
-fast one, as sign-off takes maximum and minimum RC), repairs with 30 ps to
-spare, legalizes the new and resized cells with every other cell locked,
+then hold at the fast one. Each round extracts the routed wires as sign-off
+does, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the
+fast one and each via at the technology LEF's resistance, repairs with 30 ps
+to spare, legalizes the new and resized cells with every other cell locked,
 routes again every net on a cell that changed, and repeats the antenna
 rounds. The clock network is kept out of the repair, because clock nets
 routed again by the incremental global route came out open. Its buffers,
@@ -463,11 +463,11 @@ exceeds 4 ns, which marks an unbuilt tree (the placed views give 30.5 to
 registers and their flops 3 ns later, and moving them up the tree could not
 win that back (2.7 to 4.8 ns late after eight levels).
 
-The stage estimates clock wires with the resistance and capacitance of Metal4
-and Metal5, where the trunks run. The platform's own clock wire has four
-times their resistance, and a balance made on it moved a clock gate of
-``u_edge2`` eight levels up a delay chain to a net 2 mm away, which came out
-2.6 ns early once routed.
+The stage estimates clock wires with the resistance and capacitance of Metal5
+and TopMetal1, where the trunks run. The platform's own clock wire has four
+times the resistance of Metal4 and Metal5, and a balance made on it moved a
+clock gate of ``u_edge2`` eight levels up a delay chain to a net 2 mm away,
+which came out 2.6 ns early once routed.
 
 A register that stands more than 150 um from the driver of its leaf gets a
 buffer of its own (sg13g2_buf_8), shared with the registers within 60 um of
@@ -491,12 +491,15 @@ balances the gates and the other partitions to the new mean. The tree's
 latency grows by that much, which the port delays follow.
 
 Every clock net above the leaves is a trunk with the rule ``clock_trunk``
-(Metal4 and Metal5 0.4 um wide at 0.42 um spacing, TopMetal1 3.28 um at
-3.28 um), and clock wires run on Metal4 to TopMetal1. Metal4 is in the range
-because Metal5 runs east to west, so that without it every upright clock wire
-took TopMetal1, whose 19 tracks in a channel could not hold the trunks and
-leaves across the lower row. Trunks with a pin inside a partition row, or a
-span across one, keep the default rule (see Channels and antennas).
+(Metal5 0.4 um wide at 0.42 um spacing, TopMetal1 3.28 um at 3.28 um, and
+Metal4 as Metal5), and the trunks route on Metal5 and TopMetal1 only.
+Metal5 runs east to west, so every upright trunk wire takes TopMetal1, which
+has 19 tracks in a channel. Trunks with a pin inside a partition row, or a
+span across one, keep the default rule (see Channels and antennas), and so
+take one of those tracks each, against three with the rule. The trunk check (``make top-trunks``) holds every trunk to
+Metal5 and TopMetal1, and the partition's to Metal4 and Metal5, through
+settings of its own (``trunk_check_layers``), whatever layer range the
+router is given.
 
 Channels and antennas
 ~~~~~~~~~~~~~~~~~~~~~

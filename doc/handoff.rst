@@ -2,11 +2,12 @@ Hand-off
 ========
 
 The block is handed to chip integration as the top's layout with its views,
-the partition's views for flat analysis, the constraints by mode, and the
-grade set-up script that every constraint file sources. ``make handoff``
-collects them under ``build/pnr/handoff`` from the routed databases, and
-``make signoff`` builds the same from a clean checkout and then runs sign-off
-on both levels and the project's own checks.
+the partition's views for flat analysis, the constraints by mode and corner,
+and the grade set-up script that every constraint file sources. ``make
+handoff`` collects them under ``build/pnr/handoff`` from the routed
+databases, one folder for each level, and ``make signoff`` builds the same
+from a clean checkout and then runs sign-off on both levels and the project's
+own checks. Nothing in a level's folder refers to a file outside it.
 
 .. list-table::
    :header-rows: 1
@@ -19,25 +20,58 @@ on both levels and the project's own checks.
      - abstracts, pins and obstructions of every routing layer
    * - ``*_slow_1p08V_125C.lib``, ``*_typ_1p20V_25C.lib``, ``*_fast_1p32V_m40C.lib``
      - timing views, each written in a session with only its corner loaded,
-       from extracted parasitics and with the grade derates applied
-       (the flow's nominal RC scaled by 1.11 at the slow corner and 0.89 at
-       the fast one, as sign-off takes maximum and minimum RC)
+       from the extracted parasitics of that corner and with the grade
+       derates applied
    * - ``tqm_top.v``, ``tqm_lane.v``
      - routed netlists without fill cells
-   * - ``*.spef``
-     - extracted parasitics, one file per corner, scaled as the views
-   * - ``*.func.sdc``, ``*.shift.sdc``, ``*.capture.sdc``
-     - constraints by mode
+   * - ``*_CORNER.spef``
+     - extracted parasitics, one file per corner
+   * - ``LEVEL.MODE.CORNER.sdc``
+     - constraints of each mode (``func``, ``shift``, ``capture``) at each
+       corner, with numeric port delays
    * - ``grade.tcl``
      - derates, transition limits and clock uncertainty by corner
+
+Parasitics
+----------
+
+The views and the SPEF files are extracted the way sign-off extracts the
+layout. The flow's extraction rules are nominal, and each corner scales them
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - RC
+     - capacitance
+     - wire resistance
+   * - slow_1p08V_125C
+     - maximum
+     - 1.12 x nominal
+     - nominal
+   * - typ_1p20V_25C
+     - nominal
+     - nominal
+     - nominal
+   * - fast_1p32V_m40C
+     - minimum
+     - 0.88 x nominal
+     - nominal
+
+Every via takes the resistance of the kit's technology LEF (20 ohm a cut on
+Via1 to Via4). The flow keeps the table in one place
+(``rc_capacitance_scale`` in ``flow/scripts/parasitics.tcl``), which the
+extraction of the repair rounds, the views and the flat timing script all
+read.
 
 Derates
 -------
 
-Every constraint file sources ``grade.tcl``, which takes its corner from
-``SIGNOFF_CORNER`` (or ``SIGNOFF_ROLE``) and stops when neither is set. You
-must set one of them before reading an SDC of this block into your own
-sessions, so that the derates below are applied.
+Every constraint file sources the ``grade.tcl`` in its own folder, which
+takes its corner from ``SIGNOFF_CORNER`` (or ``SIGNOFF_ROLE``) and stops when
+neither is set. You must set one of them before reading an SDC of this block
+into your own sessions, so that the derates below are applied.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +99,46 @@ design and use the views only for comparison.
 The script also sets a maximum transition of 0.8 ns on data and 0.4 ns on
 clock paths, and clock uncertainty of 0.25 ns setup and 0.05 ns hold on
 ``clk`` (115 MHz) and 0.6 ns setup and 0.05 ns hold on ``pclk`` (50 MHz).
-Port delays count from the mean clock arrival at the port registers, so the
-input and output budgets of the top stay valid when the chip's clock tree
-arrives with its own latency at ``clk`` and ``pclk``.
+
+Port delays
+-----------
+
+The project's constraint files count every port budget from the mean clock
+arrival at the block's registers, through a helper of the sign-off tool that
+names a register clock pin as the reference. Chip integration has neither the
+helper nor those pins in a timing view, so each hand-off file gives the port
+delays as numbers that count from the clock edge at the block's clock port.
+The number is the budget moved by the clock's mean arrival at that corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - project's SDC
+     - hand-off SDC
+   * - input, ``-max`` and ``-min``
+     - budget, after the mean arrival
+     - budget + mean arrival
+   * - output, ``-max`` and ``-min``
+     - budget, before the mean arrival
+     - budget - mean arrival
+
+``scripts/handoff_sdc.py`` takes the arrival from the new layout in the
+set-up that sign-off times it in. For each level, mode and corner it reads
+the routed database with that corner's Liberty and the hand-off SPEF, marks
+the clock tree as built, sources the project's SDC from the project's root,
+and takes the mean arrival of each clock at its registers (the helper's
+``mean_clock_arrival``, which leaves hardened partitions and memories out).
+Each hand-off file names that arrival in a comment where the project's file
+calls the helper. Sign-off's own report gives the mean arrival of each clock
+too (``clock_arrival_CLOCK_MODE_CORNER_ns``), to compare with.
+
+``make handoff`` then reads every hand-off SDC once in OpenSTA, on the
+level's netlist with that corner's Liberty (for the top, the partition's
+hand-off view), and fails on any error or warning, on a name that matches
+nothing and on a file sourced from outside the level's folder. Read the file
+of the mode and corner that you time with ``SIGNOFF_CORNER`` set to that
+corner: a file read at another corner stops with an error. A latency that the
+chip's clock tree adds ahead of the block's clock port belongs in
+``set_clock_latency -source``, which moves the port delays and the registers
+alike.

@@ -2,6 +2,7 @@
 
 source flow/scripts/common.tcl
 source flow/$level/back_end.tcl
+source flow/$level/checks.tcl
 source flow/scripts/post_place.tcl
 source scripts/trunk_nets.tcl
 read_libraries
@@ -62,9 +63,15 @@ proc wire_segments {wire} {
   return $segments
 }
 
+# Hold the trunks to the layers of the requirement, which the level sets
+# apart from the router's clock layer range.
+if {![info exists trunk_check_layers]} {
+  error "flow/$level/checks.tcl sets no trunk_check_layers"
+}
+
 set trunks [trunk_nets]
 note "[llength $trunks] clock nets above the leaf level in $::env(INPUT)"
-note "allowed: wires on [join $clock_trunk_layers { and }], pieces of at most $trunk_stub_limit um on other layers at the pins, rule of at least twice the layer's width and spacing"
+note "allowed: wires on [join $trunk_check_layers { and }], pieces of at most $trunk_stub_limit um on other layers at the pins, rule of at least twice the layer's width and spacing"
 
 set checked {}
 set off_layer 0
@@ -78,7 +85,7 @@ foreach net $trunks {
   if {$rule eq "NULL"} {
     fail "$name has no non-default rule"
   } else {
-    foreach layer_name $clock_trunk_layers {
+    foreach layer_name $trunk_check_layers {
       set layer [$tech findLayer $layer_name]
       set layer_rule [$rule getLayerRule $layer]
       if {$layer_rule eq "NULL"} {
@@ -105,7 +112,7 @@ foreach net $trunks {
   foreach segment [wire_segments $wire] {
     lassign $segment layer length x y
     dict incr totals $layer $length
-    if {$layer in $clock_trunk_layers} continue
+    if {$layer in $trunk_check_layers} continue
     set microns [expr {$length / double($dbu)}]
     if {$microns > $longest_stub} { set longest_stub $microns }
     if {$microns > $trunk_stub_limit} {
@@ -114,7 +121,7 @@ foreach net $trunks {
     }
   }
 }
-note "$off_layer trunk pieces off [join $clock_trunk_layers /] over $trunk_stub_limit um"
+note "$off_layer trunk pieces off [join $trunk_check_layers /] over $trunk_stub_limit um"
 
 dict for {layer length} $totals {
   note [format "trunk wire on %-9s %10.1f um" $layer [expr {$length / double($dbu)}]]

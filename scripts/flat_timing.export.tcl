@@ -3,6 +3,7 @@
 set database $::env(FLAT_DATABASE)
 set prefix $::env(FLAT_PREFIX)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source flow/scripts/parasitics.tcl
 
 foreach file [split $::env(FLAT_LIBERTY)] {
   read_liberty $file
@@ -79,6 +80,11 @@ puts "wrote $prefix.v"
 
 # parasitics: extracted wires when routed, placement estimates otherwise
 if {$routed} {
+  # Give each via the technology LEF's resistance, as sign-off does.
+  set tech [ord::get_db_tech]
+  dict for {name ohms} [cut_resistances $platform/lef/sg13g2_tech.lef] {
+    [$tech findLayer $name] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
   write_spef $prefix.spef

@@ -19,11 +19,12 @@ CORNERS = {
 }
 # The extraction rules are nominal. Sign-off times the slow corner at maximum
 # and the fast one at minimum RC, which it takes as the nominal capacitance
-# times 1.12 and 0.88, so each corner's session reads the parasitics scaled so.
-# Read at nominal, flat timing of run top-c4-route-i-eco loaded the clock
-# port's buffer with 232 fF where sign-off loaded it with 257 fF, and read
-# hold -0.004 ns on a path that sign-off read at +0.022 ns.
-CAP_FACTOR = {"slow": 1.12, "fast": 0.88}
+# scaled by the flow's table (rc_capacitance_scale in flow/scripts/parasitics.tcl),
+# so each corner's session reads the parasitics scaled so. Read at nominal,
+# flat timing of run top-c4-route-i-eco loaded the clock port's buffer with
+# 232 fF where sign-off loaded it with 257 fF, and read hold -0.004 ns on a
+# path that sign-off read at +0.022 ns.
+RC_TABLE = ROOT / "flow/scripts/parasitics.tcl"
 TOP_MEMORIES = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 LANE_MEMORIES = ["RM_IHPSG13_2P_512x32_c2_bm_bist"]
 # A level has a clock tree when no clock net drives more than twice the leaf limit of 8.
@@ -49,6 +50,18 @@ def liberty(corner, memories, extra=()):
         if not Path(file).is_file():
             raise Failure(f"missing Liberty {file}")
     return " ".join(str(file) for file in files)
+
+
+def capacitance_scale():
+    """The flow's capacitance scale of each corner role, {"slow": 1.12, ...}"""
+    found = re.search(r"^set rc_capacitance_scale \{([^}]*)\}", RC_TABLE.read_text(), re.M)
+    words = found.group(1).split() if found else []
+    if not words or len(words) % 2:
+        raise Failure(f"{RC_TABLE}: no table rc_capacitance_scale")
+    try:
+        return {words[index]: float(words[index + 1]) for index in range(0, len(words), 2)}
+    except ValueError:
+        raise Failure(f"{RC_TABLE}: unread rc_capacitance_scale {{{found.group(1)}}}")
 
 
 def run(command, log, env, timeout):
@@ -432,8 +445,11 @@ def main():
         say(f"flat.spef: {nets} nets, {stitched} of {pins} partition pins joined to their port nets")
         if not stitched:
             raise Failure("no boundary net was stitched")
+        scales = capacitance_scale()
         for corner in corners:
-            factor = CAP_FACTOR[corner]
+            if corner not in scales:
+                raise Failure(f"{RC_TABLE}: rc_capacitance_scale has no {corner} corner")
+            factor = scales[corner]
             counts = [scale_spef(work / f"{name}.spef", work / f"{name}_{corner}.spef", factor)
                       for name in ("flat", "tqm_top")]
             say(f"{corner} corner: capacitance x{factor:g} ({counts[0]} entries flat, {counts[1]} in the top alone)")

@@ -1,9 +1,10 @@
 #!/bin/bash
 # Planted faults that the partition flow and its floorplan check must stop on
 #
-# Runs after 'make lane-place', or with the argument 'final' after 'make lane-fill'
-# on the routed database's checks. Each fault must fail its stage with the expected
-# message; a fault that passes, or fails for another reason, counts as failed.
+# Runs after 'make lane-place', with the argument 'final' after 'make lane-fill'
+# on the routed database's checks, or with 'top-final' after 'make top-fill' on
+# the routed top's. Each fault must fail its stage with the expected message; a
+# fault that passes, or fails for another reason, counts as failed.
 set -u
 group=${1:-placed}
 
@@ -64,6 +65,24 @@ if [ "$group" = final ]; then
   exit
 fi
 
+if [ "$group" = top-final ]; then
+  if [ ! -e "$top/final.odb" ]; then
+    echo "missing $top/final.odb: run 'make top-fill' first"
+    exit 1
+  fi
+  echo "planted faults in the routed top"
+  # Metal4 is a trunk layer of the partition only. Expect the planted net by name.
+  env LEVEL=tqm_top BUILD=$top INPUT=$top/final.odb OUTPUT=$out/trunk_metal4.odb \
+    $openroad $cases/trunk_metal4.tcl > "$out/trunk_metal4.log" 2>&1
+  planted=$(sed -n 's/ rerouted on Metal4$//p' "$out/trunk_metal4.log")
+  expect top_trunk_metal4 "${planted:-no planted net}: 20.00 um on Metal4" \
+    env LEVEL=tqm_top BUILD=$top INPUT=$out/trunk_metal4.odb OUTPUT=$out/trunk_metal4.rpt \
+    $openroad scripts/check_trunks.tcl
+  echo "$passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+  exit
+fi
+
 for database in 3_pins 4_scan 5_grid 8_placed; do
   if [ ! -e "$lane/$database.odb" ]; then
     echo "missing $lane/$database.odb: run 'make lane-place' first"
@@ -98,6 +117,22 @@ echo "planted faults in the flat timing's parasitics"
 expect spef_scale "unread capacitance" \
   python3 -c "import sys; sys.path.insert(0, 'scripts'); import flat_timing; \
 flat_timing.scale_spef('$cases/bad_cap.spef', '$out/bad_cap.spef', 1.12)"
+
+echo "planted faults in the hand-off constraints"
+# A packed file must read in its own folder, on the netlist alone: one has no
+# grade.tcl beside it, the other still sources the sign-off helper.
+for name in handoff_no_grade handoff_helper; do
+  rm -rf "$out/$name"
+  mkdir -p "$out/$name/tqm_lane"
+  cp $cases/$name.sdc "$out/$name/tqm_lane/tqm_lane.func.slow_1p08V_125C.sdc"
+done
+cp constraints/grade.tcl "$out/handoff_helper/tqm_lane/"
+expect handoff_no_grade "grade.tcl\": no such file" \
+  python3 scripts/handoff_sdc.py read --handoff "$out/handoff_no_grade" --levels tqm_lane --modes func \
+  --corners slow_1p08V_125C --netlist "$lane/synth.v"
+expect handoff_helper "outside the hand-off folder" \
+  python3 scripts/handoff_sdc.py read --handoff "$out/handoff_helper" --levels tqm_lane --modes func \
+  --corners slow_1p08V_125C --netlist "$lane/synth.v"
 
 echo "planted faults in the top's floorplan"
 if [ -e "$top/8_placed.odb" ]; then

@@ -42,13 +42,14 @@ set clock_leaf_sinks 8
 set clock_buffer_distance 250
 set clock_tree_options {-no_obstruction_aware}
 # Every clock net above the leaves is a trunk at twice the minimum width and
-# spacing. Clock wires run on Metal4 to TopMetal1: on Metal5 and TopMetal1
-# alone, every upright clock wire took TopMetal1, whose 19 tracks in a channel
-# held 17 trunks and leaves across the lower row (663 overflow on TopMetal1
-# without the rule). Trunks that run along a channel across a partition row
-# keep the default rule, because the router found no room for the double rule
-# there and dropped it one net at a time.
-set clock_trunk_layers {Metal4 Metal5 TopMetal1}
+# spacing, routed on Metal5 and TopMetal1 only. Metal5 runs east to west, so
+# every upright trunk wire takes TopMetal1, whose 19 tracks in a channel must
+# hold the trunks that cross a partition row there. Those trunks keep the
+# default rule, because the router found no room for the double rule there
+# and dropped it one net at a time. The rule keeps double width on Metal4,
+# so that a trunk's pieces there cost the router more, as below Metal4 in the
+# partition's rule.
+set clock_trunk_layers {Metal5 TopMetal1}
 set clock_trunk_width {Metal4 0.4 Metal5 0.4 TopMetal1 3.28}
 set clock_trunk_spacing {Metal4 0.42 Metal5 0.42 TopMetal1 3.28}
 # The tree balances the partitions' clock pins against the top's registers
@@ -61,8 +62,8 @@ set balance_tolerance 0.1
 set balance_limit 8
 set partition_latency_limit 4.0
 set hold_margin 0.05
-# Clock wires are estimated on Metal4 and Metal5, where the trunks run.
-set clock_wire_layers {Metal4 Metal5}
+# Clock wires are estimated on Metal5 and TopMetal1, where the trunks run.
+set clock_wire_layers {Metal5 TopMetal1}
 # A register clock pin farther than this from its leaf driver gets a buffer
 # of its own, shared with the pins within reach of it.
 set clock_leaf_span 150.0

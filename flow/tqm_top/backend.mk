@@ -64,7 +64,7 @@ endif
 # $(call top_eco_stage,CORNER,ROLE,REPAIR,INPUT,SPEF,OUTPUT)
 define top_eco_stage
 	@SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(2) LEVEL=tqm_top BUILD=$(TOP) INPUT=$(4) OUTPUT=$(5) \
-	  $(STAGE) $(5) $(TOP)/logs/$(notdir $(5)).log flow/scripts/extract.tcl $(4) $(TOP_BACK) \
+	  $(STAGE) $(5) $(TOP)/logs/$(notdir $(5)).log flow/scripts/extract.tcl flow/scripts/parasitics.tcl $(4) $(TOP_BACK) \
 	  -- $(OPENROAD) flow/scripts/extract.tcl
 	@SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(2) ECO_REPAIR="$(3)" ECO_SPEF=$(5) LEVEL=tqm_top BUILD=$(TOP) \
 	  INPUT=$(4) OUTPUT=$(6) $(STAGE) $(6) $(TOP)/logs/$(notdir $(6)).log flow/tqm_top/eco.tcl $(4) $(5) \
@@ -115,7 +115,7 @@ top-gds: top-fill
 	    -rd allow_empty='$(TOP_EMPTY_CELLS)'
 
 top-trunks: top-fill
-	$(call openroad_stage,tqm_top,scripts/check_trunks.tcl,$(TOP)/final.odb,$(TOP)/reports/trunks.rpt,$(TOP_BACK) scripts/trunk_nets.tcl)
+	$(call openroad_stage,tqm_top,scripts/check_trunks.tcl,$(TOP)/final.odb,$(TOP)/reports/trunks.rpt,$(TOP_BACK) scripts/trunk_nets.tcl flow/tqm_top/checks.tcl)
 
 top-final-chains: top-fill
 	$(call openroad_stage,tqm_top,scripts/check_top_chains.tcl,$(TOP)/final.odb,$(TOP)/reports/final_chains.rpt,$(TOP_SETUP) $(TOP_SCAN))

@@ -24,9 +24,8 @@ set clock_port_offset 20.0
 # Splits a net that the routing rounds left over the antenna rule
 set antenna_split_buffer sg13g2_buf_2
 
-# Slew limit that the rounds size to. Sign-off's slow parasitics are 1.12
-# times nominal against the extraction's 1.11, and two pins that the repair
-# of run top-c4-route-h-eco2 left at the limit read 0.8014 ns at sign-off.
+# Slew limit that the rounds size to, 2% under the limit, so that a pin sized
+# to it on the flow's extraction keeps under the limit at sign-off.
 set eco_max_transition 0.784
 
 # Buffer after a driver that sizing leaves over the slew or load limit

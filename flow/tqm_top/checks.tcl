@@ -1,0 +1,4 @@
+# Top exit criteria
+
+# Trunks must run on these layers, whatever range the router is given.
+set trunk_check_layers {Metal5 TopMetal1}
