@@ -76,6 +76,8 @@ step lane-stitch make lane-stitch
   step four-state-fault python3 scripts/four_state.py --level lane --plant tests/cases/checks/four_state_credits.json
   step scan-shift-lane python3 scripts/scan_shift.py --odb build/pnr/tqm_lane/9_stitched.odb --top tqm_lane
   step scan-shift-fault python3 scripts/scan_shift.py --odb build/pnr/tqm_lane/9_stitched.odb --top tqm_lane --plant tests/cases/checks/scan_shift_cut.json
+  step scan-shift-top python3 scripts/scan_shift.py --odb build/pnr/tqm_top/9_stitched.odb \
+    --odb build/pnr/tqm_lane/9_stitched.odb --top tqm_top --out build/ci/scan_shift_top
   listed idle_ratio idle-power python3 scripts/idle_power.py --odb build/pnr/tqm_lane/8_placed.odb
   step idle-power-fault python3 scripts/idle_power.py --netlist build/pnr/tqm_lane/synth.v --plant tests/cases/checks/idle_power_root_gate.json
   echo "$passed $failed" > build/ci/checks.counts

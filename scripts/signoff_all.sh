@@ -33,9 +33,10 @@ step top-signoff signoff run signoff/tqm_top.toml -D pnr="$build" -j 4 --out "$o
 step four-state-rtl python3 scripts/four_state.py --level top --out "$out/four_state_rtl"
 step four-state-final python3 scripts/four_state.py --level top --netlist "$build/handoff/tqm_top/tqm_top.v" \
   --netlist "$build/handoff/tqm_lane/tqm_lane.v" --out "$out/four_state_final"
-step scan-shift-lane python3 scripts/scan_shift.py --odb "$lane/final.odb" --top tqm_lane --out "$out/scan_shift_lane"
-step scan-shift-top python3 scripts/scan_shift.py --odb "$top/final.odb" --odb "$lane/final.odb" --top tqm_top \
-  --out "$out/scan_shift_top"
+step scan-shift-lane python3 scripts/scan_shift.py --odb "$lane/final.odb" --chains "$lane/reports/scan_chains.rpt" \
+  --top tqm_lane --out "$out/scan_shift_lane"
+step scan-shift-top python3 scripts/scan_shift.py --odb "$top/final.odb" --odb "$lane/final.odb" \
+  --chains "$top/reports/chains.rpt" --chains "$lane/reports/scan_chains.rpt" --top tqm_top --out "$out/scan_shift_top"
 step idle-power python3 scripts/idle_power.py --odb "$lane/final.odb" --out "$out/idle_power"
 step flat-timing python3 scripts/flat_timing.py --lane "$lane/final.odb" --top "$top/final.odb" \
   --views "$lane/views_final" --out "$out/flat_timing"
