@@ -7,6 +7,7 @@ source flow/scripts/post_place.tcl
 source scripts/trunk_nets.tcl
 read_libraries
 read_db $::env(INPUT)
+read_constraints
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
