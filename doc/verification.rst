@@ -610,11 +610,26 @@ five, the same less the observed sample data of lane 3. At two threads the
 top's run takes 1,777 s and the partition's 818 s, and at three the top's
 mutants step takes 1,214 s.
 
-The top's general draw stays one short of 26, and ``signoff/pending`` lists
-it. The sign-off tool decided none of the five survivors. The proofs of 17,
-18, 19 and 25 reached their CPU limit without a verdict, and the proof of 21
-cuts the reference SRAM out of the network, so the inverted ``A_CLK`` pin
-counts there as an output that differs.
+On the RTL of the loop and start mends (commit 9d07838) the top's draw
+catches the same 25 of 30 and 17 of 20 in control logic. The general draw
+stays one short of 26, and ``signoff/pending`` lists it as a miss. None of
+the five survivors changes a top output in function mode, so no test at the
+top can catch them:
+
+* 17: a sample is good only after four fresh tap loads since its context's
+  tap count was cleared, so the stale taps reach only discarded samples.
+* 18: the stuck term only holds lane 0's root gate open, which costs power
+  and drives ``busy``, which the top leaves unconnected.
+* 19: ``r1_valid`` is high only while its context is enabled, and then the
+  enable already opens the gate.
+* 21: each write moves half a cycle earlier, and port B never reads the
+  address being written.
+* 25: every read loads the register before its value is used.
+
+The sign-off tool decided none of them. The proofs of 17, 18, 19 and 25 end
+at their CPU limit without a verdict, and the proof of 21 cuts the reference
+SRAM out of the network, so the inverted ``A_CLK`` pin counts there as an
+output that differs.
 
 ``scripts/survivor_trace.py`` stands in for these proofs with simulation.
 Each survivor is a patch in ``tests/cases/survivors/`` that the script
@@ -672,9 +687,10 @@ cycle 6.
      - differs in 18 of 24 runs, first at ``apb_pready`` (cycle 104 of
        ``workload``)
 
-Each survivor is compared over 699,408 cycles, from cycle 12 to the end of
-each of the 24 runs. ``make survivor-trace`` takes 276 s and
-``make survivor-trace-caught`` 132 s, most of it in the Verilator builds.
+On commit 9d07838 each survivor is compared over 855,266 cycles, from cycle
+12 to the end of each of the 24 runs, and the result is the same.
+``make survivor-trace`` takes 174 s there, most of it in the Verilator
+builds.
 The second target passes only when the caught mutant differs. CI runs both
 after the top's function check.
 
