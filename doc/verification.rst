@@ -65,10 +65,17 @@ repository root once for each entry of ``bench.plusargs`` in
        the marks; seed 2 then adds two beams at one observed sample a cycle
        whose delay drifts by +30 and -30 ppm, with ``RATE0`` and ``FREQ0``
        preset, for 139,288 observed samples, so that both counts run from
-       the marks through their wraps without a force
+       the marks through their wraps without a force; seed 1 then adds a
+       beam that pulls in from 3 rad and 0.8 samples off at 18 dB back-off
+       (waveform seed 156, ``DELAY`` 6, ``LOOP`` 0x11080800, 40 windows at
+       the loop study's rates), and a beam whose observed and reference
+       marks meet in one cycle every subframe, enabled twice
      - identical records (lock, EVM and tracked delay) on all eight, ``CTRL``
        state; for seed 2 every record of the drifting beams while the
-       observed count passes 2^17 and the reference count 2^16
+       observed count passes 2^17 and the reference count 2^16; for seed 1
+       every record of the two added beams, which the generator checks
+       against the rules of Lane datapath (below 4 % after 1,792 samples,
+       each count started at the first mark)
    * - ``+test=gating``
      - a beam set up with k = 9 while every lane is idle, then enabled;
        lane 1's only context disabled right after its window ends while
@@ -341,8 +348,8 @@ partition bench passes in about 26,500 cycles, also at 8 and 12.5 ns.
        sending at least 9 cycles after each disable has completed, quiet
        window from 154,054 to 188,834 ns
    * - ``align``, seed 1
-     - 6,400
-     - pass, 24 identical records
+     - 83,976
+     - pass, 24 identical records and 133 in all (commit 9d07838)
    * - ``align``, seed 2
      - 146,700
      - pass, 24 identical records, 136 records of the drifting beams, whose
