@@ -8,6 +8,7 @@ source flow/scripts/held_route.tcl
 load_built_stage $::env(INPUT)
 free_test_controls
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Time the routed wires of the last round at the slow corner.
 read_spef $::env(ECO_SPEF)
@@ -43,8 +44,31 @@ foreach end $ends {
   }
 }
 puts "[llength $ends] endpoints within $margin ns, [dict size $buffers] weak buffers on their paths: [dict keys $buffers]"
-if {![dict size $buffers]} {
-  error "no weak buffer on the paths within $margin ns"
+
+# Note the weakest drivers on those paths. The last paths of run
+# lane-c4-route-i end in sg13g2_xnor2_1 cells that drive 22 to 43 fF of wire
+# to their flops, at 0.38 to 0.54 ns each, and the kit has no stronger xnor2,
+# so each whose wire reaches far once the weak buffers are gone gets a buffer
+# beside it.
+set long_wire_reach 80.0
+set long_wire_buffer sg13g2_buf_4
+set drivers [dict create]
+foreach end $ends {
+  foreach pin [[$end path] pins] {
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+    set master [[$inst getMaster] getName]
+    if {![string match *_1 $master] || $master in $weak_buffers} continue
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+    dict set drivers [$inst getName] [[$iterm getMTerm] getName]
+  }
+}
+puts "[dict size $drivers] weak drivers on those paths"
+if {![dict size $buffers] && ![dict size $drivers]} {
+  error "no weak buffer or weak driver on the paths within $margin ns"
 }
 
 # Remove them under the incremental global route, which routes the joined
@@ -66,15 +90,59 @@ dict for {name nets} $buffers {
     incr touched
   }
 }
-remove_buffers {*}[dict keys $buffers]
+if {[dict size $buffers]} {
+  remove_buffers {*}[dict keys $buffers]
+}
 dict for {name nets} $buffers {
   if {[$block findInst $name] ne "NULL"} {
     error "buffer $name is still in place"
   }
 }
 global_route -start_incremental
+
+# Buffer each weak driver whose wire now reaches far beside itself, and
+# legalize the new buffers with every other cell locked.
+set long_wire_count 0
+dict for {name pin} $drivers {
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+  lassign [$iterm getAvgXY] found x0 y0
+  set loads {}
+  set reach 0
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    lappend loads $load
+    lassign [$load getAvgXY] found x1 y1
+    set reach [expr {max($reach, abs($x1 - $x0) + abs($y1 - $y0))}]
+  }
+  if {$reach <= $long_wire_reach * $dbu} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  lassign [$inst getLocation] x y
+  incr long_wire_count
+  insert_buffer -buffer_cell $long_wire_buffer \
+    -load_pins [lmap load $loads { sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName] }] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name long_wire_$long_wire_count -net_name long_wire_net_$long_wire_count
+  puts [format "%s/%s reaches %.0f um: buffered" $name $pin [expr {$reach / double($dbu)}]]
+  incr touched 2
+}
+if {$long_wire_count} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[string match *long_wire_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement
+  puts "$long_wire_count buffers beside far-reaching drivers"
+}
 read_spef $::env(ECO_SPEF)
-puts [format "after removal: setup %.4f ns, with the joined nets timed without wire" \
+puts [format "after the changes: setup %.4f ns, with the changed nets timed without wire" \
   [expr {[sta::worst_slack_cmd max] * 1e9}]]
 puts "$touched nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/eco_paths_congestion.rpt
