@@ -725,10 +725,21 @@ MARKS_DELAY = 4.3
 MARKS_WINDOWS = 12
 MARKS_SETTINGS = {WINDOW: 8, DELAY: 4, LOOP_REG: 0x11080800, AID_REG: 1}
 
+# observed marks against reference marks of other contexts, on lanes 2 and 3
+CROSSED_SEED = 47
+CROSSED_WINDOWS = 2
+# lane, context, cycles of its observed mark, its reference mark and an earlier observed mark
+# (None for none), from the start. Lane 2 carries started contexts 1 and 2, and context 3's
+# early mark meets context 0's reference mark. Lane 3 carries started contexts 2 and 3, and
+# context 0's early mark follows context 1's marks. Contexts 3, 1 and 0 have both marks in
+# one cycle, as context 2 has on lane 1.
+CROSSED_PLAN = ((2, 0, 1, 0, None), (2, 3, 66, 66, 0), (3, 1, 0, 0, None), (3, 0, 67, 67, 33))
+
 
 def pull_in_and_marks(case, instances):
     """A loop pull-in on lane 0 and marks of both links in one cycle on lane 1, at the same time
-    and on contexts that the alignment beams leave free."""
+    and on contexts that the alignment beams leave free, then observed marks that meet reference
+    marks of other contexts on lanes 2 and 3."""
     pull = (0, next(c for c in range(case.contexts) if (0, c) not in instances))
     marks = (1, next(c for c in range(case.contexts) if (1, c) not in instances))
     case.configure(*pull, PULL_SETTINGS)
@@ -736,6 +747,7 @@ def pull_in_and_marks(case, instances):
     start = case.cursor + APB_SLACK + 64
     loops_pull(case, *pull, start)
     marks_together(case, *marks, start)
+    crossed_marks(case, instances)
 
     records = case.lane_records()
     done = max(cycle for found in records for cycle, _, _ in found)
@@ -818,6 +830,50 @@ def marks_together(case, lane, ctx, start):
     case.summary.append(f"slot {8 * lane + ctx} marks in one cycle: {len(first)} records after the first "
                         f"marks, {len(again)} after the second, {early} window errors in the first "
                         f"{LOCKED} samples of both, EVM at most {worst:.2f}% after them")
+
+
+def crossed_marks(case, instances):
+    """Short beams whose first observed mark comes before their own reference mark, in the cycle of
+    another context's reference mark or while other contexts are started. Each count must start
+    at the context's own later marks."""
+    started = {(2, 1), (2, 2), (3, 2), (3, 3)}
+    if not started <= set(instances):
+        raise CaseError(f"{case.name}: the alignment beams leave lanes 2 and 3 without started contexts")
+    for lane, ctx, _, _, _ in CROSSED_PLAN:
+        if (lane, ctx) in instances:
+            raise CaseError(f"{case.name}: lane {lane} context {ctx} carries an alignment beam")
+        case.configure(lane, ctx, MARKS_SETTINGS)
+    start = case.cursor + APB_SLACK + 64
+
+    # one observed sample in two cycles and one reference sample in four
+    count = 256 * CROSSED_WINDOWS + 24
+    reference = Reference(case, count // 2 + 200 + 100 * len(CROSSED_PLAN), seed=CROSSED_SEED)
+    beams = []
+    for number, (lane, ctx, obs_at, ref_at, early_at) in enumerate(CROSSED_PLAN):
+        tables = beam_waveform(case, reference, 100 * number, count, seed=CROSSED_SEED + 1 + number,
+                               delay=MARKS_DELAY, noise_db=-40.0)
+        obs_base, obs_total, obs_mark, ref_base, ref_total, ref_mark = tables
+        obs_cycles = [start + obs_at + 2 * (n - obs_mark) for n in range(obs_total)]
+        ref_cycles = [start + ref_at + 4 * (m - ref_mark) for m in range(ref_total)]
+        marks = {obs_mark}
+        if early_at is not None:
+            marks.add(obs_mark - (obs_at - early_at) // 2)
+            if obs_cycles[min(marks)] != start + early_at:
+                raise CaseError(f"{case.name}: lane {lane} context {ctx} early mark off its cycle")
+        case.stream(lane, "obs", ctx, obs_cycles, obs_base, marks)
+        case.stream(lane, "ref", ctx, ref_cycles, ref_base, {ref_mark})
+        beams.append((lane, ctx, obs_cycles, obs_mark))
+    case.invalidate()
+
+    # every count starts at its own marks, never at the early one
+    for lane, ctx, obs_cycles, obs_mark in beams:
+        found = window_records(case, lane, ctx, obs_cycles, obs_mark, float("inf"))
+        every = [cycle for cycle, c, _ in case.lane_records()[lane] if c == ctx]
+        if len(found) != CROSSED_WINDOWS or len(every) != CROSSED_WINDOWS:
+            raise CaseError(f"{case.name}: lane {lane} context {ctx} has {len(every)} records, "
+                            f"{CROSSED_WINDOWS} expected from its own marks")
+        case.summary.append(f"slot {8 * lane + ctx} crossed marks: {len(found)} records from cycle "
+                            f"{obs_cycles[obs_mark]}, EVM {decode(found[-1][1])['evm']:.1f}% in the last")
 
 
 def window_records(case, lane, ctx, obs_cycles, mark, end):
