@@ -69,7 +69,10 @@ repository root once for each entry of ``bench.plusargs`` in
        beam that pulls in from 3 rad and 0.8 samples off at 18 dB back-off
        (waveform seed 156, ``DELAY`` 6, ``LOOP`` 0x11080800, 40 windows at
        the loop study's rates), and a beam whose observed and reference
-       marks meet in one cycle every subframe, enabled twice
+       marks meet in one cycle every subframe, enabled twice, and four
+       short beams on lanes 2 and 3 with both marks in one cycle on
+       contexts 0, 1 and 3, or an observed mark met by another context's
+       reference mark or ahead of its own
      - identical records (lock, EVM and tracked delay) on all eight, ``CTRL``
        state; for seed 2 every record of the drifting beams while the
        observed count passes 2^17 and the reference count 2^16; for seed 1
@@ -349,7 +352,7 @@ partition bench passes in about 26,500 cycles, also at 8 and 12.5 ns.
        window from 154,054 to 188,834 ns
    * - ``align``, seed 1
      - 83,976
-     - pass, 24 identical records and 133 in all (commit 9d07838)
+     - pass, 24 identical records and 141 in all (commit 330d255)
    * - ``align``, seed 2
      - 146,700
      - pass, 24 identical records, 136 records of the drifting beams, whose
