@@ -143,12 +143,12 @@ lane-cts: lane-stitch
 lane-groute: lane-cts
 	$(call openroad_stage,tqm_lane,flow/scripts/global_route.tcl,$(LANE)/10_cts.odb,$(LANE)/11_groute.odb,$(LANE_BACK))
 
-# Detailed routing takes eight threads. With TRUNKS_FIRST=1 the clock trunks
-# are routed first, alone on their layers, and held while the rest is routed
-# round them in a session of its own and through the repair rounds (record
-# Clock trunks off their layers). The signed-off runs were made without it,
-# and the repair rounds have not yet passed with it, so it is off by default.
-TRUNKS_FIRST ?= 0
+# Detailed routing takes eight threads. The clock trunks are routed first,
+# alone on their layers, and held while the rest is routed round them in a
+# session of its own and through the repair rounds (record Clock trunks off
+# their layers). TRUNKS_FIRST=0 routes them with the rest, as the runs before
+# lane-c4-route-h did.
+TRUNKS_FIRST ?= 1
 ifeq ($(TRUNKS_FIRST),1)
 LANE_ROUTE_INPUT := $(LANE)/11_trunks.odb
 else
@@ -189,14 +189,24 @@ lane-eco: lane-route
 ifeq ($(TRUNKS_FIRST),1)
 	$(call openroad_stage,tqm_lane,flow/scripts/trunk_clear.tcl,$(LANE)/15_eco_paths.odb,$(LANE)/16_trunk_clear.odb,$(LANE_BACK) flow/scripts/trunk_hold.tcl flow/scripts/held_route.tcl)
 endif
+	@SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow LEVEL=tqm_lane BUILD=$(LANE) INPUT=$(LANE_SKEW_INPUT) \
+	  OUTPUT=$(LANE)/eco_skew.spef $(STAGE) $(LANE)/eco_skew.spef $(LANE)/logs/eco_skew.spef.log flow/scripts/extract.tcl \
+	  flow/scripts/parasitics.tcl $(LANE_SKEW_INPUT) $(LANE_BACK) -- $(OPENROAD) flow/scripts/extract.tcl
+	@SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow ECO_SPEF=$(LANE)/eco_skew.spef LEVEL=tqm_lane BUILD=$(LANE) \
+	  INPUT=$(LANE_SKEW_INPUT) OUTPUT=$(LANE)/17_eco_skew.odb $(STAGE) $(LANE)/17_eco_skew.odb \
+	  $(LANE)/logs/17_eco_skew.odb.log flow/scripts/eco_skew.tcl $(LANE_SKEW_INPUT) $(LANE)/eco_skew.spef \
+	  $(LANE_BACK) flow/scripts/trunk_hold.tcl flow/scripts/held_route.tcl -- env TRUNKS_FIRST=$(TRUNKS_FIRST) $(OPENROAD) flow/scripts/eco_skew.tcl
 
 # With the trunks laid first, a last route clears the other nets off the held
-# trunks (flow/scripts/trunk_clear.tcl).
+# trunks (flow/scripts/trunk_clear.tcl). Then the flops that still end a slow
+# path within 0.05 ns take a later clock where their other paths have room
+# (flow/scripts/eco_skew.tcl).
 ifeq ($(TRUNKS_FIRST),1)
-LANE_FILL_INPUT := $(LANE)/16_trunk_clear.odb
+LANE_SKEW_INPUT := $(LANE)/16_trunk_clear.odb
 else
-LANE_FILL_INPUT := $(LANE)/15_eco_paths.odb
+LANE_SKEW_INPUT := $(LANE)/15_eco_paths.odb
 endif
+LANE_FILL_INPUT := $(LANE)/17_eco_skew.odb
 lane-fill: lane-eco
 	$(call openroad_stage,tqm_lane,flow/scripts/final.tcl,$(LANE_FILL_INPUT),$(LANE)/final.odb,$(LANE_BACK))
 
