@@ -369,6 +369,17 @@ sg13g2_buf_1 and sg13g2_buf_2 out of its design and setup repairs, because
 two sg13g2_buf_1 that an earlier round put on a fanout split cost 1.07 ns
 once routed.
 
+Two last stages take what the rounds leave. The last-paths stage
+(``flow/scripts/eco_paths.tcl``) removes the weak buffers that drive a single
+load on the paths within 0.05 ns, and puts an sg13g2_buf_4 beside each
+``*_1`` driver on them whose loads lie more than 80 um away, since such
+drivers (sg13g2_xnor2_1 at the end of ``u_rotator``'s carry chain) have no
+stronger size. The clock delay stage (``flow/scripts/eco_skew.tcl``) then
+puts an sg13g2_dlygate4sd1_1 ahead of the clock pins of the flops that
+still end a path within 0.05 ns, where both the hold at their inputs and
+the setup from their outputs keep 0.5 ns. Each leaf keeps clock pins of its
+own, so no new trunk appears.
+
 Top back end
 ------------
 

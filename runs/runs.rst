@@ -878,7 +878,34 @@ routing.
      - trunk check PASS (558 trunks, trunk wire as on the first route);
        record Clock trunks off their layers
 
-Records: Clock trunks off their layers (lane_trunks.rst), Repair of the routed top of run top-c4-route-i, with the strap vias (top_c4_route_i_eco.rst), Sizing run record (sizing.rst), Seventh routed partition (lane_c4_route_g.rst), Repair after routing by rule, with port skew (top_c4_route_h_eco2.rst), Routed top on the views of lane-c4-route-g (top_c4_route_i.rst), Partition size with folded inverters (lane_size.rst), Sixth routed partition (lane_c4_route_f.rst), Four-context partition placement
+   * - lane-c4-route-i
+     - 50accf3 (RTL of the loop and start mends; stages to the clock
+       tree), 4f06c26 and 539d58d (global route to repair rounds),
+       e21f783 (last-paths stage), 0189b67 (clock delay stage, fill, GDS,
+       views, sign-off); build l2, clean, trunks laid first
+     - tqm_lane
+     - GDS, views, whole sign-off (SIGNOFF PASS tqm_lane)
+     - +0.021 at sign-off (-0.56 extracted before the repair rounds)
+     - 0 (-13.71 before)
+     - +0.031 at fast, +0.110 at slow
+     - 0 (trunk stage)
+     - 0 router violations, DRC and LVS pass at sign-off
+     - 52,921 cells at the size check, 70,055 placed; 521 trunks, trunk
+       check PASS; record Partition on the loop and start mends
+   * - top-c4-groute-k (trial)
+     - 539d58d, top on lane-c4-route-i's clock-tree views written by hand
+       (build l2, ``views_cts``)
+     - tqm_top
+     - global route, trunks on Metal5 and TopMetal1
+     - -0.65 (global routes)
+     - -13.38
+     - -0.29 (global routes)
+     - 576, 545 of it on TopMetal1
+     - not run
+     - 14 trunks lost their double rule; record Partition on the loop and
+       start mends, section The top's trunks on Metal5 and TopMetal1
+
+Records: Partition on the loop and start mends (lane_c4_route_i.rst), Clock trunks off their layers (lane_trunks.rst), Repair of the routed top of run top-c4-route-i, with the strap vias (top_c4_route_i_eco.rst), Sizing run record (sizing.rst), Seventh routed partition (lane_c4_route_g.rst), Repair after routing by rule, with port skew (top_c4_route_h_eco2.rst), Routed top on the views of lane-c4-route-g (top_c4_route_i.rst), Partition size with folded inverters (lane_size.rst), Sixth routed partition (lane_c4_route_f.rst), Four-context partition placement
 (lane_c4_place.rst), Partition timing and size, third placement
 (lane_c4_place_c.rst), Partition timing, fourth placement (lane_c4_place_d.rst),
 Partition placement with setup repair (lane_c4_place_e.rst), Third routed partition

@@ -3,18 +3,18 @@ tqm_lane,bench_contexts,4
 tqm_lane,bench_idle_from_ns,154054
 tqm_lane,bench_idle_to_ns,188834
 tqm_lane,bench_lane_msps,95.84
-tqm_lane,cell_area_um2,1.06699e+06
-tqm_lane,core_area_um2,2.73399e+06
-tqm_lane,die_area_um2,2.80823e+06
-tqm_lane,excepted_endpoints,722
+tqm_lane,cell_area_um2,1.08044e+06
+tqm_lane,core_area_um2,2.73525e+06
+tqm_lane,die_area_um2,2.8095e+06
+tqm_lane,excepted_endpoints,706
 tqm_lane,exceptions,7
-tqm_lane,hold_slack_ns,0.017539
+tqm_lane,hold_slack_ns,0.030911
 tqm_lane,period_ns,8.695
-tqm_lane,power_mw,56.2041
-tqm_lane,setup_slack_ns,0.00376
-tqm_lane,synth_cells,56728
-tqm_lane,timed_endpoints,57720
-tqm_lane,wire_length_um,3.65781e+06
+tqm_lane,power_mw,56.7874
+tqm_lane,setup_slack_ns,0.020841
+tqm_lane,synth_cells,56881
+tqm_lane,timed_endpoints,57736
+tqm_lane,wire_length_um,3.84773e+06
 tqm_top,bench_contexts,4
 tqm_top,bench_idle_from_ns,154054
 tqm_top,bench_idle_to_ns,188834
