@@ -120,18 +120,23 @@ flat_timing.scale_spef('$cases/bad_cap.spef', '$out/bad_cap.spef', 1.12)"
 
 echo "planted faults in the hand-off constraints"
 # A packed file must read in its own folder, on the netlist alone: one has no
-# grade.tcl beside it, the other still sources the sign-off helper.
-for name in handoff_no_grade handoff_helper; do
+# grade.tcl beside it, one still sources the sign-off helper, and one leaves
+# its corner to the environment.
+for name in handoff_no_grade handoff_helper handoff_no_corner; do
   rm -rf "$out/$name"
   mkdir -p "$out/$name/tqm_lane"
   cp $cases/$name.sdc "$out/$name/tqm_lane/tqm_lane.func.slow_1p08V_125C.sdc"
 done
 cp constraints/grade.tcl "$out/handoff_helper/tqm_lane/"
+cp constraints/grade.tcl "$out/handoff_no_corner/tqm_lane/"
 expect handoff_no_grade "grade.tcl\": no such file" \
   python3 scripts/handoff_sdc.py read --handoff "$out/handoff_no_grade" --levels tqm_lane --modes func \
   --corners slow_1p08V_125C --netlist "$lane/synth.v"
 expect handoff_helper "outside the hand-off folder" \
   python3 scripts/handoff_sdc.py read --handoff "$out/handoff_helper" --levels tqm_lane --modes func \
+  --corners slow_1p08V_125C --netlist "$lane/synth.v"
+expect handoff_no_corner "set SIGNOFF_CORNER or SIGNOFF_ROLE" \
+  python3 scripts/handoff_sdc.py read --handoff "$out/handoff_no_corner" --levels tqm_lane --modes func \
   --corners slow_1p08V_125C --netlist "$lane/synth.v"
 
 echo "planted faults in the top's floorplan"

@@ -140,13 +140,12 @@ def packed_text(sdc, level, mode, corner, delays, arrivals):
             line, restated = re.subn(rf"-{side}\s+{VALUE}", f"-{side} {value + shift:.3f}", line)
             if expanded != 1 or restated != 1:
                 raise Failure(f"{shown}:{number}: cannot restate '{lines[number - 1].strip()}'")
-        packed.append(line)
         if GRADE.match(line):
             graded = True
-            packed += [f"# The port delays below hold at {corner} only.",
-                       f'if {{$grade_role ne "{role}"}} {{',
-                       f'  error "{name} holds the port delays of {corner}, not of the $grade_role corner"',
-                       "}"]
+            packed += [f"# The port delays below hold at {corner} only, so the file names its corner.",
+                       f"set SIGNOFF_CORNER {corner}",
+                       f"set SIGNOFF_ROLE {role}"]
+        packed.append(line)
     if not graded:
         raise Failure(f"{shown}: does not source grade.tcl")
     text = "\n".join(packed)
@@ -164,7 +163,9 @@ def read(handoff, work, level, mode, corner, netlist, timeout):
     if not netlist.is_file():
         raise Failure(f"missing netlist {netlist}")
     log = work / f"read_{level}_{mode}_{corner}.log"
-    env = corner_env(mode, corner) | {"HANDOFF_LIBERTY": " ".join(liberty(level, corner, handoff)),
+    # Read with no corner in the environment, as a timer outside the flow would.
+    env = {key: value for key, value in os.environ.items() if not key.startswith("SIGNOFF_")}
+    env |= {"HANDOFF_LIBERTY": " ".join(liberty(level, corner, handoff)),
                                       "HANDOFF_NETLIST": str(netlist), "HANDOFF_DESIGN": level,
                                       "HANDOFF_SDC": str(sdc)}
     run(["sta", "-no_init", "-no_splash", "-exit", "scripts/handoff_sdc.read.tcl"], log, env, timeout)
