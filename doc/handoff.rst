@@ -69,9 +69,10 @@ Derates
 -------
 
 Every constraint file sources the ``grade.tcl`` in its own folder, which
-takes its corner from ``SIGNOFF_CORNER`` (or ``SIGNOFF_ROLE``) and stops when
-neither is set. You must set one of them before reading an SDC of this block
-into your own sessions, so that the derates below are applied.
+applies the derates below for the file's corner. Each hand-off file names its
+corner itself (it sets ``SIGNOFF_CORNER`` and ``SIGNOFF_ROLE``), so read the
+file of the corner that you time. The project's own constraint files take the
+corner from those variables and stop when neither is set.
 
 .. list-table::
    :header-rows: 1
