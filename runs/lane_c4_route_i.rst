@@ -16,8 +16,9 @@ Placement to detailed route
 
 The timing detector's hold adds three carry-save rows and a 20-bit sum at
 S12 beside the timing sums, and the start mend adds one decode term from the
-R0 flops. The placed figures moved by less than the spread between earlier
-runs, and the worst paths stay in ``u_rotator`` and ``u_seq``.
+R0 flops. After the tree setup reads -0.44 ns against -0.14 ns on run
+lane-c4-route-g, and the worst paths are in ``u_rotator`` and ``u_seq``,
+which the mends do not change.
 
 ================================  ==================  ==================
 figure                            lane-c4-route-g     lane-c4-route-i
@@ -37,8 +38,7 @@ The extraction now scales capacitance by 1.12 at the slow corner and gives
 each via the technology LEF's resistance (commit a0fd2d4). On the routed
 database the old factors (1.11 on R and C, vias at a tenth of the LEF) read
 -0.54 ns and -12.05 ns against the new -0.56 ns and -13.71 ns. Sign-off's
-timing check alone on the same database (``--only timing``, build
-exp/sgt_out) reads -0.455 ns at slow, on a clock-gate enable from
+timing check alone on a copy of the same database (``--only timing``) reads -0.455 ns at slow, on a clock-gate enable from
 ``u_config/access_addr[3]`` to ``u_accum/g_context[2].u_sum_gate``, 99
 endpoints missing, and hold -0.006 ns at fast on three endpoints.
 
