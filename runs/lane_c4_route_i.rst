@@ -178,6 +178,12 @@ What is open
 ------------
 
 The top has not been built on this partition, and its trunks do not route
-on Metal5 and TopMetal1 in the present floorplan. The carry chain of
+on Metal5 and TopMetal1 in the present floorplan. Over the partition,
+TopMetal1 holds only grid straps of 2.2 um at a pitch of 75.6 um and 837 um
+of signal wire, but the abstract, written with its occupied layers blocked
+whole, hides the free tracks between the straps from the top. Keeping the
+partition's signals below TopMetal1 and blocking only its straps in the
+abstract would let the top's upright trunks cross over the partitions. That
+needs a new partition layout and has not been tried. The carry chain of
 ``u_rotator`` into ``r_i`` keeps 0.021 ns at the slow corner and relies on
 the delay cells ahead of its capture flops.
