@@ -180,10 +180,14 @@ What is open
 The top has not been built on this partition, and its trunks do not route
 on Metal5 and TopMetal1 in the present floorplan. Over the partition,
 TopMetal1 holds only grid straps of 2.2 um at a pitch of 75.6 um and 837 um
-of signal wire, but the abstract, written with its occupied layers blocked
-whole, hides the free tracks between the straps from the top. Keeping the
-partition's signals below TopMetal1 and blocking only its straps in the
-abstract would let the top's upright trunks cross over the partitions. That
-needs a new partition layout and has not been tried. The carry chain of
+of signal wire, while the abstract blocks the layer whole. A second trial
+took the same flow to global route on the final views with the abstract's
+TopMetal1 blockage cut down to the straps (``views_tm1``, written by hand,
+the 837 um of signal wire left out). It ended with no overflow, but only
+after the router had dropped the double rule on 35 trunks, and its TopMetal1
+resource (124,622) hardly differs from the first trial's (126,091), so the
+blocked abstract is not the main limit. A clock tree with fewer upright
+trunks in the channels, or a floorplan with wider ones, is still to be
+found. The carry chain of
 ``u_rotator`` into ``r_i`` keeps 0.021 ns at the slow corner and relies on
 the delay cells ahead of its capture flops.
