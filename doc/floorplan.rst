@@ -394,13 +394,13 @@ make target        script                       what it does
 ``top-chains``     ``check_top_chains.tcl``     traces the chains in the database
 ``top-steer``      ``steer.tcl``                ports buffered, connections steered round the
                                                 partitions
-``top-clock``      ``clock.tcl``                tree, gated branches and partitions balanced,
-                                                trunk rule, setup and hold repair
+``top-clock``      ``clock.tcl``                clock frame and the trees below it, groups and
+                                                gates balanced, trunk rule, setup and hold repair
 ``top-diodes``     ``diodes.tcl``               antenna diodes at the partitions' pins
 ``top-channels``   ``channel_load.tcl``         nets through each channel against its tracks
 ``top-groute``     ``global_route.tcl``         global route, clock balance and repair on its
                                                 parasitics, nets across partitions, antenna
-                                                repair
+                                                repair, the trunks' own global route
 ``top-route``      ``detail_route.tcl``         filler cells and detailed route, six threads,
                                                 violations written after every pass, up to three
                                                 antenna rounds
@@ -460,19 +460,46 @@ bypassed.
 Clock
 ~~~~~
 
-The tree is built with leaves of at most 8 sinks. Built around the
-partitions, it placed its branch points inside them and left 4.1 ns of skew
-at placement; its buffers now stand at their branch points and are legalized
-into the channels afterwards (2.0 ns).
+The top's clock runs on a frame of its own (``flow/tqm_top/clock_frame.tcl``),
+and the tree builder builds only below it. Built over the whole die, the tree
+took its branch points inside the partitions, and its buffers, legalized into
+the channels, left up to 16 trunks side by side in one channel across a
+partition row, where TopMetal1 holds about five at the trunk rule.
 
-The tree builder takes each partition's clock pin with the latency of its
-routed view (``max_clock_tree_path``, 3.21 ns at the slow corner for the
-partition of run lane-c4-route-f), and delays the register branches to match
-it. The stage stops on a view whose latency
-exceeds 4 ns, which marks an unbuilt tree (the placed views give 30.5 to
-37.6 ns). Taken as plain sinks instead, the partitions' pins arrived with the
-registers and their flops 3 ns later, and moving them up the tree could not
-win that back (2.7 to 4.8 ns late after eight levels).
+The clock stage first moves each clock gate to the middle of its registers
+and sorts every clock pin of ``clk`` into a group: the south strip and H0
+(``strip``), each partition's clock pin, each clock gate outside the strip,
+and the other pins by band of rows and nearest channel column (``c0_b1`` is
+V0 beside the lower row, ``c2_b2`` H1 near V1, and so on). Each group gets a
+tap buffer (sg13g2_buf_16): at the middle of its pins, and for a partition
+just outside its pin. A root buffer stands beside the ``clk`` port, and
+chains of sg13g2_buf_16, one every 500 um, run from it along H0 and up the
+channel columns to the taps, along H1 where a tap lies in it. Ways that run
+together share their chain, so each channel carries one chain. The
+partitions' ways take V1, so that V0 and V2 feed registers alone.
+
+The tree builder then builds the strip's tree below its tap, the tree of each
+clock gate of the strip, and the ``pclk`` tree, with leaves of at most 8
+sinks. A group outside the strip gets a spine instead: its pins, in runs of at
+most 8 along the group's longer extent, each run on an sg13g2_buf_8 at its
+middle, all driven by the tap's net or by the gate's output. The tree
+builder's own trees of those groups, up to four levels on 24 to 32 registers
+spread along a channel, stood beside the chain and each other.
+
+Every group is then raised to the latest one, a partition counting with its
+pin's arrival plus the latency of its routed view (``max_clock_tree_path``,
+3.12 ns at the slow corner for the partition of run lane-c4-route-i). The
+stage stops on a view whose latency exceeds 4 ns, which marks an unbuilt
+tree. The registers that V0 and V2 feed first take the delay that they share
+at the foot of their column, in H0 and spread along it, and each group then
+takes the rest ahead of its tap, in cells side by side along the rows:
+sg13g2_dlygate4sd3_1 (about 0.68 ns) and sg13g2_buf_4 (about 0.19 ns). In a
+narrow channel, delay cells stacked at a tap had filled TopMetal1 with short
+upright trunks. The balance stops once the groups lie within 0.15 ns of each
+other, and then each clock gate of the strip is balanced against the groups:
+a late one is fed from one level further up its tree, and an early one gets
+delay cells. Global route balances the groups and gates once more on its own
+estimate.
 
 The stage estimates clock wires with the resistance and capacitance of Metal5
 and TopMetal1, where the trunks run. The platform's own clock wire has four
@@ -480,37 +507,26 @@ times the resistance of Metal4 and Metal5, and a balance made on it moved a
 clock gate of ``u_edge2`` eight levels up a delay chain to a net 2 mm away,
 which came out 2.6 ns early once routed.
 
-A register that stands more than 150 um from the driver of its leaf gets a
-buffer of its own (sg13g2_buf_8), shared with the registers within 60 um of
-it. The edge registers stand at their pins along the die edges, and a leaf
-that followed them over 1.2 mm broke the clock slew limit at sign-off.
-
-Each clock gate's branch and each partition is then balanced against the
-mean arrival at the registers of the root branch, a partition counting with
-its view's latency: a late one has its gate or pin fed from one level further
-up the tree, an early one gets delay cells (sg13g2_dlygate4sd3_1, about
-0.68 ns) and buffers (sg13g2_buf_4, about 0.19 ns) ahead of it, all that its
-delay calls for in one move.
-
-Global route balances the tree once more on its own estimate, which follows
-the detours round the partitions. There the clock of ``u_lane2``, which
-reaches its pin through twelve steering stops, stands about 1.5 ns after the
-registers, and moving its pin up the tree gains little. When a partition is
-that late, the stage first delays the registers of the root branch to it with
-delay cells ahead of the clock port's load that leads to them, and then
-balances the gates and the other partitions to the new mean. The tree's
-latency grows by that much, which the port delays follow.
+A register in the strip's trees that stands more than 150 um from the driver
+of its leaf gets a buffer of its own (sg13g2_buf_8), shared with the
+registers within 60 um of it. The frame's taps and spine leaves are left as
+they are, since a split made each of them a trunk beside the chain.
 
 Every clock net above the leaves is a trunk with the rule ``clock_trunk``
 (Metal5 0.4 um wide at 0.42 um spacing, TopMetal1 3.28 um at 3.28 um, and
 Metal4 as Metal5), and the trunks route on Metal5 and TopMetal1 only.
 Metal5 runs east to west, so every upright trunk wire takes TopMetal1, which
-has 19 tracks in a channel. Trunks with a pin inside a partition row, or a
-span across one, keep the default rule (see Channels and antennas), and so
-take one of those tracks each, against three with the rule. The trunk check (``make top-trunks``) holds every trunk to
-Metal5 and TopMetal1, and the partition's to Metal4 and Metal5, through
-settings of its own (``trunk_check_layers``), whatever layer range the
-router is given.
+has about 20 tracks in a channel, three for each trunk. Global route takes
+the rule off while it balances and repairs, since the incremental route of a
+trunk on its rule stopped with GRT-0183, and at its end puts every trunk back
+on it and routes the trunks once more alone, the other nets made special for
+the while and their guides kept: among the other nets the router had routed
+up to 33 trunks without the rule's width and spacing (GRT-0273). The repair
+rounds after routing give the rule to every trunk that they make, such as a
+clock port buffer's nets. The trunk check (``make top-trunks``) holds every
+trunk to Metal5 and TopMetal1, and the partition's to Metal4 and Metal5,
+through settings of its own (``trunk_check_layers``), whatever layer range
+the router is given.
 
 Channels and antennas
 ~~~~~~~~~~~~~~~~~~~~~

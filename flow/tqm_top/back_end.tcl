@@ -35,20 +35,16 @@ set steering_upright_steps 5
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_leaf_sinks 8
-# The die is wide and its sinks lie mostly in the south strip. Built around the
-# partitions, the tree left 4.1 ns of skew at placement, against 2.0 ns when
-# its buffers stand at their branch points and are legalized into the channels
-# afterwards.
+# The tree builder builds only below the frame's taps (clock_frame.tcl), each
+# group's tree within the group's own reach.
 set clock_buffer_distance 250
 set clock_tree_options {-no_obstruction_aware}
 # Every clock net above the leaves is a trunk at twice the minimum width and
 # spacing, routed on Metal5 and TopMetal1 only. Metal5 runs east to west, so
-# every upright trunk wire takes TopMetal1, whose 19 tracks in a channel must
-# hold the trunks that cross a partition row there. Those trunks keep the
-# default rule, because the router found no room for the double rule there
-# and dropped it one net at a time. The rule keeps double width on Metal4,
-# so that a trunk's pieces there cost the router more, as below Metal4 in the
-# partition's rule.
+# every upright trunk wire takes TopMetal1, of which a channel across a
+# partition row has about 20 tracks, three for each trunk. The frame keeps one
+# chain to a channel. The rule keeps double width on Metal4, so that a trunk's
+# pieces there cost the router more.
 set clock_trunk_layers {Metal5 TopMetal1}
 set clock_trunk_width {Metal4 0.4 Metal5 0.4 TopMetal1 3.28}
 set clock_trunk_spacing {Metal4 0.42 Metal5 0.42 TopMetal1 3.28}
@@ -57,6 +53,11 @@ set clock_trunk_spacing {Metal4 0.42 Metal5 0.42 TopMetal1 3.28}
 # at the slow corner for run lane-c4-route-e). A view over the limit carries
 # an unbuilt tree.
 set partition_latency_from_views 1
+# The frame: buffers every so many um along the chains, one tap for each group
+set clock_chain_buffer sg13g2_buf_16
+set clock_chain_spacing 500.0
+set clock_tap_buffer sg13g2_buf_16
+set clock_spine_leaf_buffer sg13g2_buf_8
 set balance_buffer sg13g2_buf_4
 set balance_tolerance 0.1
 set balance_limit 8
@@ -69,11 +70,10 @@ set clock_wire_layers {Metal5 TopMetal1}
 set clock_leaf_span 150.0
 set clock_group_reach 60.0
 set clock_split_buffer sg13g2_buf_8
-# Delay cells that raise the root branch to a late partition, in at most so
-# many moves. A branch early by more than a delay cell gets delay cells too.
-# Their delay and the balance buffer's in the tree at the slow corner:
+# Delay cells that raise a group of the frame or a gate's branch to the
+# latest group, with balance buffers for the rest. Their delay and the
+# balance buffer's in the tree at the slow corner:
 set root_delay_cell sg13g2_dlygate4sd3_1
-set root_delay_limit 3
 set root_delay_time 0.68
 set balance_buffer_time 0.19
 

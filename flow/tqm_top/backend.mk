@@ -27,7 +27,7 @@ top-steer: top-stitch
 
 # clock tree with its trunks, and timing repair against it
 top-clock: top-steer
-	$(call openroad_stage,tqm_top,flow/tqm_top/clock.tcl,$(TOP)/10_steered.odb,$(TOP)/11_clock.odb,$(TOP_SETUP) $(TOP_STEER) flow/tqm_top/clock_procs.tcl)
+	$(call openroad_stage,tqm_top,flow/tqm_top/clock.tcl,$(TOP)/10_steered.odb,$(TOP)/11_clock.odb,$(TOP_SETUP) $(TOP_STEER) flow/tqm_top/clock_procs.tcl flow/tqm_top/clock_frame.tcl)
 
 # antenna diodes at the partitions' edges, before global routing
 .PHONY: top-diodes
@@ -45,7 +45,7 @@ TOP_ROUTE := flow/tqm_top/back_end.tcl flow/tqm_top/routing.tcl
 TOP_BACK := $(TOP_SETUP) $(TOP_ROUTE) flow/scripts/post_place.tcl
 
 top-groute: top-diodes
-	$(call openroad_stage,tqm_top,flow/tqm_top/global_route.tcl,$(TOP)/12_diodes.odb,$(TOP)/13_groute.odb,$(TOP_SETUP) $(TOP_ROUTE) flow/tqm_top/clock_procs.tcl flow/tqm_top/steer_procs.tcl)
+	$(call openroad_stage,tqm_top,flow/tqm_top/global_route.tcl,$(TOP)/12_diodes.odb,$(TOP)/13_groute.odb,$(TOP_SETUP) $(TOP_ROUTE) flow/tqm_top/clock_procs.tcl flow/tqm_top/clock_frame.tcl flow/tqm_top/steer_procs.tcl flow/scripts/post_place.tcl scripts/trunk_nets.tcl)
 
 # Detailed route with its antenna rounds, all in one session (see
 # detail_route.tcl); with TRUNKS_FIRST=1 (see the partition's lane-route) the
@@ -76,7 +76,7 @@ endef
 # skew on the wires of that round, hold at the fast corner, and a last round
 # at the slow corner on the wires that the fast one left. A stage that finds
 # nothing to repair saves its input as it is.
-TOP_ECO := flow/tqm_top/eco_settings.tcl flow/tqm_top/strap_vias.tcl
+TOP_ECO := flow/tqm_top/eco_settings.tcl flow/tqm_top/strap_vias.tcl scripts/trunk_nets.tcl
 top-eco: top-route
 	$(call top_eco_stage,slow_1p08V_125C,slow,design setup hold,$(TOP)/14_routed.odb,$(TOP)/eco_slow.spef,$(TOP)/15_eco_slow.odb)
 	$(call top_eco_stage,slow_1p08V_125C,slow,design setup hold skew,$(TOP)/15_eco_slow.odb,$(TOP)/eco_skew.spef,$(TOP)/16_eco_skew.odb)

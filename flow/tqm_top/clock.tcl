@@ -7,6 +7,7 @@ load_stage $::env(INPUT)
 set block [ord::get_db_block]
 
 source flow/tqm_top/clock_procs.tcl
+source flow/tqm_top/clock_frame.tcl
 
 # Estimate clock wires on the trunk layers. The platform's clock wire has four
 # times their resistance, and with it a clock gate of u_edge2 moved up eight
@@ -14,24 +15,32 @@ source flow/tqm_top/clock_procs.tcl
 # (run top-c4-route-f).
 set_wire_rc -clock -layers $clock_wire_layers
 
-set latency_option {}
 if {$partition_latency_from_views} {
   set latency [partition_latency]
   puts "partition clock latency in its slow view: $latency ns"
 } else {
-  set latency ""
+  set latency 0.0
   puts "partition clock pins are taken as sinks with no latency"
-  set latency_option -no_insertion_delay
 }
 
-# Build the tree. With the partitions' latency, the tree builder delays the
-# register branches to match it: taken as plain sinks instead, the partitions
-# stood 2.7 to 4.8 ns late after eight moves up the tree each.
+# Build the frame of chains, taps and spines (clock_frame.tcl), then the tree
+# below the strip's tap, below each clock gate of the strip and from the pclk
+# port. Built over the whole die, the tree took its branch points inside the
+# partitions and left up to 16 trunks side by side in one channel.
+steering_grid
+set build_nets [build_frame]
+foreach inst [$block getInsts] {
+  if {![string match *slgcp* [[$inst getMaster] getName]]} continue
+  lassign [pin_point [$inst findITerm CLK]] x y
+  if {$y < [lindex $bounds_y 1]} { lappend build_nets [[[$inst findITerm GCLK] getNet] getName] }
+}
+lappend build_nets [[[$block findBTerm pclk] getNet] getName]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_leaf_sinks \
-  -distance_between_buffers $clock_buffer_distance -apply_ndr none {*}$clock_tree_options {*}$latency_option
+  -distance_between_buffers $clock_buffer_distance -apply_ndr none {*}$clock_tree_options \
+  -clk_nets $build_nets
 
-# Move the tree's buffers out of the partitions into the rows.
+# Move the tree's buffers into the rows.
 detailed_placement
 check_placement
 
@@ -41,23 +50,32 @@ read_constraints
 estimate_parasitics -placement
 report_clock_skew
 
-# Split the leaves that reach far, then balance on the placement estimate.
+# Split the leaves that reach far, then balance on the placement estimate:
+# every group up to the latest, with the partitions counted at their pin's
+# arrival plus their own latency, then every gate's branch.
 split_long_leaves
 detailed_placement
 estimate_parasitics -placement
-proc clock_estimate {} { estimate_parasitics -placement }
-proc clock_insert {pin cell} {
+proc clock_estimate {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+proc clock_insert {pin cell {location {}}} {
   global balance_count
   incr balance_count
-  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+  set options [expr {[llength $location] ? [list -location $location] : {}}]
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] {*}$options \
     -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count
 }
-balance_tree $latency
+set balance_count 0
+set target [balance_groups $latency]
+balance_gates
 
-# Steer the clock nets that cross a partition, since the tree's branch points
-# were taken inside the partitions. They may fill a column to its capacity:
-# held to the signals' share, a branch to lane 3's observed registers went
-# round by the east edge, 9 mm and 5.6 ns long.
+# Steer any clock net that still crosses a partition. The frame's chains and
+# the groups' own trees keep to the channels, so this should find none. Such
+# nets may fill a column to its capacity: held to the signals' share, a branch
+# to lane 3's observed registers went round by the east edge, 9 mm and 5.6 ns
+# long, in a tree built without the frame.
 steering_grid
 set clock_nets {}
 foreach net [$block getNets] {
@@ -110,7 +128,7 @@ proc clock_nets {net} {
     set name [$master getName]
     if {[$master isBlock] || ([[$iterm getMTerm] getName] eq "CLK" && ![string match *slgcp* $name])} {
       incr sinks
-    } elseif {[regexp {^sg13g2_(buf|inv|slgcp)} $name]} {
+    } elseif {[regexp {^sg13g2_(buf|inv|slgcp|dlygate)} $name]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend below [$output getNet] }
       }
@@ -129,29 +147,16 @@ foreach port {clk pclk} {
   clock_nets [[$block findBTerm $port] getNet]
 }
 
-# Put the trunks on their rule and layers, but those with a pin inside a
-# partition row or a span across one.
+# Put every trunk on its rule and layers.
 create_ndr -name clock_trunk -width $clock_trunk_width -spacing $clock_trunk_spacing
 set rule [$block findNonDefaultRule clock_trunk]
-set channel_trunks {}
 foreach net $trunks {
-  set points [lmap iterm [$net getITerms] { lindex [pin_point $iterm] 1 }]
-  set low [tcl::mathfunc::min {*}$points]
-  set high [tcl::mathfunc::max {*}$points]
-  set along 0
-  for {set row 1} {$row < $rows} {incr row 2} {
-    if {$high > [lindex $bounds_y $row] + 1 && $low < [lindex $bounds_y [expr {$row + 1}]] - 1} { set along 1 }
-  }
-  if {$along} {
-    lappend channel_trunks [$net getName]
-  } else {
-    $net setNonDefaultRule $rule
-  }
+  $net setNonDefaultRule $rule
 }
 set clock_layers [lindex $clock_trunk_layers 0]-[lindex $clock_trunk_layers end]
 set_routing_layers -clock $clock_layers
 set widest [expr {[dict size $leaves] ? [tcl::mathfunc::max {*}[dict values $leaves]] - 1 : 0}]
-puts "clock nets: [llength $trunks] trunks on $clock_layers, [expr {[llength $trunks] - [llength $channel_trunks]}] with rule clock_trunk and [llength $channel_trunks] along the channels without, [dict size $leaves] leaves of at most $widest loads"
+puts "clock nets: [llength $trunks] trunks on $clock_layers with rule clock_trunk, [dict size $leaves] leaves of at most $widest loads"
 if {$widest > $clock_leaf_sinks} {
   error "a leaf drives $widest loads, over $clock_leaf_sinks"
 }

@@ -62,12 +62,11 @@ proc delay_cells {delay} {
   return $cells
 }
 
-# Balance each gated branch and each partition against the registers of the
-# root branch. A partition counts with its pin's arrival plus the latency of
-# its view. A late branch has its gate or pin fed from one level further up
-# the tree at a time, and an early one gets delay cells and buffers ahead of
-# it, because the tree builder counts a gate as a sink and leaves the branch
-# below it out of its balance. The caller's clock_insert adds a cell, and its
+# Balance a gated branch against the target arrival (the latest group of the
+# clock frame). A late branch has its gate fed from one level further up the
+# tree at a time, and an early one gets delay cells and buffers ahead of it,
+# because the tree builder counts a gate as a sink and leaves the branch below
+# it out of its balance. The caller's clock_insert adds a cell, and its
 # clock_estimate updates the parasitics after each move.
 proc balance {clock_pin sinks offset} {
   global balance_limit balance_tolerance balance_buffer balance_count target clock_leaf_sinks
@@ -83,7 +82,8 @@ proc balance {clock_pin sinks offset} {
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} { set driver [$iterm getInst] }
       }
-      if {$driver eq ""} break
+      # A gate climbs no further than its group's tap (see clock_frame.tcl).
+      if {$driver eq "" || [string match clock_tap_* [$driver getName]]} break
       set parent [[$driver findITerm A] getNet]
       if {[llength [$parent getITerms]] > $clock_leaf_sinks} break
       $clock_pin disconnect
@@ -107,81 +107,6 @@ proc balance {clock_pin sinks offset} {
   puts [format "%s: %d clock pins, mean arrival %.3f ns, %.3f ns after %d moves" $pin_name [llength $sinks] $start $mean $moves]
 }
 
-# Balance every gate's branch and every partition against the root branch's registers.
-proc balance_tree {latency} {
-  global partition_master target balance_count
-  set block [ord::get_db_block]
-  set root_sinks {}
-  set partition_pins {}
-  foreach iterm [clock_sinks [[$block findBTerm clk] getNet]] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master getName] eq $partition_master} {
-      lappend partition_pins $iterm
-    } elseif {![string match *slgcp* [$master getName]]} {
-      lappend root_sinks $iterm
-    }
-  }
-  set target [mean_arrival $root_sinks]
-  puts [format "root branch: %d clock pins, mean arrival %.3f ns" [llength $root_sinks] $target]
-  if {![info exists balance_count]} { set balance_count 0 }
-  if {$latency ne ""} {
-    raise_root_branch $root_sinks $partition_pins $latency
-  }
-  foreach gate [$block getInsts] {
-    if {![string match *slgcp* [[$gate getMaster] getName]]} continue
-    balance [$gate findITerm CLK] [clock_sinks [[$gate findITerm GCLK] getNet]] 0.0
-  }
-  if {$latency ne ""} {
-    foreach pin $partition_pins {
-      balance $pin [list $pin] $latency
-    }
-  }
-}
-
-# Delay the root branch's registers up to the latest partition, when no move
-# up the tree can bring that partition in. The clock of u_lane2 runs round
-# the lower row through twelve steering stops, and stood 1.4 ns after the
-# registers at global route with eight moves up the tree gaining 0.26 ns.
-# The delay goes in ahead of the port's load that leads to most of the root
-# branch's registers and to no partition.
-proc raise_root_branch {root_sinks partition_pins latency} {
-  global target balance_tolerance root_delay_limit partition_master
-  set late [tcl::mathfunc::max {*}[lmap pin $partition_pins { expr {[mean_arrival [list $pin]] + $latency} }]]
-  if {$late - $target <= $balance_tolerance} return
-  set block [ord::get_db_block]
-  set best ""
-  set most 0
-  foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]]
-    set below [clock_sinks [$output getNet]]
-    set partitions 0
-    foreach sink $below { if {[[[$sink getInst] getMaster] getName] eq $partition_master} { incr partitions } }
-    if {$partitions} continue
-    set count [llength $below]
-    if {$count > $most} { set most $count; set best [$inst getName]/[[$iterm getMTerm] getName] }
-  }
-  if {$best eq ""} {
-    puts "root branch: no port load leads to registers alone"
-    return
-  }
-  set start $target
-  set cells 0
-  for {set step 0} {$step < $root_delay_limit && $late - $target > $balance_tolerance} {incr step} {
-    foreach cell [delay_cells [expr {$late - $target}]] {
-      clock_insert $best $cell
-      incr cells
-    }
-    clock_estimate
-    set target [mean_arrival $root_sinks]
-    set late [tcl::mathfunc::max {*}[lmap pin $partition_pins { expr {[mean_arrival [list $pin]] + $latency} }]]
-  }
-  puts [format "root branch raised ahead of %s: mean arrival %.3f ns, %.3f ns after %d delay cells, latest partition %.3f ns" \
-    $best $start $target $cells $late]
-}
-
 # Give each group of register clock pins that stands far from the rest of its
 # leaf a buffer of its own. The leaves of the edge registers follow their
 # pins along the die edge, and one of 1.2 mm left 426 ps of clock slew at
@@ -193,7 +118,12 @@ proc split_long_leaves {} {
   set count 0
   set nets {}
   foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && ![llength [$net getBTerms]]} { lappend nets $net }
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    # The clock frame's taps and spine leaves (clock_frame.tcl) drive their
+    # runs of clock pins along a channel on purpose: split, each of them became
+    # a trunk beside the chain.
+    if {[regexp {^clock_(tap|leaf)_net_} [$net getName]]} continue
+    lappend nets $net
   }
   foreach net $nets {
     set driver ""

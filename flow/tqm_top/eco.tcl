@@ -783,6 +783,19 @@ foreach inst [$block getInsts] {
 foreach net $changed_clock_nets {
   dict set touched [$net getName] $net
 }
+# Every clock trunk takes the trunk rule, the nets that this round made
+# among them: the port buffer's and the skew buffers' nets ahead of a gate.
+# Run top-c4-route-j left the port net clk without it.
+source scripts/trunk_nets.tcl
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set ruled 0
+foreach net [trunk_nets] {
+  if {[$net getNonDefaultRule] ne "NULL"} continue
+  $net setNonDefaultRule $trunk_rule
+  dict set touched [$net getName] $net
+  incr ruled
+}
+puts "clock trunks given the rule clock_trunk: $ruled"
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -2,6 +2,8 @@
 
 source flow/scripts/common.tcl
 source flow/tqm_top/back_end.tcl
+source flow/scripts/post_place.tcl
+source scripts/trunk_nets.tcl
 load_stage $::env(INPUT)
 set ::clock_tree_built 1
 read_constraints
@@ -37,10 +39,20 @@ report_worst_slack -min
 
 # Balance the clock branches again on the routed estimate, which the
 # placement estimate misses most on the long trunks round the partitions.
-# Every change from here on is routed again incrementally.
+# Every change from here on is routed again incrementally, with the trunk rule
+# taken off for the while: the incremental route of a trunk on its rule
+# stopped with GRT-0183 (heap underflow during 3D maze routing) on a new
+# balance net. The trunks take it back before their own route below.
+set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
 # insert_buffer legalizes against the detailed placer's grid, and stopped on
 # a floating-point exception in a session that had not built it yet.
 source flow/tqm_top/clock_procs.tcl
+source flow/tqm_top/clock_frame.tcl
+source flow/tqm_top/steer_procs.tcl
+steering_grid
 detailed_placement
 global_route -start_incremental
 proc clock_estimate {} {
@@ -50,14 +62,16 @@ proc clock_estimate {} {
   global_route -start_incremental
 }
 # The resizer inserts on the placement estimate only (EST-0104 on the routed one).
-proc clock_insert {pin cell} {
+proc clock_insert {pin cell {location {}}} {
   global balance_count
   incr balance_count
   estimate_parasitics -placement
-  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+  set options [expr {[llength $location] ? [list -location $location] : {}}]
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] {*}$options \
     -buffer_name clock_route_balance_$balance_count -net_name clock_route_balance_net_$balance_count
 }
-balance_tree [expr {$partition_latency_from_views ? [partition_latency] : ""}]
+set target [balance_groups [expr {$partition_latency_from_views ? [partition_latency] : 0.0}]]
+balance_gates
 
 # Buffer the memory outputs that reach a distant load, just north of the pin,
 # because the router's detours put more wire on them than the estimate shows
@@ -157,8 +171,6 @@ puts "partition outputs buffered: $output_buffers"
 # reference pins. A connection that stays in one row of channels gets its
 # stops along an L-shape, since the steering itself only stops connections
 # that pass a partition row.
-source flow/tqm_top/steer_procs.tcl
-steering_grid
 set port_nets [lmap port $buffered_ports { [[[driver_of [$port getNet]] getInst] findITerm A] getNet }]
 set steered [steer $port_nets port_steer $steering_spacing 1.0 $steering_buffer]
 set stopped 0
@@ -184,11 +196,12 @@ puts "port connections steered: $steered, and $stopped stops along the strip"
 
 # Drive each partition's clock pin from a strong buffer just outside it: the
 # pin takes 113 fF, and behind its last steering stop the pin of u_lane2 had
-# 1.13 ns of slew.
+# 1.13 ns of slew. The clock frame's tap for the partition is such a buffer.
 set clock_pin_buffers 0
 foreach partition [$block getInsts] {
   if {[[$partition getMaster] getName] ne $partition_master} continue
   set iterm [$partition findITerm clk]
+  if {[string match clock_tap_* [[[driver_of [$iterm getNet]] getInst] getName]]} continue
   incr clock_pin_buffers
   insert_buffer -buffer_cell $partition_clock_buffer -load_pins [get_pins [$partition getName]/clk] \
     -location [outside_point $partition $iterm] \
@@ -303,5 +316,49 @@ report_worst_slack -min
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin_global -allow_congestion
 check_placement -verbose
 check_antennas
+
+# Every trunk takes the rule again, the nets that balance and repair made
+# among them, and the trunks are routed globally once more, alone, with the
+# other nets made special for the while and their guides kept. Among the
+# other nets, the router found no room for the trunk rule on up to 33 trunks
+# and routed those without it (GRT-0273), so that their guides could not hold
+# the rule's width and spacing.
+set ruled 0
+foreach net [trunk_nets] {
+  $net setNonDefaultRule $trunk_rule
+  incr ruled
+}
+puts "$ruled trunks on rule [$trunk_rule getName]"
+set kept [dict create]
+set made_special {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  dict set kept $net $guides
+  $net setSpecial
+  lappend made_special $net
+}
+global_route -congestion_iterations $trunk_congestion_iterations -allow_congestion \
+  -congestion_report_file $build/reports/trunk_congestion.rpt -verbose
+foreach net $made_special {
+  $net clearSpecial
+  $net clearGuides
+}
+# A new guide goes to the head of its net's list, so they are made again last
+# first (see trunk_route.tcl).
+dict for {net guides} $kept {
+  foreach entry [lreverse $guides] {
+    lassign $entry layer via x0 y0 x1 y1 congested jumper term
+    set guide [odb::dbGuide_create $net $layer $via [odb::Rect x $x0 $y0 $x1 $y1] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $term
+  }
+}
+puts "trunks routed globally alone, [llength $made_special] other nets' guides kept"
 
 save_stage $::env(OUTPUT)

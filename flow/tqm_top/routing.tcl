@@ -16,6 +16,8 @@ set antenna_rounds_routed 3
 set antenna_margin_routed 15
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set congestion_iterations 10
+# The trunks' own global route, alone (global_route.tcl)
+set trunk_congestion_iterations 30
 # Global route keeps all of Metal3, against 90% in the floorplan's setting:
 # at 90%, the rows of lane 0's observed pins overflowed by one track in
 # eight places.
