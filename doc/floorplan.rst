@@ -481,8 +481,10 @@ partitions' ways take V1, so that V0 and V2 feed registers alone.
 The tree builder then builds the strip's tree below its tap, the tree of each
 clock gate of the strip, and the ``pclk`` tree, with leaves of at most 8
 sinks. A group outside the strip gets a spine instead: its pins, in runs of at
-most 8 along the group's longer extent, each run on an sg13g2_buf_8 at its
-middle, all driven by the tap's net or by the gate's output. The tree
+most 8 and at most 150 um along the group's longer extent, each run on an
+sg13g2_buf_8 at its middle, all driven by the tap's net or, through an
+sg13g2_buf_16 beside it, by the gate's output. Driven by the gate alone, a
+spine left its clock pins at up to 0.26 ns of slew at the slow corner. The tree
 builder's own trees of those groups, up to four levels on 24 to 32 registers
 spread along a channel, stood beside the chain and each other.
 

@@ -58,6 +58,7 @@ set clock_chain_buffer sg13g2_buf_16
 set clock_chain_spacing 500.0
 set clock_tap_buffer sg13g2_buf_16
 set clock_spine_leaf_buffer sg13g2_buf_8
+set clock_spine_buffer sg13g2_buf_16
 set balance_buffer sg13g2_buf_4
 set balance_tolerance 0.1
 set balance_limit 8

@@ -269,26 +269,53 @@ proc build_frame {} {
 # trees of these groups, up to four levels on 24 to 32 registers spread along
 # a channel, stood beside the chain and each other, and left up to seven
 # trunks side by side in V0 across the lower row, where TopMetal1 holds about
-# five (global route of run top-c4-groute-l's trials).
+# five (trial global routes of the frame before the spines, record Routed top
+# on the loop and start mends).
 proc frame_spine {driver group} {
-  global clock_leaf_sinks clock_spine_leaf_buffer
+  global clock_leaf_sinks clock_leaf_span clock_spine_leaf_buffer clock_spine_buffer
   set net [$driver getNet]
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} { lappend sinks [list $iterm {*}[pin_point $iterm]] }
   }
   if {[llength $sinks] <= $clock_leaf_sinks} return
+  # A clock gate drives its spine through a strong buffer beside it: driven by
+  # the gate alone, the spine of u_edge0's observed registers left their
+  # clock pins at up to 0.26 ns of slew at the slow corner, against 0.21.
+  if {[string match *slgcp* [[[$driver getInst] getMaster] getName]]} {
+    lassign [pin_point $driver] x y
+    set buffer [frame_cell $clock_spine_buffer clock_spine_$group $x $y]
+    set spine [frame_net clock_spine_net_$group]
+    foreach sink $sinks {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $spine
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $spine
+    set net $spine
+  }
+  # Runs of at most clock_leaf_sinks pins, none longer than clock_leaf_span
+  # along the group's longer extent
   set xs [lmap sink $sinks { lindex $sink 1 }]
   set ys [lmap sink $sinks { lindex $sink 2 }]
   set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set sinks [lsort -real -index $along $sinks]
-  set runs [expr {int(ceil([llength $sinks] / double($clock_leaf_sinks)))}]
-  if {$runs > $clock_leaf_sinks} { error "clock frame: group $group has [llength $sinks] clock pins, over one spine's reach" }
-  set start 0
-  for {set run 0} {$run < $runs} {incr run} {
-    set end [expr {int(round(($run + 1) * [llength $sinks] / double($runs)))}]
-    set members [lmap sink [lrange $sinks $start [expr {$end - 1}]] { lindex $sink 0 }]
-    set start $end
+  set runs {}
+  set current {}
+  foreach sink $sinks {
+    if {[llength $current] == $clock_leaf_sinks
+        || ([llength $current] && [lindex $sink $along] - [lindex $current 0 $along] > $clock_leaf_span)} {
+      lappend runs $current
+      set current {}
+    }
+    lappend current $sink
+  }
+  lappend runs $current
+  if {[llength $runs] > $clock_leaf_sinks} { error "clock frame: group $group needs [llength $runs] leaves, over one spine's fanout" }
+  set run -1
+  foreach members $runs {
+    incr run
+    set members [lmap sink $members { lindex $sink 0 }]
     lassign [mean_point $members] x y
     set leaf [frame_cell $clock_spine_leaf_buffer clock_leaf_${group}_$run $x $y]
     set leaf_net [frame_net clock_leaf_net_${group}_$run]
@@ -299,7 +326,7 @@ proc frame_spine {driver group} {
       $iterm connect $leaf_net
     }
   }
-  puts "clock frame: group $group spine with $runs leaves"
+  puts "clock frame: group $group spine with [llength $runs] leaves"
 }
 
 # Taps of the frame
