@@ -25,9 +25,13 @@ step() {
   fi
 }
 
-# sign-off command on each level
-step lane-signoff signoff run signoff/tqm_lane.toml -D pnr="$build" -j 4 --out "$out/tqm_lane"
-step top-signoff signoff run signoff/tqm_top.toml -D pnr="$build" -j 4 --out "$out/tqm_top"
+# sign-off command on each level, on SIGNOFF_JOBS cores (4 unless set), with
+# SIGNOFF_RECORD=1 writing its figures to runs/signoff.csv
+jobs=${SIGNOFF_JOBS:-4}
+record=""
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then record=--record; fi
+step lane-signoff signoff run signoff/tqm_lane.toml -D pnr="$build" -j "$jobs" $record --out "$out/tqm_lane"
+step top-signoff signoff run signoff/tqm_top.toml -D pnr="$build" -j "$jobs" $record --out "$out/tqm_top"
 
 # own checks on the final databases
 step four-state-rtl python3 scripts/four_state.py --level top --out "$out/four_state_rtl"
