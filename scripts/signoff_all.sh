@@ -31,7 +31,9 @@ jobs=${SIGNOFF_JOBS:-4}
 record=""
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then record=--record; fi
 step lane-signoff signoff run signoff/tqm_lane.toml -D pnr="$build" -j "$jobs" $record --out "$out/tqm_lane"
-step top-signoff signoff run signoff/tqm_top.toml -D pnr="$build" -j "$jobs" $record --out "$out/tqm_top"
+# The top's sign-off reads the partition's report of the step before.
+step top-signoff signoff run signoff/tqm_top.toml -D pnr="$build" -D lane_report="$out/tqm_lane/report.json" \
+  -j "$jobs" $record --out "$out/tqm_top"
 
 # own checks on the final databases
 step four-state-rtl python3 scripts/four_state.py --level top --out "$out/four_state_rtl"
