@@ -76,7 +76,7 @@ endef
 # skew on the wires of that round, hold at the fast corner, and a last round
 # at the slow corner on the wires that the fast one left. A stage that finds
 # nothing to repair saves its input as it is.
-TOP_ECO := flow/tqm_top/eco_settings.tcl flow/tqm_top/strap_vias.tcl scripts/trunk_nets.tcl
+TOP_ECO := flow/tqm_top/eco_settings.tcl flow/tqm_top/strap_vias.tcl scripts/trunk_nets.tcl flow/tqm_top/steer_procs.tcl
 top-eco: top-route
 	$(call top_eco_stage,slow_1p08V_125C,slow,design setup hold,$(TOP)/14_routed.odb,$(TOP)/eco_slow.spef,$(TOP)/15_eco_slow.odb)
 	$(call top_eco_stage,slow_1p08V_125C,slow,design setup hold skew,$(TOP)/15_eco_slow.odb,$(TOP)/eco_skew.spef,$(TOP)/16_eco_skew.odb)

@@ -719,6 +719,60 @@ for {set round 1} {$round <= $sizing_rounds} {incr round} {
 unset_dont_use $weak_buffers
 report_area "after sizing"
 
+# A net still over a limit whose loads lie farther from its driver than the
+# steering's spacing gets stops along its way to them, an L-shape through the
+# open cells, as the port nets get at global route: the scan output enable
+# ran 4.3 mm from the strip up channel E on one buffer, and read 1.158 ns of
+# slew at scan_out_gate_6 at sign-off of run top-c4-route-k, which a buffer at
+# the driver, round after round, did not mend. The far loads move to the last
+# stop; the near ones stay.
+set stopped_nets {}
+if {"design" in $repairs} {
+  # The steering's own driver_of stops on a net without a driver: keep this
+  # script's.
+  rename driver_of eco_driver_of
+  source flow/tqm_top/steer_procs.tcl
+  rename driver_of steer_driver_of
+  rename eco_driver_of driver_of
+  steering_grid
+  set steer_buffer $steering_buffer
+  set stop_prefix eco_stop_[file rootname [file tail $::env(OUTPUT)]]
+  set stopped 0
+  foreach entry [limit_violations] {
+    lassign $entry name net driver
+    set from [pin_point $driver]
+    set far {}
+    foreach load [$net getITerms] {
+      if {$load eq $driver || ![$load isInputSignal]} continue
+      set to [pin_point $load]
+      if {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1]) > $steering_spacing} { lappend far $load }
+    }
+    if {![llength $far]} continue
+    # one way, to the farthest load, which the others share
+    set farthest ""
+    set reach 0.0
+    foreach load $far {
+      lassign [pin_point $load] x y
+      set distance [expr {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]
+      if {$distance > $reach} { set reach $distance; set farthest $load }
+    }
+    set current $net
+    set count 0
+    foreach stop [leg_stops $from [pin_point $farthest] 1 $steering_spacing] {
+      set current [stop_buffer $current $net $stop_prefix {*}$stop]
+      incr count
+    }
+    lappend stopped_nets $net
+    foreach load $far {
+      $load disconnect
+      $load connect $current
+    }
+    incr stopped $count
+    puts [format "%s: %d loads up to %.0f um away get %d stops" [$net getName] [llength $far] $reach $count]
+  }
+  puts "$stopped stops on nets whose loads lie far"
+}
+
 # Buffer each net still over a limit right after its driver, which sizing
 # may not or cannot change (a register, a gate without a stronger size). The
 # buffer stands at the driver, so that the net keeps its route.
@@ -726,6 +780,8 @@ if {"design" in $repairs} {
   set buffered 0
   foreach entry [limit_violations] {
     lassign $entry name net driver
+    # The extracted wire of a net that just got its stops is the old one.
+    if {$net in $stopped_nets} continue
     lassign [$driver getAvgXY] found x y
     incr buffered
     insert_buffer -buffer_cell $slew_buffer -net [sta::find_net [$net getName]] \
