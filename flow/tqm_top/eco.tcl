@@ -724,8 +724,8 @@ report_area "after sizing"
 # open cells, as the port nets get at global route: the scan output enable
 # ran 4.3 mm from the strip up channel E on one buffer, and read 1.158 ns of
 # slew at scan_out_gate_6 at sign-off of run top-c4-route-k, which a buffer at
-# the driver, round after round, did not mend. The far loads move to the last
-# stop; the near ones stay.
+# the driver, round after round, did not mend. Each far load moves to the
+# stop nearest to it; the near ones stay.
 set stopped_nets {}
 if {"design" in $repairs} {
   # The steering's own driver_of stops on a net without a driver: keep this
@@ -758,14 +758,25 @@ if {"design" in $repairs} {
     }
     set current $net
     set count 0
+    set taps [list [list $net {*}$from]]
     foreach stop [leg_stops $from [pin_point $farthest] 1 $steering_spacing] {
       set current [stop_buffer $current $net $stop_prefix {*}$stop]
+      lappend taps [list $current {*}[lrange $stop 0 1]]
       incr count
     }
     lappend stopped_nets $net
+    # Each far load takes the stop nearest to it, or stays on the driver.
     foreach load $far {
+      lassign [pin_point $load] x y
+      set best ""
+      foreach tap $taps {
+        lassign $tap tap_net tap_x tap_y
+        set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+        if {$best eq "" || $distance < $nearest} { set best $tap_net; set nearest $distance }
+      }
+      if {$best eq $net} continue
       $load disconnect
-      $load connect $current
+      $load connect $best
     }
     incr stopped $count
     puts [format "%s: %d loads up to %.0f um away get %d stops" [$net getName] [llength $far] $reach $count]
