@@ -93,23 +93,23 @@ of sites (0.48 um) and its height a whole number of rows (3.78 um). The die
 adds 10.08 um at the west and east and 11.34 um at the south and north, for
 the pins.
 
-.. list-table:: Partition size
+.. list-table:: Partition size (run lane-c4-route-i)
    :header-rows: 1
 
    * - figure
      - value
    * - cells after synthesis, without buffers
-     - 60,372 (64,155 with the mapper's buffers)
+     - 54,066 (56,881 with the mapper's buffers)
    * - cell area with scan flops
-     - 879,148 um² (790,198 um² before scan), 6,128 flops
+     - 848,305 um² (754,651 um² before scan), 6,352 flops
    * - SRAM area, 3 x 685.49 x 219.77 um
      - 451,950 um²
    * - core
-     - 2,117.28 x 1,326.78 um (2.81 mm², 1.596:1)
+     - 2,091.36 x 1,307.88 um (2.74 mm², 1.599:1)
    * - die
-     - 2,137.44 x 1,349.46 um
+     - 2,111.52 x 1,330.56 um
    * - utilization after placement
-     - 53.4% (80,181 cells, 1,048,224 um²)
+     - 51.1% (65,296 cells, 944,658 um²)
 
 The three RM_IHPSG13_2P_512x32_c2_bm_bist stand in the corners of the core,
 with their signal pins, all on one long edge of each macro, facing the
@@ -173,12 +173,12 @@ width, and at least the tallest SRAM and its keep-outs.
    * - gap between the lower partitions and the strip
      - 49.14 um planned
    * - south strip
-     - 268.4 um planned (269.0 um once the partitions snap to rows)
+     - 268.4 um
    * - cells of the top after synthesis, without buffers
      - 18,093 (308,746 um² with scan flops), 2,655 flops
    * - die
-     - 4,376.64 x 3,095.82 um (13.5 mm²), around partitions of
-       2,114.88 x 1,334.34 um (views of run lane-c4-route-f)
+     - 4,369.92 x 3,088.26 um (13.5 mm²), around partitions of
+       2,111.52 x 1,330.56 um (views of run lane-c4-route-i)
 
 The settings ask for a channel of 49.8 um and gaps of 48.48 um, the widest
 that keep every channel and gap within 50 um once the partitions snap to the
@@ -623,9 +623,13 @@ setup paths with 50 ps to spare, and after each pass the extracted wires are
 read again, up to four passes. Sizing keeps every net's name and pins, so a
 resized net is timed on its own wire again in the next pass, where the
 resizer alone would time it without wire and take the repair for done. A net
-still over a limit after that, driven by a register or by a gate with no
-stronger size, gets an sg13g2_buf_8 right at its driver, so that the net keeps
-its route. Hold is then repaired with 50 ps to spare, port inputs included.
+still over a limit after that whose loads lie more than 600 um from its
+driver gets an sg13g2_buf_4 every 600 um along the L-shaped way to the
+farthest of them (the steering's stops), and each far load takes the stop
+nearest to it: the scan output enable of run top-c4-route-k ran 4.3 mm up
+channel E on one buffer. Any other net still over a limit, driven by a
+register or by a gate with no stronger size, gets an sg13g2_buf_8 right at
+its driver, so that the net keeps its route. Hold is then repaired with 50 ps to spare, port inputs included.
 Note that ``repair_design`` is not used: it places its repeaters on each net's
 straight tree, which crosses the partitions, and the router cannot take such
 a wire off a partition.
@@ -633,7 +637,8 @@ a wire off a partition.
 Registers, memories and partitions keep their size, and the clock network
 stays as routed, apart from the changes that ``eco_settings.tcl`` names with
 their reason: a clock pin moved onto a nearby leaf, and a buffer beside the
-clock port that takes both of its loads. The round then legalizes the new and
+clock port that takes both of its loads. Every clock trunk that the round
+makes takes the trunk rule. The round then legalizes the new and
 resized cells with every other cell locked, routes again every net that
 changed and every trunk from its guides (see Channels and antennas), and
 repeats the antenna rounds, which here may also use jumpers. A net that the

@@ -904,8 +904,25 @@ routing.
      - not run
      - 14 trunks lost their double rule; record Partition on the loop and
        start mends, section The top's trunks on Metal5 and TopMetal1
+   * - top-c4-route-k
+     - 293199e (floorplan to placement), c2e3c89 (stitch to detailed
+       route, clock frame), d75fcea and 3bea22b (repair rounds, fill, GDS,
+       views, sign-off); build l2, on the views of lane-c4-route-i, trunks
+       laid first
+     - tqm_top
+     - GDS, views, hand-off, whole sign-off (SIGNOFF OPEN tqm_top, open
+       only on the mutant bar)
+     - +0.066 at sign-off (-0.569 extracted before the repair rounds);
+       -0.179 flat across both levels
+     - 0
+     - +0.012 at fast, +0.056 at slow
+     - 62 in the global route of every net (0 with the trunks alone)
+     - 0 router violations; DRC and LVS pass at sign-off
+     - 332 trunks on Metal5 and TopMetal1, trunk check PASS; port skew
+       0.207 ns on the flow's extraction; record Routed top on the loop and
+       start mends
 
-Records: Partition on the loop and start mends (lane_c4_route_i.rst), Clock trunks off their layers (lane_trunks.rst), Repair of the routed top of run top-c4-route-i, with the strap vias (top_c4_route_i_eco.rst), Sizing run record (sizing.rst), Seventh routed partition (lane_c4_route_g.rst), Repair after routing by rule, with port skew (top_c4_route_h_eco2.rst), Routed top on the views of lane-c4-route-g (top_c4_route_i.rst), Partition size with folded inverters (lane_size.rst), Sixth routed partition (lane_c4_route_f.rst), Four-context partition placement
+Records: Routed top on the loop and start mends (top_c4_route_k.rst), Partition on the loop and start mends (lane_c4_route_i.rst), Clock trunks off their layers (lane_trunks.rst), Repair of the routed top of run top-c4-route-i, with the strap vias (top_c4_route_i_eco.rst), Sizing run record (sizing.rst), Seventh routed partition (lane_c4_route_g.rst), Repair after routing by rule, with port skew (top_c4_route_h_eco2.rst), Routed top on the views of lane-c4-route-g (top_c4_route_i.rst), Partition size with folded inverters (lane_size.rst), Sixth routed partition (lane_c4_route_f.rst), Four-context partition placement
 (lane_c4_place.rst), Partition timing and size, third placement
 (lane_c4_place_c.rst), Partition timing, fourth placement (lane_c4_place_d.rst),
 Partition placement with setup repair (lane_c4_place_e.rst), Third routed partition

@@ -44,7 +44,16 @@ shift passes: 16 chains of 397 flops, 6,352 flops, 2,112 cycles, 105 s.
 What is open
 ------------
 
-No top of the present RTL has been routed, so the shift of a routed top has
-not run. ``make signoff`` runs it (step ``scan-shift-top``). The check
+``make signoff`` runs the shift on the routed top (step
+``scan-shift-top``), see below. The check
 covers each chain's continuity and length, not the order of its flops: two
 swapped partition chains of the same length would pass.
+
+Routed top
+----------
+
+On the final databases of run top-c4-route-k and its partition
+lane-c4-route-i (commit 3bea22b, build l2), with the same command on
+``final.odb`` of both levels and their stitch reports, the check passes: 72
+chains shift and match their stitch reports, 28,063 flops, longest 397,
+2,112 cycles, 606 s.
