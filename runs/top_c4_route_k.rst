@@ -174,9 +174,15 @@ density was not checked, and both DRC and LVS take the partition from its
 own report.
 The mutant bar is the listed miss of row ``tqm_top:mutants:all``.
 
-The project's own checks, run by hand with the commands of
-``scripts/signoff_all.sh`` on the same databases while ``make signoff`` ran
-its sign-off steps:
+``make signoff`` reported both sign-off steps as passed, by the command's
+exit status (the top's run ends ``SIGNOFF OPEN`` with its miss listed in
+``signoff/pending``), and ``four-state-rtl`` as passed. Its next step,
+``four-state-final``, a four-state reset simulation of the final netlists
+of both levels (308,045 cells in Icarus Verilog), had not ended after 35
+minutes when this record was written, so its result is not known, and the
+steps after it had not started in ``make signoff``. The project's own checks, run by hand with the commands
+of ``scripts/signoff_all.sh`` on the same databases while ``make signoff``
+ran its earlier steps:
 
 =======================  ==========================================================
 check                    result
@@ -184,6 +190,8 @@ check                    result
 top-trunks               PASS, 332 trunks on rule ``clock_trunk``, 62,182 um on
                          Metal5 and 19,478 um on TopMetal1, none elsewhere
 top-final-chains         PASS
+scan-shift-lane          PASS, the partition's 16 chains, 6,352 flops, 82 s
+idle-power               PASS, 3.3% (1.889 mW idle over 57.670 mW)
 scan-shift-top           PASS, 72 chains shift and match their stitch reports,
                          28,063 flops, 2,112 cycles, 606 s
 clock-report             PASS; at slow without derates the top's registers at
