@@ -396,19 +396,15 @@ signal level. For a 2 GHz carrier, ``LOOP`` = 0x10070800 (``kpp`` = 0,
 fractional delay 0.2, 0.5 and 0.8, residual frequency 0, 30 kHz and ±60 kHz
 with the matching drift, 10 dB and 18 dB back-off), each run with 100
 waveforms of the carrier, every window after the first 1,792 samples reads
-below 4 % in all 7,200 runs, at worst 3.95 %. At 10 dB, over 100 draws of
-start phase and fraction at each whole offset, every draw locks within 10,240
-samples from a true delay of ``DELAY`` - 1 to ``DELAY`` + 7, and 99 of 100
-from ``DELAY`` - 2, where one draw runs the timing away.
+below 4 % in all 7,200 runs, at worst 3.95 %.
 ``AID`` = 1 is the nearest step to the exact coupling of 0.98 at 2 GHz, and
 the timing loop tracks 30 ppm without it as well. A drift is given here as
 the timing rate, positive when the delay shrinks. Because every shift rounds
 toward minus infinity, the integral paths carry a bias of about half an LSB
 per sample, which leaves the ``rate`` field about 32 ppm below the true drift
 at these settings. The tracked delay of the record is not affected. You can
-repeat the study with ``python3 model/analysis.py loops``, the sweep with
-``python3 model/analysis.py sweep --seeds 100`` and the delay range with
-``python3 model/analysis.py range --seeds 100``.
+repeat the study with ``python3 model/analysis.py loops`` and the sweep with
+``python3 model/analysis.py sweep --seeds 100``.
 
 .. list-table:: Loop study, windows of 256 samples
    :header-rows: 1

@@ -245,9 +245,9 @@ fields, read 0 and ignore writes.
      - next window
    * - 3
      - ``DELAY``
-     - 7..0: coarse delay in reference samples. With the recommended
-       ``LOOP`` and ``AID``, the loops lock from a true delay of
-       ``DELAY`` - 1 to ``DELAY`` + 7 reference samples.
+     - 7..0: coarse delay in reference samples. Set it to the whole part
+       of the true delay, from which the loops lock with the recommended
+       ``LOOP`` and ``AID``.
      - 0
      - next window
    * - 4
