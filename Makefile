@@ -47,7 +47,7 @@ endef
 define view_stage
 	@SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(2) LEVEL=tqm_lane BUILD=$(LANE) INPUT=$(LANE)/8_placed.odb \
 	  OUTPUT=$(LANE)/views/tqm_lane_$(1).lib $(STAGE) $(LANE)/views/tqm_lane_$(1).lib $(LANE)/logs/views_$(1).log \
-	  flow/scripts/views.tcl $(LANE)/8_placed.odb $(LANE_SETUP) constraints/tqm_lane.func.sdc -- $(OPENROAD) flow/scripts/views.tcl
+	  flow/scripts/views.tcl flow/scripts/view_derate.tcl $(LANE)/8_placed.odb $(LANE_SETUP) constraints/tqm_lane.func.sdc -- $(OPENROAD) flow/scripts/views.tcl
 endef
 
 # $(call synth_stage,LEVEL,RTL,MORE_INPUTS[,NETLIST])
@@ -229,7 +229,7 @@ lane-gds: lane-fill
 define final_view_stage
 	@SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(2) LEVEL=tqm_lane BUILD=$(LANE) INPUT=$(LANE)/final.odb \
 	  OUTPUT=$(LANE)/views_final/tqm_lane_$(1).lib $(STAGE) $(LANE)/views_final/tqm_lane_$(1).lib \
-	  $(LANE)/logs/views_final_$(1).log flow/scripts/final_views.tcl flow/scripts/parasitics.tcl $(LANE)/final.odb $(LANE_SETUP) \
+	  $(LANE)/logs/views_final_$(1).log flow/scripts/final_views.tcl flow/scripts/parasitics.tcl flow/scripts/view_derate.tcl $(LANE)/final.odb $(LANE_SETUP) \
 	  -- $(OPENROAD) flow/scripts/final_views.tcl
 endef
 
@@ -332,7 +332,7 @@ TOP_FINAL_VIEWS := $(TOP)/views_final/tqm_top.lef \
 define top_view_stage
 	@SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(2) LEVEL=tqm_top BUILD=$(TOP) INPUT=$(TOP)/final.odb \
 	  OUTPUT=$(TOP)/views_final/tqm_top_$(1).lib $(STAGE) $(TOP)/views_final/tqm_top_$(1).lib \
-	  $(TOP)/logs/views_final_$(1).log flow/scripts/final_views.tcl flow/scripts/parasitics.tcl $(TOP)/final.odb $(TOP_SETUP) \
+	  $(TOP)/logs/views_final_$(1).log flow/scripts/final_views.tcl flow/scripts/parasitics.tcl flow/scripts/view_derate.tcl $(TOP)/final.odb $(TOP_SETUP) \
 	  -- $(OPENROAD) flow/scripts/final_views.tcl
 endef
 

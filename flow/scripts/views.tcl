@@ -1,6 +1,7 @@
 # Partition views: abstract LEF and one Liberty timing view per session
 
 source flow/scripts/common.tcl
+source flow/scripts/view_derate.tcl
 
 # One corner per session: with several loaded, every view would take the slow clock-to-output.
 read_libraries $::SIGNOFF_CORNER
@@ -15,3 +16,6 @@ write_timing_model -library_name ${level}_$::SIGNOFF_CORNER -cell_name $level $:
 if {$::SIGNOFF_ROLE eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
+
+# The grade's derates in the check arcs (flow/scripts/view_derate.tcl)
+view_derate::apply $::env(OUTPUT) [view_derate::shifts]
