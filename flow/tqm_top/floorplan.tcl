@@ -53,13 +53,24 @@ set core_width [expr {$die_width - 2 * $margin_x}]
 if {$memory_width > $core_width} {
   error "the memories need [format %.1f $memory_width] um of the strip, which has [format %.1f $core_width]"
 }
+# The strip is sized as the floorplan check sizes it on the placed top: its
+# cells and memories at the strip's utilization over the core's width, with
+# the cells here grown by the reserve for the buffers that repair puts back
+# at placement. The lower partitions stand on the highest row within
+# partition_gap of it, the upper ones on the highest row within
+# partition_channel of those, and the die's north edge as far above them.
 set strip_area [expr {($cell_area * (1 + $growth) + $memory_area) / $strip_utilization}]
 set strip_height [expr {max($strip_area / $core_width, $memory_height + 2 * $macro_halo)}]
-set strip_height [expr {ceil($strip_height / $row_height) * $row_height}]
-set die_height [expr {$margin_y + $strip_height + 2 * $partition_gap + 2 * $partition_height + $partition_channel}]
-set die_height [expr {ceil($die_height / $row_height) * $row_height}]
+set south_row [expr {floor(($strip_height + $partition_gap) / $row_height + 1e-9) * $row_height}]
+set row_channel [expr {floor($partition_channel / $row_height + 1e-9) * $row_height}]
+if {abs($partition_height / $row_height - round($partition_height / $row_height)) > 1e-6} {
+  error "the partition's height [format %.3f $partition_height] um is not a whole number of rows"
+}
+set die_height [expr {$margin_y + $south_row + 2 * $partition_height + 2 * $row_channel}]
 puts [format "partition %.2f x %.2f um, strip %.2f um high for %.0f um2 of cells as scan flops and %.0f um2 of memories" \
   $partition_width $partition_height $strip_height $cell_area $memory_area]
+puts [format "lower partitions %.2f um above the strip, upper ones %.2f um above them and %.2f um below the die's edge" \
+  [expr {$south_row - $strip_height}] $row_channel $row_channel]
 puts [format "die %.2f x %.2f um" $die_width $die_height]
 
 initialize_floorplan -site CoreSite \

@@ -49,8 +49,9 @@ set south [expr {$north - $partition_channel - $height}]
 foreach inst $partitions x [list $west $east $west $east] y [list $south $south $north $north] {
   place $inst R0 $x $y
 }
-set strip_top [expr {[lindex [box_microns [[lindex $partitions 0] getBBox]] 1] - $partition_gap}]
-puts [format "south strip %.2f um high" [expr {$strip_top - $core_y0}]]
+puts [format "lower partitions %.2f um above the core's south edge, north gap %.2f um" \
+  [expr {[lindex [box_microns [[lindex $partitions 0] getBBox]] 1] - $core_y0}] \
+  [expr {$die_y1 - [lindex [box_microns [[lindex $partitions 2] getBBox]] 3]}]]
 
 # Line the memories up along the south edge, west to east, with their keep-outs apart.
 set x $core_x0

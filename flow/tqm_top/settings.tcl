@@ -15,8 +15,10 @@ set memory_pattern RM_IHPSG13_1P_*
 
 # floorplan
 # The widest channel and gaps that stay within 50 um once the partitions snap
-# to sites and rows: V1 49.92 um, H1, H0 and the north gap 49.14 um, the west
-# and east gaps 48.48 um.
+# to sites and rows: V1 49.92 um, H1 and the north gap 49.14 um, the west and
+# east gaps 48.48 um, and H0 44.70 to 48.48 um above the strip as sized, which
+# leaves at least 1.52 um for the placed cells to fall short of the reserve
+# (floorplan.tcl).
 set partition_channel 49.8
 set partition_gap 48.48
 set strip_utilization 0.53
