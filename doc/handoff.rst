@@ -20,8 +20,9 @@ own checks. Nothing in a level's folder refers to a file outside it.
      - abstracts, pins and obstructions of every routing layer
    * - ``*_slow_1p08V_125C.lib``, ``*_typ_1p20V_25C.lib``, ``*_fast_1p32V_m40C.lib``
      - timing views, each written in a session with only its corner loaded,
-       from the extracted parasitics of that corner and with the grade
-       derates applied
+       from the extracted parasitics of that corner; the grade's derates are
+       in the check arcs, and the delay arcs are left for the level above to
+       derate as cells
    * - ``tqm_top.v``, ``tqm_lane.v``
      - routed netlists without fill cells
    * - ``*_CORNER.spef``
