@@ -11,31 +11,35 @@
 # partition's arc for cfg_addr[6] read -1.291 ns of setup, and the same path
 # flat -1.033 ns.
 #
-# view_derate::shift_checks moves each input's check arcs by what the derates
-# take from its worst path: with every input at a plain delay of 0 from the
-# clock, the worst setup (and hold) slack from the input to a register or
-# memory, without the derates, less that with them. Since a check arc is a
-# constant less that slack, the moved arc is the one that a model with the
-# derates would hold. Each edge of the input is moved by its own figure.
+# view_derate::shifts and view_derate::apply move each input's check arcs by
+# what the derates take from its worst path to a register or memory: the
+# worst setup (and hold) slack from the input without the derates, less that
+# with them, less what the derates move the input's own arrival by. Since a
+# check arc is a constant less that slack, the moved arc is the one that a
+# model with the derates would hold. Each edge of each input is moved by its
+# own figure for each clock.
 
 namespace eval view_derate {
   variable roles {max setup_rising min hold_rising}
 }
 
 # Worst slack of the paths from one edge of an input to a register or memory
-# of one clock, or "" when no such path is timed
+# of one clock, with the input's own arrival on that path, or "" when no such
+# path is timed
 proc view_derate::worst_slack {port edge delay clock} {
   set paths [find_timing_paths -path_delay $delay -${edge}_from [get_ports $port] -to [get_clocks $clock] \
     -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
   foreach path $paths {
-    # Paths that end at an output of the partition are delay arcs of the view.
+    # Paths that end at an output of the level are delay arcs of the view.
     if {[string first / [get_full_name [$path pin]]] < 0} continue
-    return [sta::time_sta_ui [$path slack]]
+    set start [[$path path] start_path]
+    return [list [sta::time_sta_ui [$path slack]] [sta::time_sta_ui [$start arrival]]]
   }
   return ""
 }
 
-# slack of every input, edge, delay and clock: dict "port edge delay clock" -> slack
+# slack and input arrival of every input, edge, delay and clock:
+# dict "port edge delay clock" -> {slack arrival}
 proc view_derate::slacks {ports clocks} {
   set found {}
   foreach port $ports {
@@ -51,9 +55,12 @@ proc view_derate::slacks {ports clocks} {
 }
 
 # The shift of each input's check arcs: dict "port edge timing_type
-# related_pin" -> ns. Call it once the view is written: it leaves every
-# derate of the session at 1.0 and every input at a delay of 0 from each
-# clock.
+# related_pin" -> ns. An input's delay in the SDC may count from a register's
+# clock pin, whose latency the derates move too, so the shift leaves out
+# what they move the input's own arrival by. Inputs that the SDC gives no
+# timed path (such as the partition's scan_en and test_mode while views are
+# written) are timed from a delay of 0 after each clock. Call it once the
+# view is written: it leaves every derate of the session at 1.0.
 proc view_derate::shifts {} {
   variable roles
   set ports {}
@@ -71,14 +78,22 @@ proc view_derate::shifts {} {
     lappend clocks $name
     dict set sources $name [get_full_name [lindex $source 0]]
   }
-  set inputs [all_inputs -no_clocks]
-  set_input_delay -max 0.0 -clock [lindex $clocks 0] $inputs
-  set_input_delay -min 0.0 -clock [lindex $clocks 0] $inputs
-  foreach clock [lrange $clocks 1 end] {
-    set_input_delay -max 0.0 -clock $clock -add_delay $inputs
-    set_input_delay -min 0.0 -clock $clock -add_delay $inputs
-  }
   set derated [slacks $ports $clocks]
+  set free {}
+  foreach port $ports {
+    set timed 0
+    dict for {key found} $derated {
+      if {[lindex $key 0] eq $port && $found ne ""} { set timed 1; break }
+    }
+    if {!$timed} { lappend free $port }
+  }
+  if {[llength $free]} {
+    foreach clock $clocks {
+      set_input_delay -max 0.0 -clock $clock -add_delay [get_ports $free]
+      set_input_delay -min 0.0 -clock $clock -add_delay [get_ports $free]
+    }
+    set derated [dict merge $derated [slacks $free $clocks]]
+  }
   foreach kind {cell_delay net_delay} {
     foreach side {late early} {
       set_timing_derate -$kind -$side 1.0
@@ -95,9 +110,15 @@ proc view_derate::shifts {} {
       error "view_derate: $port $edge $delay to $clock is timed [expr {$with eq "" ? "only without" : "only with"}] the derates"
     }
     if {$with eq ""} continue
-    dict set shifts [list $port $edge [dict get $roles $delay] [dict get $sources $clock]] [expr {$without - $with}]
+    lassign $with slack_with arrival_with
+    lassign $without slack_without arrival_without
+    # A later input arrival takes setup slack and gives hold slack.
+    set moved [expr {$arrival_with - $arrival_without}]
+    if {$delay eq "min"} { set moved [expr {-$moved}] }
+    dict set shifts [list $port $edge [dict get $roles $delay] [dict get $sources $clock]] \
+      [expr {$slack_without - $slack_with - $moved}]
   }
-  puts "view_derate: [llength $ports] inputs, [dict size $shifts] check edges with a timed path to a register or memory"
+  puts "view_derate: [llength $ports] inputs ([llength $free] timed from a delay of 0), [dict size $shifts] check edges with a timed path to a register or memory"
   return $shifts
 }
 
