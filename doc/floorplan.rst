@@ -166,7 +166,10 @@ Top
 The top's width follows from the partition's and its height from the
 partitions and the south strip. The strip's height is its own cell area (with
 scan flops and the 17.5% reserve) and its SRAMs at 53%, spread over the core
-width, and at least the tallest SRAM and its keep-outs.
+width, and at least the tallest SRAM and its keep-outs. It is not rounded to
+rows. The lower partitions stand on the highest row within 48.48 um of the
+strip, the upper ones 13 rows (49.14 um) above them, and the die's north edge
+13 rows above those.
 
 .. list-table:: Top size
    :header-rows: 1
@@ -178,13 +181,13 @@ width, and at least the tallest SRAM and its keep-outs.
    * - gap to the die edge
      - 48.48 um west and east, 49.14 um north
    * - gap between the lower partitions and the strip
-     - 49.14 um planned
+     - 46.80 um planned
    * - south strip
-     - 268.4 um
+     - 266.94 um
    * - cells of the top after synthesis, without buffers
      - 18,093 (308,746 um² with scan flops), 2,655 flops
    * - die
-     - 4,369.92 x 3,088.26 um (13.5 mm²), around partitions of
+     - 4,369.92 x 3,084.48 um (13.5 mm²), around partitions of
        2,111.52 x 1,330.56 um (views of run lane-c4-route-i)
 
 The settings ask for a channel of 49.8 um and gaps of 48.48 um, the widest
@@ -258,10 +261,12 @@ keep-outs       no cell within 10 um of an SRAM or a partition
 ==============  ===========================================================
 
 Cells fill the channels, so the strip's top edge is not read from the
-placement. The check sizes the strip as the floorplan does, from the placed
-cells and SRAMs of the top at 53% over the core width, and measures the
-channel from there to the lower partitions (36.3 um on the placed top, for a
-strip of 266.1 um).
+placement. The check sizes the strip by the floorplan's formula, unrounded,
+from the placed cells and SRAMs of the top at 53% over the core width, where
+the floorplan takes the synthesized cells grown by the reserve. It measures
+the channel from there to the lower partitions. On the placed top of run
+top-c4-route-l it read 46.64 um above a strip of 267.1 um, where the
+floorplan had planned 46.80 um above 266.94 um.
 
 ``make flow-faults`` shows the check failing: once with a setting that routes
 on Metal2 to Metal5 (``FAIL settings``), once on a database whose south
