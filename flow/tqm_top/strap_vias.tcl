@@ -7,7 +7,8 @@
 # 1.64 um wide and met 36 TopMetal2 straps of VSS without a via, so its rails
 # drew their current through the far ends of the channel: 2.07% static drop at
 # clkbuf_1_1_2_clk in run top-c4-route-i. Each crossing without a via gets a
-# pad on the lower layer, as wide as the via's own enclosure, and the via.
+# pad on the lower layer, as wide as the via's own enclosure, and the via, both
+# centred on the upper strap.
 
 # Boxes of the net's special wires on a layer, as {x0 y0 x1 y1} in database units
 proc strap_boxes {net layer} {
@@ -43,7 +44,7 @@ proc boxes_overlap {a b} {
 }
 
 # Crossings of upright straps on the lower layer with level straps on the
-# upper layer of the same net that hold no via, as {net strap crossing}
+# upper layer of the same net that hold no via, as {net strap crossing level}
 proc missing_strap_vias {lower upper} {
   set block [ord::get_db_block]
   set missing {}
@@ -67,7 +68,7 @@ proc missing_strap_vias {lower upper} {
         foreach via $vias {
           if {[boxes_overlap $via $crossing]} { set found 1; break }
         }
-        if {!$found} { lappend missing [list $net $strap $crossing] }
+        if {!$found} { lappend missing [list $net $strap $crossing $level] }
       }
     }
   }
@@ -193,10 +194,15 @@ proc join_strap_crossings {lower upper} {
   set dbu [$block getDbUnitsPerMicron]
   set added 0
   foreach entry $missing {
-    lassign $entry net strap crossing
+    lassign $entry net strap crossing level
     lassign $strap sx0 sy0 sx1 sy1
-    lassign $crossing cx0 cy0 cx1 cy1
-    set y [expr {($cy0 + $cy1) / 2}]
+    lassign $level lx0 ly0 lx1 ly1
+    # The via stands on the upper strap's centre line, also where the lower
+    # strap ends inside the upper one's width: centred on such a sliver of
+    # crossing, its enclosure stood 1 um out of the TopMetal2 strap, a tab
+    # narrower than TopMetal2's least width (TM2.a in the sign-off of run
+    # top-c4-route-l, at (2185.70, 1689.74)).
+    set y [expr {($ly0 + $ly1) / 2}]
     set x [expr {($sx0 + $sx1) / 2}]
     # The pad stands centred on the strap, or flush with either edge of it.
     set placed ""
