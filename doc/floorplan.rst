@@ -58,10 +58,11 @@ slow clock-to-output. ``write_timing_model`` leaves the grade's derates out of
 a view. Its delay arcs are derated as cells by the level above, but no derate
 reaches its setup and hold arcs. So ``flow/scripts/view_derate.tcl`` moves
 each input's check arcs, edge by edge and clock by clock. The amount is what
-the derates take from the input's worst path to a register or memory, with
-every input at a delay of 0. On the routed partition of lane-c4-route-i, the
-arcs moved by up to 0.673 ns at slow (``scan_en``), 0.222 ns at typical and
-0.144 ns at fast. ``cfg_addr[6]`` moved by 0.247 ns of setup at slow. ``make lane-check`` runs the floorplan check below, and
+the derates take from the input's worst path to a register or memory, less
+what they move the input's own arrival by. On the routed partition of
+lane-c4-route-i, the arcs moved by up to 0.673 ns at slow (``scan_en``),
+0.222 ns at typical and 0.144 ns at fast. ``cfg_addr[6]`` moved by 0.247 ns
+of setup at slow. ``make lane-check`` runs the floorplan check below, and
 ``make lane-image`` and ``make top-image`` draw the placed levels.
 
 Each stage runs with four threads, so that a rerun gives the same database

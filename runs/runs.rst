@@ -922,7 +922,27 @@ routing.
        0.207 ns on the flow's extraction; record Routed top on the loop and
        start mends
 
-Records: Routed top on the loop and start mends (top_c4_route_k.rst), Partition on the loop and start mends (lane_c4_route_i.rst), Clock trunks off their layers (lane_trunks.rst), Repair of the routed top of run top-c4-route-i, with the strap vias (top_c4_route_i_eco.rst), Sizing run record (sizing.rst), Seventh routed partition (lane_c4_route_g.rst), Repair after routing by rule, with port skew (top_c4_route_h_eco2.rst), Routed top on the views of lane-c4-route-g (top_c4_route_i.rst), Partition size with folded inverters (lane_size.rst), Sixth routed partition (lane_c4_route_f.rst), Four-context partition placement
+   * - top-c4-route-l
+     - 1dc1c24 (views, floorplan to GDS, first pass), bf979f5 (grid stage
+       to GDS, second pass, and make signoff); build l2, on the views of
+       lane-c4-route-i written again with the grade's derates in their
+       check arcs, trunks laid first
+     - tqm_top
+     - GDS, views, hand-off, make signoff to its end, 16 of 16 steps pass
+       (SIGNOFF PASS tqm_lane; SIGNOFF OPEN tqm_top, open only on the
+       mutant bar)
+     - +0.056 at sign-off (-1.056 extracted before the repair rounds);
+       +0.211 flat between the levels
+     - 0
+     - +0.045 at fast, +0.057 at slow
+     - 0 in the global route of every net (0 with the trunks alone)
+     - 0 router violations; DRC and LVS pass at sign-off (the first
+       pass failed DRC on one strap via, mended in the second)
+     - 322 trunks on Metal5 and TopMetal1, trunk check PASS; H0 46.64 um,
+       floorplan check PASS; port skew 0.198 ns on the flow's extraction;
+       record Top on derated views, with H0 set from the strip
+
+Records: Top on derated views, with H0 set from the strip (top_c4_route_l.rst), Routed top on the loop and start mends (top_c4_route_k.rst), Partition on the loop and start mends (lane_c4_route_i.rst), Clock trunks off their layers (lane_trunks.rst), Repair of the routed top of run top-c4-route-i, with the strap vias (top_c4_route_i_eco.rst), Sizing run record (sizing.rst), Seventh routed partition (lane_c4_route_g.rst), Repair after routing by rule, with port skew (top_c4_route_h_eco2.rst), Routed top on the views of lane-c4-route-g (top_c4_route_i.rst), Partition size with folded inverters (lane_size.rst), Sixth routed partition (lane_c4_route_f.rst), Four-context partition placement
 (lane_c4_place.rst), Partition timing and size, third placement
 (lane_c4_place_c.rst), Partition timing, fourth placement (lane_c4_place_d.rst),
 Partition placement with setup repair (lane_c4_place_e.rst), Third routed partition

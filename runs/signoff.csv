@@ -19,17 +19,17 @@ tqm_top,bench_contexts,4
 tqm_top,bench_idle_from_ns,154054
 tqm_top,bench_idle_to_ns,188834
 tqm_top,bench_lane_msps,95.84
-tqm_top,cell_area_um2,438918
-tqm_top,core_area_um2,1.33345e+07
-tqm_top,die_area_um2,1.34954e+07
-tqm_top,excepted_endpoints,11119
+tqm_top,cell_area_um2,437131
+tqm_top,core_area_um2,1.33181e+07
+tqm_top,die_area_um2,1.34789e+07
+tqm_top,excepted_endpoints,11151
 tqm_top,exceptions,23
-tqm_top,hold_slack_ns,0.011514
+tqm_top,hold_slack_ns,0.045004
 tqm_top,lane_msps_per_context,23.96
 tqm_top,max_delays_ns,8.695
 tqm_top,period_ns,8.695
-tqm_top,power_mw,247.791
-tqm_top,setup_slack_ns,0.066118
+tqm_top,power_mw,247.644
+tqm_top,setup_slack_ns,0.055543
 tqm_top,synth_cells,18780
-tqm_top,timed_endpoints,26403
-tqm_top,wire_length_um,3.39412e+06
+tqm_top,timed_endpoints,26419
+tqm_top,wire_length_um,3.33528e+06
