@@ -137,6 +137,17 @@ foreach branch $branches total $added {
     [mean_latency $sinks] $total]
 }
 
+# Hold every clock pin within the SDC's clock-path transition limit, which the
+# timer applies to no pin (flow/scripts/post_place.tcl). Each context's clock
+# gate, a single-strength cell, drove some 600 um to its tree's first buffers
+# (0.72 ns at sign-off's slow corner on the routed partition), the port's
+# driving cell drove the wire to the root buffers, and two leaf buffers drove
+# memories on both rows. The target leaves room for the routed wires.
+set clock_slew_left [repair_clock_slew $clock_slew_target $cts_root_buffer $clock_slew_reach 4]
+if {$clock_slew_left} {
+  error "$clock_slew_left clock pins still over $clock_slew_target ns"
+}
+
 # Put every clock net above the leaf level on the double rule. Metal2 and Metal3
 # are three times as wide, since the detailed router otherwise runs trunks along
 # them between nearby pins. Rerouted on this rule, a third of the trunks of run
@@ -224,5 +235,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set over [clock_slew_over $clock_slew_target]
+puts "[llength $over] clock pins over $clock_slew_target ns at the end of the stage"
+foreach entry $over { puts [format "  %s %.3f ns" {*}$entry] }
 
 save_stage $::env(OUTPUT)

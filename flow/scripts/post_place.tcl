@@ -146,3 +146,118 @@ proc remove_clock_buffers {names} {
     odb::dbNet_destroy $output
   }
 }
+
+# Clock pins over a transition limit at the current parasitics, as {pin slew}
+# pairs. The timer holds clock pins to the SDC's limit for every pin (its
+# -clock_path limit reaches no check), so the clock network is walked here:
+# every pin that a propagated clock reaches.
+proc clock_slew_over {limit} {
+  set over {}
+  foreach pin [get_pins -hierarchical *] {
+    if {![llength [get_property $pin clocks]]} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $limit} { lappend over [list [get_full_name $pin] $slew] }
+  }
+  return $over
+}
+
+# Repair the clock nets whose pins are over the limit, in rounds. A buffer
+# driver smaller than the given buffer is swapped for it. Any other driver (a
+# clock gate or a port) gets that buffer beside it, in front of all its loads.
+# Where the driver is that buffer already, the loads over the limit are
+# grouped by the squares of side "reach" that hold them, and each group gets
+# the buffer halfway between the driver and its loads. Returns the number of
+# clock pins still over the limit.
+proc repair_clock_slew {limit buffer reach rounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer]
+  set count 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set over [clock_slew_over $limit]
+    if {![llength $over]} {
+      puts [format "clock slew round %d: no clock pin over %.3f ns" $round $limit]
+      return 0
+    }
+    set worst 0.0
+    foreach entry $over { set worst [expr {max($worst, [lindex $entry 1])}] }
+    puts [format "clock slew round %d: %d clock pins over %.3f ns, worst %.3f ns" $round [llength $over] $limit $worst]
+    # the nets of the pins over the limit, with their loads over it
+    set nets [dict create]
+    foreach entry $over {
+      set pin [sta::sta_to_db_pin [sta::find_pin [lindex $entry 0]]]
+      if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+      set net [$pin getNet]
+      dict lappend nets [$net getName] [expr {[$pin isOutputSignal] ? "" : $pin}]
+    }
+    dict for {name pins} $nets {
+      set net [$block findNet $name]
+      set driver ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+      }
+      if {![llength $loads]} continue
+      set driver_master [expr {$driver eq "" ? "" : [[[$driver getInst] getMaster] getName]}]
+      set driver_name [expr {$driver eq "" ? "the port" : [[$driver getInst] getName]}]
+      if {[regexp {^sg13g2_buf_[0-9]+$} $driver_master] && $driver_master ne $buffer} {
+        [$driver getInst] swapMaster $master
+        puts "$name: driver $driver_name $driver_master sized to $buffer"
+        continue
+      }
+      if {$driver ne ""} {
+        lassign [[$driver getInst] getLocation] dx dy
+      } else {
+        lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found dx dy
+      }
+      if {$driver_master ne $buffer} {
+        set groups [list [list $loads $dx $dy]]
+      } else {
+        set squares [dict create]
+        foreach iterm [lsort -unique [lsearch -all -inline -not -exact $pins ""]] {
+          lassign [$iterm getAvgXY] found x y
+          dict lappend squares [expr {int($x / ($reach * $dbu))}],[expr {int($y / ($reach * $dbu))}] $iterm
+        }
+        set groups {}
+        dict for {square members} $squares {
+          set sx 0.0
+          set sy 0.0
+          foreach iterm $members {
+            lassign [$iterm getAvgXY] found x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+          }
+          set cx [expr {$sx / [llength $members]}]
+          set cy [expr {$sy / [llength $members]}]
+          lappend groups [list $members [expr {($dx + $cx) / 2.0}] [expr {($dy + $cy) / 2.0}]]
+        }
+      }
+      foreach group $groups {
+        lassign $group members x y
+        incr count
+        set where [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        if {[llength $members] == [llength $loads]} {
+          insert_buffer -buffer_cell $buffer -net $name -location $where \
+            -buffer_name clock_slew_$count -net_name clock_slew_net_$count
+        } else {
+          set load_pins [lmap iterm $members {
+            sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+          }]
+          insert_buffer -buffer_cell $buffer -load_pins $load_pins -location $where \
+            -buffer_name clock_slew_$count -net_name clock_slew_net_$count
+        }
+        # insert_buffer may add a number to the names given, so find the new net from a load.
+        set new_net [[lindex $members 0] getNet]
+        $new_net setSigType CLOCK
+        [$block findNet $name] setSigType CLOCK
+        puts "$name: $buffer on [$new_net getName] after $driver_name ($driver_master),\
+          [llength $members] of [llength $loads] loads, at [format {%.1f %.1f} {*}$where] um"
+      }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  set over [clock_slew_over $limit]
+  puts "clock slew: [llength $over] clock pins over $limit ns after $rounds rounds"
+  return [llength $over]
+}
