@@ -320,7 +320,7 @@ survivor-trace-caught:
 
 # Planted faults for the checks of the routed partition
 .PHONY: flow-faults-final
-flow-faults-final: lane-fill
+flow-faults-final: lane-fill lane-final-views
 	BUILD=$(BUILD) scripts/flow_faults.sh final
 
 # hand-off views of both levels

@@ -60,6 +60,12 @@ if [ "$group" = final ]; then
   planted=$(sed -n 's/ rerouted on Metal3$//p' "$out/trunk_layer.log")
   expect trunk_layer "${planted:-no planted net}: 20.00 um on Metal3" \
     env INPUT=$out/trunk_layer.odb OUTPUT=$out/trunk_layer.rpt $openroad scripts/check_trunks.tcl
+  # A weak leaf buffer of the clock tree: its clock pins go over the SDC's
+  # clock-path limit, which the timer's own report does not apply.
+  env INPUT=$lane/final.odb OUTPUT=$out/weak_clock.odb $openroad $cases/weak_clock_buffer.tcl > "$out/weak_clock.log" 2>&1
+  expect weak_clock "over the SDC's limit on clock paths" \
+    python3 scripts/sdc_limits.py --lane $out/weak_clock.odb --parasitics $lane/views_final --modes func \
+    --corners slow --out $out/weak_clock_limits
   echo "$passed passed, $failed failed"
   [ "$failed" -eq 0 ]
   exit

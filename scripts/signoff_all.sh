@@ -58,6 +58,9 @@ checks_line() {
     --views "$lane/views_final" --out "$out/clock_report"
   step ir-split python3 scripts/ir_split.py --lane "$lane/final.odb" --top "$top/final.odb" \
     --views "$lane/views_final" --out "$out/ir_split"
+  # slew, capacitance and fanout against Liberty's and the SDC's limits, clock paths included
+  step sdc-limits python3 scripts/sdc_limits.py --lane "$lane/final.odb" --top "$top/final.odb" \
+    --out "$out/sdc_limits"
   # trunk, chain and floorplan checks of the flow
   for target in lane-trunks lane-chains lane-check top-trunks top-final-chains top-check; do
     step "$target" make "$target" BUILD="$build"
@@ -70,7 +73,7 @@ checks_line &
 wait
 
 steps="lane-signoff top-signoff four-state-final four-state-rtl scan-shift-lane scan-shift-top idle-power flat-timing
-  clock-report ir-split lane-trunks lane-chains lane-check top-trunks top-final-chains top-check"
+  clock-report ir-split sdc-limits lane-trunks lane-chains lane-check top-trunks top-final-chains top-check"
 passed=0
 failed=0
 for name in $steps; do
