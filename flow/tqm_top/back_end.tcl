@@ -66,6 +66,12 @@ set partition_latency_limit 4.0
 set hold_margin 0.05
 # Clock wires are estimated on Metal5 and TopMetal1, where the trunks run.
 set clock_wire_layers {Metal5 TopMetal1}
+# Clock pins are repaired to this transition at the slow corner on placement
+# estimates, under the SDC's clock-path limit of 0.4 ns, since routed clock
+# wires read slower than the estimate. A strong driver's far loads are grouped
+# by squares of the reach (um).
+set clock_slew_target 0.30
+set clock_slew_reach 300
 # A register clock pin farther than this from its leaf driver gets a buffer
 # of its own, shared with the pins within reach of it.
 set clock_leaf_span 150.0

@@ -27,7 +27,7 @@ top-steer: top-stitch
 
 # clock tree with its trunks, and timing repair against it
 top-clock: top-steer
-	$(call openroad_stage,tqm_top,flow/tqm_top/clock.tcl,$(TOP)/10_steered.odb,$(TOP)/11_clock.odb,$(TOP_SETUP) $(TOP_STEER) flow/tqm_top/clock_procs.tcl flow/tqm_top/clock_frame.tcl)
+	$(call openroad_stage,tqm_top,flow/tqm_top/clock.tcl,$(TOP)/10_steered.odb,$(TOP)/11_clock.odb,$(TOP_SETUP) $(TOP_STEER) flow/tqm_top/clock_procs.tcl flow/tqm_top/clock_frame.tcl flow/scripts/post_place.tcl)
 
 # antenna diodes at the partitions' edges, before global routing
 .PHONY: top-diodes

@@ -8,6 +8,9 @@ set block [ord::get_db_block]
 
 source flow/tqm_top/clock_procs.tcl
 source flow/tqm_top/clock_frame.tcl
+# The shared clock slew repair, in a namespace of its own, since the top has
+# its own clock_sinks.
+namespace eval ::shared { source flow/scripts/post_place.tcl }
 
 # Estimate clock wires on the trunk layers. The platform's clock wire has four
 # times their resistance, and with it a clock gate of u_edge2 moved up eight
@@ -90,6 +93,30 @@ set steered [steer $clock_nets clock_steer $clock_buffer_distance 1.0 $clock_ste
 puts "steered $steered clock connections round the partitions"
 detailed_placement
 
+# Hold every clock pin within the SDC's clock-path transition limit, which the
+# timer applies to no pin (flow/scripts/post_place.tcl): the leaf buffers of
+# the strip's trees far from their drivers, and the balance delay cells that
+# drive a column's chain. Then steer whatever the new buffers left crossing a
+# partition.
+estimate_parasitics -placement
+set clock_slew_left [::shared::repair_clock_slew $clock_slew_target $clock_root_buffer $clock_slew_reach 4]
+if {$clock_slew_left} {
+  error "$clock_slew_left clock pins still over $clock_slew_target ns"
+}
+steering_grid
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[llength [$net getBTerms]]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne "" && [sta::is_clock $pin]} { lappend clock_nets $net }
+  }
+}
+set steered [steer $clock_nets clock_steer_slew $clock_buffer_distance 1.0 $clock_steering_buffer]
+puts "steered $steered clock connections round the partitions after the slew repair"
+detailed_placement
+
 # Read the constraints again, since the port delays follow the balanced tree.
 read_constraints
 estimate_parasitics -placement
@@ -114,6 +141,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_clock_skew
+set over [::shared::clock_slew_over $clock_slew_target]
+puts "[llength $over] clock pins over $clock_slew_target ns after the repair"
+foreach entry $over { puts [format "  %s %.3f ns" {*}$entry] }
 
 # Walk the clock network from its ports: a net that reaches a register, a
 # memory or a partition is a leaf, every other one a trunk.
