@@ -342,8 +342,8 @@ make target        script                          what it does
                                                    gates, the builder's delay buffers taken out,
                                                    fanout split, each branch balanced at its
                                                    driver to the mean register arrival (memories
-                                                   left early), trunk rule, setup, hold and slew
-                                                   repair
+                                                   left early), clock pins repaired to 0.30 ns,
+                                                   trunk rule, setup, hold and slew repair
 ``lane-groute``    ``global_route.tcl``            global route, memory outputs buffered, slew
                                                    and load repair, antenna diodes
 ``lane-route``     ``detail_route.tcl``            filler cells, detailed route on eight threads,
@@ -352,6 +352,23 @@ make target        script                          what it does
 ``lane-fill``      ``final.tcl``                   final database, DEF and routed timing
 ``lane-gds``       ``stream_gds.py``               GDS with the kit's cells and memories
 =================  ==============================  ==================================================
+
+The constraints hold clock paths to a transition of 0.4 ns
+(``set_max_transition -clock_path``), but the timer applies that limit to no
+pin: its own report, and so every repair, holds clock pins to the data limit
+of 0.8 ns. The tree stage therefore walks every pin that a propagated clock
+reaches and repairs each one over 0.30 ns at the slow corner on the placement
+estimate (``repair_clock_slew`` in ``flow/scripts/post_place.tcl``), and it
+stops if one is left. The margin allows for the routed wires, which read
+slower than the estimate. A buffer driver is sized up to sg13g2_buf_16. A
+clock gate or the port gets an sg13g2_buf_16 beside it, in front of all its
+loads. An sg13g2_buf_16 driver gets one more for each 300 um square of its
+loads over the target, halfway to them. What the stage repairs are the wires
+from each context's clock gate, an sg13g2_slgcp_1, to the first buffers of
+its branches, about 600 um away; the clock port's wire to the root buffers,
+driven by the constraints' driving cell; and two leaf buffers that drive
+memories on both rows. ``scripts/sdc_limits.py`` checks the final database of
+each level against all three limits, in every mode and at every corner.
 
 Routing moves slack by a few tenths of a nanosecond either way from what the
 tree stage saw, so the last misses are repaired on the routed database. The

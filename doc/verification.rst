@@ -858,8 +858,8 @@ the twelve runs alone.
 Own checks
 ----------
 
-Five scripts check what sign-off does not, and each is run once on a fault
-that it plants itself. CI runs the first three and the survivor trace.
+Six scripts check what sign-off does not, and each is run once on a planted
+fault. CI runs the first three and the survivor trace.
 
 .. list-table::
    :header-rows: 1
@@ -895,6 +895,19 @@ that it plants itself. CI runs the first three and the survivor trace.
        +0.212 ns there)
      - a late clock on ``u_lane2``, a placed database without a tree, a
        single feed point
+   * - ``scripts/sdc_limits.py``
+     - slew, capacitance and fanout of each level's final database against
+       Liberty's and the SDC's limits, in every mode at every corner, with
+       every pin that a propagated clock reaches held to the SDC's
+       clock-path limit of 0.4 ns, which the timer applies to no pin
+     - partition of run lane-c4-route-j: PASS in all nine modes and corners,
+       worst clock pin 0.189 ns at slow; top of run top-c4-route-m: no
+       clock pin over 0.4 ns (worst 0.179 ns at slow), but FAIL on two
+       input ports without parasitics and two drivers over the fanout limit
+       of 8 (README, Known issues)
+     - the buffer that drives the partition's longest clock net swapped for
+       sg13g2_buf_2 (``make flow-faults-final``): six clock pins at
+       0.757 ns, which the timer's own report does not show
    * - ``scripts/survivor_trace.py`` (``make survivor-trace``)
      - every top output in every cycle of the twelve bench runs, from
        all-ones and zero starts, with each of the top's five mutation
@@ -903,8 +916,8 @@ that it plants itself. CI runs the first three and the survivor trace.
      - mutant 1 of the draw, which the bench catches, differs in 18 of 24
        runs (``make survivor-trace-caught``)
 
-None of them has run yet on a routed top, and the scan shift of the top's 72
-chains waits for its final netlist.
+Inside ``make signoff`` the scan shift, flat timing, clock report, IR
+split and electrical limits run on both levels' final databases.
 
 Idle ratio
 ~~~~~~~~~~

@@ -941,6 +941,26 @@ routing.
      - 322 trunks on Metal5 and TopMetal1, trunk check PASS; H0 46.64 um,
        floorplan check PASS; port skew 0.198 ns on the flow's extraction;
        record Top on derated views, with H0 set from the strip
+   * - lane-c4-route-j
+     - 0695104 (clock pins repaired to 0.30 ns)
+     - tqm_lane
+     - sign-off
+     - +0.026
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 69,316 cells after the first repair round
+   * - top-c4-route-m
+     - f13b10e (clock pins repaired to 0.30 ns)
+     - tqm_top
+     - routed views, no sign-off
+     - +0.04 (flow's extraction)
+     - 0
+     - +0.05 (flow's extraction)
+     - 0
+     - not run
+     - not recorded
 
 Records: Top on derated views, with H0 set from the strip (top_c4_route_l.rst), Routed top on the loop and start mends (top_c4_route_k.rst), Partition on the loop and start mends (lane_c4_route_i.rst), Clock trunks off their layers (lane_trunks.rst), Repair of the routed top of run top-c4-route-i, with the strap vias (top_c4_route_i_eco.rst), Sizing run record (sizing.rst), Seventh routed partition (lane_c4_route_g.rst), Repair after routing by rule, with port skew (top_c4_route_h_eco2.rst), Routed top on the views of lane-c4-route-g (top_c4_route_i.rst), Partition size with folded inverters (lane_size.rst), Sixth routed partition (lane_c4_route_f.rst), Four-context partition placement
 (lane_c4_place.rst), Partition timing and size, third placement

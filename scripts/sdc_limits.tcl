@@ -46,9 +46,19 @@ set unannotated 0
 set no_load 0
 set tie 0
 foreach name $names {
-  set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
-  if {$iterm eq "NULL" || $iterm eq ""} { error "unannotated driver $name is not in the database" }
-  set net [$iterm getNet]
+  set pin [sta::find_pin $name]
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set iterm NULL
+  if {$pin ne "" && $pin ne "NULL"} { set iterm [sta::sta_to_db_pin $pin] }
+  if {$iterm ne "" && $iterm ne "NULL"} {
+    set net [$iterm getNet]
+    set master [[[$iterm getInst] getMaster] getName]
+  } elseif {$bterm ne "NULL"} {
+    set net [$bterm getNet]
+    set master port
+  } else {
+    error "unannotated driver $name is not in the database"
+  }
   set loads 0
   if {$net ne "NULL"} {
     foreach other [$net getITerms] {
@@ -58,7 +68,7 @@ foreach name $names {
   }
   if {!$loads} {
     incr no_load
-  } elseif {[regexp {^sg13g2_tie[lh]$} [[[$iterm getInst] getMaster] getName]]} {
+  } elseif {[regexp {^sg13g2_tie[lh]$} $master]} {
     incr tie
   } else {
     incr unannotated

@@ -139,10 +139,9 @@ foreach branch $branches total $added {
 
 # Hold every clock pin within the SDC's clock-path transition limit, which the
 # timer applies to no pin (flow/scripts/post_place.tcl). Each context's clock
-# gate, a single-strength cell, drove some 600 um to its tree's first buffers
-# (0.72 ns at sign-off's slow corner on the routed partition), the port's
-# driving cell drove the wire to the root buffers, and two leaf buffers drove
-# memories on both rows. The target leaves room for the routed wires.
+# gate, an sg13g2_slgcp_1, has some 600 um of wire to its branches' first
+# buffers, the port's driving cell the wire to the root buffers, and two leaf
+# buffers drive memories on both rows. The target leaves room for the routed wires.
 set clock_slew_left [repair_clock_slew $clock_slew_target $cts_root_buffer $clock_slew_reach 4]
 if {$clock_slew_left} {
   error "$clock_slew_left clock pins still over $clock_slew_target ns"

@@ -28,8 +28,8 @@ set balance_step 0.15
 set balance_passes 3
 # Clock pins are repaired to this transition at the slow corner on placement
 # estimates, under the SDC's clock-path limit of 0.4 ns, since routed clock
-# wires read slower: 0.72 ns at sign-off where the estimate was 0.64 ns. A
-# strong driver's far loads are grouped by squares of the reach (um).
+# wires read slower than the estimate. A strong driver's far loads are grouped
+# by squares of the reach (um).
 set clock_slew_target 0.30
 set clock_slew_reach 300
 set clock_trunk_layers {Metal4 Metal5}
