@@ -34,7 +34,8 @@ read_spef $spef
 
 # Every driver of a net with a load must carry parasitics from the file, tie
 # cells aside: their nets hold a constant. A driver with no load (the tree
-# builder's dummy loads) has no wire to extract.
+# builder's dummy loads, an input port that nothing reads) has no wire to
+# extract.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation \
   -> listed names partial]} {
@@ -64,7 +65,10 @@ foreach name $names {
     foreach other [$net getITerms] {
       if {![$other isOutputSignal]} { incr loads }
     }
-    incr loads [llength [$net getBTerms]]
+    # A port on the net is a load unless it is the driver itself.
+    foreach other [$net getBTerms] {
+      if {$other ne $bterm} { incr loads }
+    }
   }
   if {!$loads} {
     incr no_load

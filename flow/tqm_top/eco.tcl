@@ -46,7 +46,7 @@ if {[llength $diodes] && [lindex $diodes end 0] != [llength $diodes] - 1} {
 }
 
 # Stop on a cell in the settings that no library holds.
-foreach cell [list $clock_port_buffer $antenna_split_buffer $slew_buffer $skew_buffer {*}$weak_buffers] {
+foreach cell [list $clock_port_buffer $antenna_split_buffer $fanout_split_buffer $slew_buffer $skew_buffer {*}$weak_buffers] {
   if {[get_lib_cells -quiet $cell] eq ""} { error "eco_settings.tcl names $cell, which no library holds" }
 }
 
@@ -227,6 +227,25 @@ proc antenna_violations {report} {
   return $found
 }
 
+# Drivers over the fanout limit, each as {pin limit fanout net driver}. The
+# antenna diodes of the routing rounds are loads to the timer.
+proc fanout_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set report [sta::redirect_string_end]
+  set found {}
+  foreach line [split $report \n] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^(\S+)\s+([0-9]+)\s+([0-9]+)\s+-[0-9]+ \(VIOLATED\)} $line -> name limit fanout]} {
+      error "unparsed fanout line: $line"
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} { error "fanout report names $name, which is no instance pin" }
+    set driver [sta::sta_to_db_pin $pin]
+    lappend found [list $name $limit $fanout [$driver getNet] $driver]
+  }
+  return $found
+}
 
 # Clock latency of a pin in ns, midway between early and late, as the port
 # budgets count it
@@ -381,9 +400,10 @@ proc outward_setup_slack {instances names} {
 }
 
 set antenna_nets [antenna_violations $build/reports/[file rootname [file tail $::env(OUTPUT)]]_input_antenna.rpt]
+set fanout_nets [expr {"design" in $repairs ? [fanout_violations] : {}}]
 set pin_moves [clock_pin_moves]
 set port_branches [clock_port_branches]
-puts "rules: [dict size $antenna_nets] antenna nets to split, [llength $pin_moves] clock pins to move, [llength $port_branches] clock ports to buffer"
+puts "rules: [dict size $antenna_nets] antenna nets to split, [llength $fanout_nets] drivers over the fanout limit, [llength $pin_moves] clock pins to move, [llength $port_branches] clock ports to buffer"
 
 set port_names {}
 set skew_over 0
@@ -398,7 +418,7 @@ if {"skew" in $repairs} {
 lassign [report_round "before repair"] setup_slack hold_slack
 if {($setup_slack >= 0 || "setup" ni $repairs) && ($hold_slack >= 0 || "hold" ni $repairs)
     && ([slew_violations] == 0 || "design" ni $repairs) && !$skew_over
-    && ![dict size $antenna_nets] && ![llength $pin_moves] && ![llength $port_branches]} {
+    && ![dict size $antenna_nets] && ![llength $fanout_nets] && ![llength $pin_moves] && ![llength $port_branches]} {
   puts "nothing to repair at $::SIGNOFF_CORNER"
   save_stage $::env(OUTPUT)
   exit
@@ -492,6 +512,56 @@ dict for {name pin} $antenna_nets {
     -location [list [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]] \
     -buffer_name antenna_split_$split_count
   puts "$name split ahead of $pin"
+}
+
+# Split each net whose driver is over the fanout limit. The routing rounds'
+# antenna diodes count as loads, and on a long net to small gates they can
+# outnumber the gates they guard. The loads beyond half the distance to the
+# farthest move behind a buffer halfway to them, and the net's diodes go,
+# since each half of the wire is shorter than the wire they guarded. A half
+# that still breaks the antenna rule is split by the next round (above).
+set fanout_count 0
+foreach entry $fanout_nets {
+  lassign $entry name limit fanout net driver
+  lassign [$driver getAvgXY] found x0 y0
+  set loads {}
+  set diodes {}
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} {
+      lappend diodes [$iterm getInst]
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    set reach [expr {max($reach, $distance)}]
+    lappend loads [list $distance $x $y $iterm]
+  }
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign $load distance x y iterm
+    if {$distance <= $reach / 2} continue
+    lappend far $iterm
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set kept [expr {[llength $loads] - [llength $far] + 1 + [llength [$net getBTerms]]}]
+  if {![llength $far] || $kept > $limit || [llength $far] > $limit} {
+    puts "$name: $fanout loads, [llength $diodes] of them diodes, cannot be split in two within $limit"
+    continue
+  }
+  foreach diode $diodes { odb::dbInst_destroy $diode }
+  set x1 [expr {$sum_x / [llength $far]}]
+  set y1 [expr {$sum_y / [llength $far]}]
+  incr fanout_count
+  insert_buffer -buffer_cell $fanout_split_buffer -load_pins [lmap iterm $far { iterm_pin $iterm }] \
+    -location [list [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]] \
+    -buffer_name fanout_split_$fanout_count
+  puts [format "%s: %d loads, %d of them diodes: diodes removed, %d loads up to %.0f um away behind %s" \
+    $name $fanout [llength $diodes] [llength $far] [microns $reach] $fanout_split_buffer]
 }
 
 

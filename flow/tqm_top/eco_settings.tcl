@@ -23,6 +23,8 @@ set clock_port_offset 20.0
 
 # Splits a net that the routing rounds left over the antenna rule
 set antenna_split_buffer sg13g2_buf_2
+# Splits a net whose antenna diodes took its driver over the fanout limit
+set fanout_split_buffer sg13g2_buf_4
 
 # Slew limit that the rounds size to, 2% under the limit, so that a pin sized
 # to it on the flow's extraction keeps under the limit at sign-off.
