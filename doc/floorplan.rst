@@ -266,8 +266,9 @@ placement. The check sizes the strip by the floorplan's formula, unrounded,
 from the placed cells and SRAMs of the top at 53% over the core width, where
 the floorplan takes the synthesized cells grown by the reserve. It measures
 the channel from there to the lower partitions. On the placed top of run
-top-c4-route-l it read 46.64 um above a strip of 267.1 um, where the
-floorplan had planned 46.80 um above 266.94 um.
+top-c4-route-n it read 46.92 um above a strip of 266.8 um, where the
+floorplan had planned 46.80 um above 266.94 um (``make top-check`` inside
+``make signoff``).
 
 ``make flow-faults`` shows the check failing: once with a setting that routes
 on Metal2 to Metal5 (``FAIL settings``), once on a database whose south
@@ -640,8 +641,10 @@ Repair after routing
 The routed wires of the top come out 20 to 50% longer than the placement
 estimate on the nets between the strip and the upper partitions, since they
 follow the channels, so ``top-eco`` repairs the last misses on the routed
-database, as ``lane-eco`` does for the partition. It runs two rounds: slew,
-load, setup and hold at the slow corner, then hold at the fast one. Each
+database, as ``lane-eco`` does for the partition. It runs four rounds:
+slew, load, setup and hold at the slow corner; the same with the port skew
+repair; hold at the fast corner; and slew, load, setup and hold at the slow
+corner again, on the wires that the fast round left. Each
 round extracts the top with the partition's ``extract.tcl`` at the corner's
 RC and reads those wires before the constraints, because the port budgets
 follow the mean clock arrival at the registers, and taken from the estimate
@@ -671,9 +674,14 @@ clock port that takes both of its loads. Every clock trunk that the round
 makes takes the trunk rule. The round then legalizes the new and
 resized cells with every other cell locked, routes again every net that
 changed and every trunk from its guides (see Channels and antennas), and
-repeats the antenna rounds, which here may also use jumpers. A net that the
-antenna rounds cannot mend, because no diode finds room near its gate, can be
-named in the same file to be split halfway by a buffer. The round stops if
+repeats the antenna rounds, which here may also use jumpers. A net that an
+earlier stage left over the antenna rule is split at the start of the next
+round by an sg13g2_buf_2 halfway between its driver and the gate that breaks
+the rule. The timer counts each antenna diode as a load, so a round that
+repairs slew and load also lists the drivers over Liberty's fanout limit of
+8: the loads beyond half the distance to the farthest move behind an
+sg13g2_buf_4 halfway to them, and the net's diodes go, since each half of
+the wire is shorter than the wire they guarded. The round stops if
 any net is left without wires, and a round that finds nothing to repair saves
 its input unchanged. Note that the clock port's buffer cost port skew in run
 top-c4-route-h-eco (0.538 ns against 0.5 at the slow corner), so check it

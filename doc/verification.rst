@@ -890,9 +890,10 @@ fault. CI runs the first three and the survivor trace.
        ``scripts/ir_split.py``
      - timing across both levels in every mode, clock insertion and spread
        per level, and each level's IR drop against its share
-     - all three pass inside ``make signoff`` on run top-c4-route-l; flat
-       timing judges the paths between the levels (setup +0.211 ns, hold
-       +0.212 ns there)
+     - all three pass inside ``make signoff`` on run top-c4-route-n
+       (commit c696368); flat timing judges the paths between the levels
+       (setup +0.002 ns into ``u_lane2``, where the views read +0.055 ns,
+       and hold +0.337 ns there)
      - a late clock on ``u_lane2``, a placed database without a tree, a
        single feed point
    * - ``scripts/sdc_limits.py``
@@ -900,14 +901,18 @@ fault. CI runs the first three and the survivor trace.
        Liberty's and the SDC's limits, in every mode at every corner, with
        every pin that a propagated clock reaches held to the SDC's
        clock-path limit of 0.4 ns, which the timer applies to no pin
-     - partition of run lane-c4-route-j: PASS in all nine modes and corners,
-       worst clock pin 0.189 ns at slow; top of run top-c4-route-m: no
-       clock pin over 0.4 ns (worst 0.179 ns at slow), but FAIL on two
-       input ports without parasitics and two drivers over the fanout limit
-       of 8 (README, Known issues)
+     - PASS in all nine modes and corners of each level inside ``make
+       signoff`` on runs lane-c4-route-j and top-c4-route-n (commit
+       c696368): worst clock pin 0.189 ns in the partition and 0.180 ns in
+       the top at slow, no driver over 8 loads. On the top of run
+       top-c4-route-m it had failed on two drivers over the fanout limit
+       (run record Top with no driver over the fanout limit)
      - the buffer that drives the partition's longest clock net swapped for
        sg13g2_buf_2 (``make flow-faults-final``): six clock pins at
-       0.757 ns, which the timer's own report does not show
+       0.757 ns, which the timer's own report does not show; the top's
+       slow SPEF without the ``*D_NET`` of ``apb_paddr[2]`` (by hand, on
+       run top-c4-route-n): FAIL, "1 drivers have no parasitics from the
+       file"
    * - ``scripts/survivor_trace.py`` (``make survivor-trace``)
      - every top output in every cycle of the twelve bench runs, from
        all-ones and zero starts, with each of the top's five mutation

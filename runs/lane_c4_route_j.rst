@@ -126,3 +126,16 @@ static IR drop              0.10 %              0.10 %
 on Metal5, nothing off them), and ``make lane-chains`` on 16 chains of 397
 flops. The scan shift, idle ratio and the other steps of ``make signoff``
 were not run on this build.
+
+Built again
+-----------
+
+The partition was built again from an empty build folder at commit c696368
+(``make BUILD=build/l3 ROUTE_THREADS=12 lane-final``, on a new machine of
+the same kind), as the partition of run top-c4-route-n. Its figures are
+those above: the same 20 clock pins repaired with eight sg13g2_buf_16,
+0 router violations, setup +0.026 ns and hold +0.030 ns at sign-off, wire
+length 3,844,460 um, power 56.90 mW, worst clock pin 0.189 ns at slow.
+``make signoff`` on that build signed it off (``SIGNOFF PASS tqm_lane``) and
+ran the steps that had not run here, all passing (run record Top with no
+driver over the fanout limit).

@@ -942,7 +942,9 @@ routing.
        floorplan check PASS; port skew 0.198 ns on the flow's extraction;
        record Top on derated views, with H0 set from the strip
    * - lane-c4-route-j
-     - 0695104 (clock pins repaired to 0.30 ns)
+     - 0695104 (clock pins repaired to 0.30 ns); built again from an empty
+       build at c696368 with the same figures, and signed off inside make
+       signoff there
      - tqm_lane
      - sign-off
      - +0.026
@@ -961,8 +963,24 @@ routing.
      - 0
      - not run
      - not recorded
+   * - top-c4-route-n
+     - c696368 (drivers over the fanout limit split in the repair rounds);
+       from an empty build, on lane-c4-route-j
+     - tqm_top
+     - GDS, views, hand-off, make signoff to its end, 17 of 17 steps pass
+       (SIGNOFF PASS tqm_lane; SIGNOFF OPEN tqm_top, open only on the
+       mutant bar)
+     - +0.055 at sign-off (-1.052 extracted before the repair rounds);
+       +0.002 flat into the partitions
+     - 0
+     - +0.050 at fast
+     - 0 in the global route
+     - 0 router violations; DRC and LVS pass at sign-off
+     - 308 trunks on Metal5 and TopMetal1, trunk check PASS; no driver over
+       8 loads, worst clock pin 0.180 ns at slow; record Top with no driver
+       over the fanout limit
 
-Records: Top on derated views, with H0 set from the strip (top_c4_route_l.rst), Routed top on the loop and start mends (top_c4_route_k.rst), Partition on the loop and start mends (lane_c4_route_i.rst), Clock trunks off their layers (lane_trunks.rst), Repair of the routed top of run top-c4-route-i, with the strap vias (top_c4_route_i_eco.rst), Sizing run record (sizing.rst), Seventh routed partition (lane_c4_route_g.rst), Repair after routing by rule, with port skew (top_c4_route_h_eco2.rst), Routed top on the views of lane-c4-route-g (top_c4_route_i.rst), Partition size with folded inverters (lane_size.rst), Sixth routed partition (lane_c4_route_f.rst), Four-context partition placement
+Records: Top with no driver over the fanout limit (top_c4_route_n.rst), Top on derated views, with H0 set from the strip (top_c4_route_l.rst), Routed top on the loop and start mends (top_c4_route_k.rst), Partition on the loop and start mends (lane_c4_route_i.rst), Clock trunks off their layers (lane_trunks.rst), Repair of the routed top of run top-c4-route-i, with the strap vias (top_c4_route_i_eco.rst), Sizing run record (sizing.rst), Seventh routed partition (lane_c4_route_g.rst), Repair after routing by rule, with port skew (top_c4_route_h_eco2.rst), Routed top on the views of lane-c4-route-g (top_c4_route_i.rst), Partition size with folded inverters (lane_size.rst), Sixth routed partition (lane_c4_route_f.rst), Four-context partition placement
 (lane_c4_place.rst), Partition timing and size, third placement
 (lane_c4_place_c.rst), Partition timing, fourth placement (lane_c4_place_d.rst),
 Partition placement with setup repair (lane_c4_place_e.rst), Third routed partition
